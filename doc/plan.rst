@@ -1,0 +1,257 @@
+==========================
+Naos-VD detector slice plan
+==========================
+
+Naos-VD is one slice of a coherent optical DSP. It takes three 4D symbols
+per cycle at 900 MHz from carrier recovery on its west edge, detects them
+with an 8-state rate-2/3 trellis decoder that does per-survivor processing
+over a 1+αD channel, and hands three 7-bit decisions per cycle to the FEC on
+its east edge. This document is the specification. The ports and registers
+are in the interface specification, Naos-VD interface. The reference model
+implements the function below bit for bit.
+
+The single sizing parameter is ``BM_W``, the branch-metric width, set in
+``vd_pkg``. Figures below are given for the chosen ``BM_W = 5``.
+
+Function
+========
+
+Symbols and samples
+-------------------
+
+A 4D symbol is a point of dual-polarization 16QAM. Each of its four
+dimensions (XI, XQ, YI, YQ, numbered ``d = 0`` to ``3``) carries one of four
+levels ``l = 0..3`` with the amplitude
+
+.. math:: v(l) = 32 l - 48 \in \{-48, -16, 16, 48\}
+
+so the level spacing is 32 sample units. A sample is an 8-bit two's
+complement number. Symbol ``k`` of an input beat (``k = 0`` is the oldest)
+sits in ``in_data[32k+31:32k]`` and its dimension ``d`` in bits
+``[32k+8d+7:32k+8d]``.
+
+Code and subsets
+----------------
+
+The 256 points are split into eight subsets of 32. The 1D coset of a level
+is its low bit ``b = l mod 2``. A 4D coset is the vector ``c = (b0, b1, b2,
+b3)`` of the four 1D cosets. Subset ``s`` (3 bits) is the union of the two
+complementary 4D cosets
+
+* ``c0(s) = (s[0], s[1], s[2], 0)``
+* ``c1(s) = (not s[0], not s[1], not s[2], 1)``
+
+A point of subset ``s`` is named by its 5-bit index ``i``. ``i[4]`` selects
+the coset (0 for ``c0``, 1 for ``c1``) and ``i[d]`` for ``d = 0..3`` is the
+high bit of the level in dimension ``d``, so that ``l_d = 2 i[d] + b_d``.
+
+The encoder has eight states ``σ`` (3 bits) and takes seven information bits
+per symbol, ``q[6:0]``. With ``u = q[6:5] xor σ[2:1]`` it sends subset
+``s = {q[6:5], σ[0]}`` and index ``i = q[4:0]``, and moves to state
+``σ' = {σ[0], u[1], u[0]}``. Each state has four successors and four
+predecessors. The predecessors of ``σ'`` are ``{p[1], p[0], σ'[2]}`` for the
+predecessor number ``p = 0..3``, and the branch from predecessor ``p`` carries
+the subset ``{σ'[1:0] xor p, σ'[2]}``.
+
+The detector's output for a decided point is its label from the subset
+table, which maps the address ``{s, i}`` to a 32-bit entry. Bits ``[6:0]`` of
+the entry are the label and bits ``[14:7]`` are the four levels (dimension
+``d`` in ``[8+2d:7+2d]``) for use by the chip. Bits ``[31:15]`` are stored but
+not used. The reference table gives each point the label ``{s[2:1], i}``, so
+that the labels equal the information bits ``q``.
+
+Channel
+-------
+
+The model's channel is ``y_d(t) = sat8(v(l_d(t)) + floor(a_d v(l_d(t-1)) / 64)
++ n)``, with Gaussian noise ``n``, per-dimension coefficient ``α_d = a_d / 64``
+(``a_d`` 6 bits unsigned) and saturation to 8 bits. The detector assumes the
+previous level 0 before the first symbol of every window.
+
+Pre-slicer
+----------
+
+For every symbol, staging computes a record of 32 entries, one for each
+dimension ``d``, 1D coset ``b`` and candidate previous level ``p``. The
+window's α and clip level are used. With integer arithmetic:
+
+#. ``t = (a_d (2p - 3)) >>> 2`` (arithmetic shift, so rounding is to minus
+   infinity), the ISI of a previous level ``p``.
+#. ``z = y_d - t`` (10 bits signed).
+#. ``n = 1`` when ``z >= 32 b - 16``, else 0. This is the nearest point of
+   coset ``b`` (``l = b + 2n``). A tie goes to the upper point.
+#. ``e = z - v(b + 2n)`` and ``m = min(|e|, 63)``.
+#. ``dist = min((m * m) >> (9 - BM_W), clip)``, ``BM_W`` bits.
+
+Entry ``j = 8d + 4b + p`` of the record holds ``{n, dist}`` in bits
+``[(BM_W+1) j + BM_W : (BM_W+1) j]``, with ``n`` on top. The record has
+``32 (BM_W + 1)`` bits, 192 at ``BM_W = 5``. The cap of 63 on ``|e|`` never
+changes ``dist``, because ``63² >> 4`` exceeds every clip level.
+
+Add-compare-select
+------------------
+
+Each survivor ``σ`` keeps a path metric ``PM[σ]`` of ``W = BM_W + 5`` bits,
+which wraps, and the levels ``L[σ][d]`` of the point last decided on its path.
+A window starts with ``PM = 0`` and ``L = 0`` for every survivor. One step
+takes one record:
+
+#. For every survivor ``σ`` and 4D coset ``c``, the coset metric
+   ``D_σ(c) = Σ_d dist(b_d, L[σ][d])`` of the entries in dimension ``d`` for
+   coset bit ``b_d`` and previous level ``L[σ][d]``.
+#. For the four subsets ``s`` with ``s[0] = σ[0]``, the subset metric is
+   ``min(D_σ(c0(s)), D_σ(c1(s)))``. The select bit is 1 only when
+   ``D_σ(c1) < D_σ(c0)``.
+#. The candidate of the branch from ``σ`` to ``σ'`` is ``PM[σ]`` plus its
+   subset metric, modulo ``2^W``.
+#. Each state ``σ'`` compares its candidates from ``p = 0..3``. With the
+   modular order ``x < y`` when ``(x - y) mod 2^W >= 2^(W-1)``, it takes the
+   winner of ``p = 0`` against 1 and of 2 against 3, each keeping the lower
+   ``p`` on a tie, and then the winner of those two, keeping the first on a
+   tie. The smallest candidate with the lowest ``p`` wins.
+#. ``PM[σ']`` becomes the winning candidate. The survivor word records for
+   ``σ'`` the predecessor ``p`` and the index ``{sel, n_3, n_2, n_1, n_0}`` of
+   the winning branch, and ``L[σ'][d] = 2 n_d + b_d`` of the winning coset.
+
+State ``σ'`` occupies bits ``[7σ'+6:7σ']`` of the 64-bit survivor word, the
+predecessor in the low two bits. Bits ``[63:56]` are 0.
+
+The metric spread is at most two steps of the largest branch metric,
+``8 (2^BM_W - 1)``, and candidates spread by one more branch metric, 372 at
+``BM_W = 5``, under ``2^(W-1) = 512``. So the modular order is exact.
+
+Traceback
+---------
+
+At the last step of a window the best state is found by a scan: start with
+``σ = 0`` and take each ``σ = 1..7`` whose metric is smaller in the modular
+order. From there the traceback walks back one step per survivor word. At
+step ``t`` with state ``σ`` it reads ``(p, i)`` of ``σ``, forms the subset
+``{σ[1:0] xor p, σ[2]}``, looks up the label of ``{s, i}`` and moves to
+``{p[1], p[0], σ[2]}``. Only steps in the decided part of the window give a
+decision.
+
+Blocks and windows
+==================
+
+A stream starts with the first data symbol after reset or after a close.
+Its symbols are numbered from 0. Block ``n`` of the stream decides symbols
+``96n`` to ``96n+95`` over a window of symbols ``96n-16`` to ``96n+111``.
+Block 0 has no warm-up, so its window is symbols 0 to 111. A window opens
+when its first symbol is sampled and is complete when its last symbol is.
+A window has ``W`` warm-up steps (16, or 0 for block 0), and when complete
+96 decided and 16 tail steps.
+
+Windows are numbered across streams by a block counter ``G`` that counts
+every window opened since reset. Window ``G`` goes to lane ``G mod 4`` and to
+slot ``(G div 4) mod 2`` of that lane, its samples to window slot
+``(G div 4) mod 4`` of the lane's buffers, and its decisions leave in order of
+``G``.
+
+Closing
+-------
+
+Staging closes every open window at its last received symbol when any of
+these happens at the input pins:
+
+* a flush configuration beat,
+* ``F = 32`` consecutive cycles without a data beat while a window is open,
+* a window runs out of input credit.
+
+A window that has received ``k`` of its symbols, ``k >= W``, then has
+``S = k`` steps, ``D = min(k - W, 96)`` decided steps and ``k - W - D`` tail
+steps. ``D`` can be zero, for a window closed inside its warm-up, and the
+block is then empty: it still travels through its lane and the merge, with
+no decision. Because every stream starts at a beat boundary and a close falls
+between beats, ``D`` is always a multiple of 3. The next data symbol starts a
+new stream, and its window is block 0 of that stream with the next ``G``.
+
+Input credit keeps every decision within the latency limit however the
+input is spaced. A window's credit starts at ``E = 40`` in the cycle in which
+its first decided symbol is sampled. In every later cycle it loses 1 and
+gains 2 for each symbol of the window in that cycle's beat. It saturates at
+511. A window whose credit reaches 0 before it is complete is closed in that
+cycle, together with every other open window. Because the add-compare-select
+runs one step in two cycles, the credit is the number of cycles that the
+window's last step can still wait for input, and ``E`` is the latency margin
+derived below.
+
+After a flush beat the next data beat must come at least ``R = 32`` cycles
+later. This keeps window openings at least 32 cycles apart, which is the
+rate at which the four lanes take windows. A close by timeout or credit
+needs no such rule, because it comes at least 32 cycles after the last
+opening.
+
+Configuration
+-------------
+
+A beat with ``in_cfg`` high carries no symbol. ``in_data[95:92]`` is the
+operation:
+
+======  ===========  ===========================================
+Code    Operation    Payload
+======  ===========  ===========================================
+0       none
+1       α            ``a_d`` in ``in_data[6d+5:6d]``, ``d = 0..3``
+2       clip         level in ``in_data[BM_W-1:0]``
+3       table write  address ``in_data[39:32]``, entry ``in_data[31:0]``
+4       flush
+5-15    none         ignored
+======  ===========  ===========================================
+
+After reset α is 0 for every dimension and the clip level is
+``2^BM_W - 1``. A window uses the α and clip level in force when its first
+symbol is sampled, so a change applies from the next window opened after the
+beat. The subset table is not cleared by reset and must be written before
+the first data beat.
+
+Table writes go to all four lanes. The traceback keeps priority on the
+table port. Each lane queues up to 8 writes and issues them in cycles with
+no table read. While any decision is pending, table beats must be at least 8
+cycles apart. A table beat that finds a full queue is dropped. A decision of
+a window in traceback at the time of a write may use the old or the new
+entry, so a clean change of the table is a flush, a wait for the last output
+beat, the writes, and then new data.
+
+Reset
+-----
+
+``rst_n`` is active low and synchronous. It must be held low for at least
+8 cycles, which covers the top's input register, the top's distribution and
+each partition's own two stages. While it is low, and in the cycles it takes
+to reach each unit, no beat is taken. The first beat sampled in the cycle
+after ``rst_n`` returns high is taken. Reset clears every window, the block
+counter, α, the clip level, the write queues and the merge. It does not clear
+the memories, whose contents are never read before they are written.
+
+Pipeline and latency
+====================
+
+Latency is counted from the cycle a symbol is sampled at the input pins to
+the cycle its decision is on the output pins.
+
+=============================================================  ======
+Stage                                                          Cycles
+=============================================================  ======
+input pins to the first record of the window in the lane       10
+less the lead of the warm-up (symbol 96n-16) over symbol 96n   -5
+add-compare-select over 128 steps                              256
+traceback to the decision of symbol 96n                        228
+reorder buffer to output pins                                  10
+slot alignment                                                 1
+latency of every symbol at full rate, at most                  500
+=============================================================  ======
+
+Each lane releases a block's decisions on a fixed grid from its first
+record (Naos-VD interface, Decisions). A block without warm-up, whose
+traceback ends 26 cycles earlier than a full one, is held until its grid
+cycle, so that the output of a stream has no gap at its second block. The
+staging marks with ``recK_align`` the windows whose first record found its
+slot's cycle without waiting, and those are released one cycle later, so
+that blocks of the two slots stand on one grid (DR-4).
+
+When input is late the last step of a window with ``k`` symbols can start no
+later than ``E + 2 (k - W - 1)`` cycles after the first decided symbol plus
+the 10 cycles to the lane. The traceback then takes ``2 (k - W) + 4``
+cycles and the output 11 more. For ``k = 128`` and ``E = 40`` the worst case
+is ``40 + 222 + 10 + 228 + 11 = 511`` cycles, inside the limit of 520.
