@@ -255,3 +255,104 @@ later than ``E + 2 (k - W - 1)`` cycles after the first decided symbol plus
 the 10 cycles to the lane. The traceback then takes ``2 (k - W) + 4``
 cycles and the output 11 more. For ``k = 128`` and ``E = 40`` the worst case
 is ``40 + 222 + 10 + 228 + 11 = 511`` cycles, inside the limit of 520.
+
+Floorplan
+=========
+
+The slice is a strip of about 560 by 112 um. Its height is set by the
+neighbouring slices, which abut on the long edges, so no signal pin sits on
+the north or south edge. Input, clock, reset and scan-in pins are on the west
+edge, and output and scan-out pins on the east edge.
+
+Staging sits in the middle because the records are the widest traffic, 768
+bits per cycle against 98 input bits. From west to east the strip holds the
+input column, lane 0 and lane 1 (both mirrored, MY), staging, lane 2 and
+lane 3 (R0) and the merge column. Lanes 1 and 2 take their records straight
+from staging's edges across a 2 um gap. Records for lanes 0 and 3 run in the
+10 um corridors along the north and south edges over lanes 1 and 2, and enter
+through 8 um channels. Over lane 1 the corridors carry about 391 signals at
+``BM_W = 5``, so each corridor is budgeted at about 215 signals on M4 and M6
+(364 tracks, under 60%). Every crossing is registered at both ends. The
+decisions of lanes 0 and 1 travel over 300 um to the merge and get a
+register midway.
+
+Inside the lane the two survivor memories are stacked at the outer edge with
+their pins facing the logic, the add-compare-select cluster sits at the inner
+edge next to the record pins, and the traceback, subset table and reorder
+buffer lie between. Staging puts each lane's two buffers and pre-slicer on
+the side of that lane's records.
+
+Main sizes
+----------
+
+The partitions are sized from their first placement, with scan flops in and
+placement repair done, at 52% utilization in the lanes and 50% in staging
+(DR-6). A first estimate, at about 0.12 um² a cell:
+
+=========  ======  =================  ==========  ============
+Level      Cells   Macros (um²)       Core (um²)  Width (um)
+=========  ======  =================  ==========  ============
+vd_lane    22,000  1,989 (4 macros)   8,900       101 at 88 um
+vd_staging 19,000  2,247 (8 macros)   9,050       103 at 88 um
+=========  ======  =================  ==========  ============
+
+Four lanes, staging, 20 um of channels and gaps and two end columns of about
+15 um fill about 560 um. Routing adds 8 to 24% of cell area, which the free
+area inside each partition takes. The outline is fixed at the first
+placement and recorded with its figures in runs/.
+
+Clocking
+========
+
+There is one clock port, ``clk``, in the middle of the west edge. In mode
+``func`` it runs at 1.111 ns and ``scan_en`` is 0. In mode ``shift`` it runs
+at 10 ns and ``scan_en`` is free. A trunk placed by script runs in the north
+corridor from the pin to the centre of staging and splits into equal east and
+west branches, so lanes 0 and 3, and lanes 1 and 2, see the same delay. Each
+partition builds its own tree from its clock pin, and the top balances the
+partitions' insertion delays from their timing views. SRAM clock pins join
+the register tree, tapped about 40 ps early, which gives their inputs hold
+margin and their reads the same 40 ps.
+
+The port registers at the west and east ends are clocked from early taps of
+the trunk and are not balanced with the partitions. Their insertion delay is
+budgeted at both corners: the input budget of 445 ps leaves 666 ps, less
+setup and uncertainty, for the input pin to the first register, and the
+output budget of 555 ps leaves 521 ps from the clock pin for the tap's
+insertion delay, clock-to-output and the output buffer. The skew between a
+port register and staging or the merge falls in a crossing of its own, with
+a register added where a cycle can't take it.
+
+Every register is a scan flop. Each partition has four chains and the top two
+of its own, 22 in all (``scan_in[21:0]``, ``scan_out[21:0]``). Clock gates
+take ``scan_en`` as test enable, so that shift clocks every register.
+
+Power
+=====
+
+Partitions route signals and supply on M1 to M6, with rails on M1 and M2 and
+straps on M5 and M6, and have their supply pins on the M6 straps. The top
+adds M7 straps over the whole die that join the partitions' pins. The chip's
+M8 grid feeds the slice where its straps cross ours, one VDD and one VSS strap
+every 21.6 um, and the static drop is computed with feeds at those points
+only. The drop limit of 3% per rail is shared as 2% inside each partition and
+1% in the top. The SRAMs draw 2.5 mW (256x64, 128x64) or 1.5 mW (256x32,
+64x64).
+
+Timing budget and margins
+=========================
+
+The slow corner is SS 0.63 V 100 C, with 35 ps setup and 5 ps hold
+uncertainty and 5% on-chip derate. The SRAMs have a typical view only and
+take 10%. Inputs arrive 445 ps after the clock and outputs must leave 555 ps
+before it, so ports are registered at the edges. Data-net slew is at most
+160 ps in A0 and clock-net slew 80 ps (60 ps at register clock pins at the
+typical corner, DR-11). SLVT cells are at most 35% of a level's cells, and
+hold buffers at most 8% of its cell area.
+
+A crossing between partitions is split between the sender's output register,
+the wire and the receiver's input register. B0 later tightens hold
+uncertainty to 10 ps and data slew to 100 ps by an ECO on each routed
+database, with at most 4% of instances added or resized and 1% moved, so the
+early SRAM clocks and 4 to 6 ps of hold margin for flat timing are built into
+A0.
