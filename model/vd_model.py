@@ -1,0 +1,768 @@
+"""Bit-exact reference model of the Naos-VD detector slice.
+
+API (integers throughout, records and beats as Python ints):
+  encode(qs, state=0) -> ([(s, i)], state)         trellis encoder, 7-bit symbols q
+  point_levels(s, i) -> (l0, l1, l2, l3)            levels of a point
+  reference_table() -> [entry] * 256                label {s[2:1], i} in [6:0], levels in [14:7]
+  channel(levels, alpha, sigma, rng, previous) -> samples    1+alpha D, noise, 8-bit saturation
+  preslice_record(samples4, alpha4, clip) -> int    192-bit record, entry j = 8d + 4b + p
+  record_entries(record) -> [(n, dist)] * 32        unpacked record
+  acs_step(metrics, levels, record) -> (metrics, levels, word)    one add-compare-select step
+  best_state(metrics) -> state                      scan of the last step
+  traceback(words, best, table) -> [(s, i, label)]  one point per step, in step order
+  acs_window(records, warm, decided=None, table=None) -> AcsResult
+      (decisions, words, metrics, best, points) of one window
+  layout(cycles) -> Layout                          windows, closes, streams, beats, no arithmetic
+  decode(cycles) -> Decoded                         layout plus decisions and output segments
+  decode_stream(cycles) -> [[beat]]                 expected output beats, one list per reset segment
+  input_rule_violations(cycles) -> [str]            the plan's rules on the input stream
+  latency_estimate(window) -> int                   worst latency of the window from the plan's stage budget
+  Cycle(rst_n, valid, cfg, data), data_word(), config_word(), pack_samples(), unpack_samples()
+  read_stim(path), write_stim(path, cycles), read_exp(path), write_exp(path, segments)
+
+A cycle is the value of rst_n, in_valid, in_cfg and in_data at the input pins.
+"""
+
+import math
+from dataclasses import dataclass, field
+from typing import NamedTuple
+
+BM_W = 5
+ENTRY_W = BM_W + 1
+REC_W = 32 * ENTRY_W
+PM_W = BM_W + 5
+PM_MASK = (1 << PM_W) - 1
+PM_HALF = 1 << (PM_W - 1)
+CLIP_RESET = (1 << BM_W) - 1
+
+WARM_STEPS = 16
+BLOCK_SYMBOLS = 96
+TAIL_STEPS = 16
+WINDOW_STEPS = WARM_STEPS + BLOCK_SYMBOLS + TAIL_STEPS
+SYMBOLS_PER_BEAT = 3
+
+FLUSH_GAP = 32          # F, idle cycles that close the open windows
+CREDIT_START = 40       # E
+CREDIT_MAX = 511
+RESTART_GAP = 32        # R, cycles from a flush beat to the next data beat
+RESET_MIN = 8
+TABLE_GAP = 8
+LATENCY_LIMIT = 520
+
+# latency stages of the plan
+LANE_DELAY = 10
+OUTPUT_DELAY = 11
+
+OP_NONE = 0
+OP_ALPHA = 1
+OP_CLIP = 2
+OP_TABLE = 3
+OP_FLUSH = 4
+
+# a decision counts as pending this long after its data beat
+PENDING_CYCLES = LATENCY_LIMIT + 20
+
+
+class ModelError(Exception):
+    pass
+
+
+# points and code
+
+def amplitude(level):
+    return 32 * level - 48
+
+
+def coset_bits(s, select):
+    if select:
+        return ((s & 1) ^ 1, ((s >> 1) & 1) ^ 1, ((s >> 2) & 1) ^ 1, 1)
+    return (s & 1, (s >> 1) & 1, (s >> 2) & 1, 0)
+
+
+def point_levels(s, i):
+    bits = coset_bits(s, (i >> 4) & 1)
+    return tuple(2 * ((i >> d) & 1) + bits[d] for d in range(4))
+
+
+def encode(qs, state=0):
+    points = []
+    for q in qs:
+        top = (q >> 5) & 3
+        s = (top << 1) | (state & 1)
+        u = top ^ (state >> 1)
+        points.append((s, q & 31))
+        state = ((state & 1) << 2) | u
+    return points, state
+
+
+def branch(next_state, p):
+    """Predecessor and subset of the branch from predecessor number p."""
+    predecessor = (p << 1) | (next_state >> 2)
+    subset = (((next_state & 3) ^ p) << 1) | (next_state >> 2)
+    return predecessor, subset
+
+
+def table_entry(label, levels):
+    entry = label & 0x7F
+    for d in range(4):
+        entry |= (levels[d] & 3) << (7 + 2 * d)
+    return entry
+
+
+def reference_table():
+    table = []
+    for address in range(256):
+        s, i = address >> 5, address & 31
+        table.append(table_entry(((s >> 1) << 5) | i, point_levels(s, i)))
+    return table
+
+
+# channel
+
+class Random64:
+    """splitmix64, so that the cases never depend on a library's generator."""
+
+    def __init__(self, seed):
+        self.state = seed & 0xFFFFFFFFFFFFFFFF
+
+    def next(self):
+        self.state = (self.state + 0x9E3779B97F4A7C15) & 0xFFFFFFFFFFFFFFFF
+        z = self.state
+        z = ((z ^ (z >> 30)) * 0xBF58476D1CE4E5B9) & 0xFFFFFFFFFFFFFFFF
+        z = ((z ^ (z >> 27)) * 0x94D049BB133111EB) & 0xFFFFFFFFFFFFFFFF
+        return z ^ (z >> 31)
+
+    def bits(self, count):
+        return self.next() >> (64 - count)
+
+    def below(self, limit):
+        return (self.next() * limit) >> 64
+
+    def uniform(self):
+        return (self.next() >> 11) / float(1 << 53)
+
+    def gauss(self):
+        u1 = 1.0 - self.uniform()
+        u2 = self.uniform()
+        return math.sqrt(-2.0 * math.log(u1)) * math.cos(2.0 * math.pi * u2)
+
+
+def sat8(value):
+    return max(-128, min(127, value))
+
+
+def channel(levels, alpha, sigma=0.0, rng=None, previous=(0, 0, 0, 0)):
+    """Samples of a sequence of level 4-tuples. The noise is rounded to the nearest integer."""
+    samples = []
+    previous = tuple(previous)
+    for current in levels:
+        symbol = []
+        for d in range(4):
+            noise = 0
+            if sigma > 0.0:
+                noise = math.floor(sigma * rng.gauss() + 0.5)
+            value = amplitude(current[d]) + (alpha[d] * amplitude(previous[d])) // 64 + noise
+            symbol.append(sat8(value))
+        samples.append(tuple(symbol))
+        previous = tuple(current)
+    return samples
+
+
+# beats
+
+def pack_samples(symbols):
+    word = 0
+    for k, samples in enumerate(symbols):
+        for d in range(4):
+            word |= (samples[d] & 0xFF) << (32 * k + 8 * d)
+    return word
+
+
+def unpack_samples(word):
+    symbols = []
+    for k in range(SYMBOLS_PER_BEAT):
+        symbol = []
+        for d in range(4):
+            byte = (word >> (32 * k + 8 * d)) & 0xFF
+            symbol.append(byte - 256 if byte & 0x80 else byte)
+        symbols.append(tuple(symbol))
+    return symbols
+
+
+def config_word(op, alpha=None, clip=None, address=None, entry=None):
+    word = (op & 0xF) << 92
+    if op == OP_ALPHA:
+        for d in range(4):
+            word |= (alpha[d] & 0x3F) << (6 * d)
+    elif op == OP_CLIP:
+        word |= clip & ((1 << BM_W) - 1)
+    elif op == OP_TABLE:
+        word |= ((address & 0xFF) << 32) | (entry & 0xFFFFFFFF)
+    return word
+
+
+class Cycle(NamedTuple):
+    rst_n: int
+    valid: int
+    cfg: int
+    data: int
+
+
+def data_word(symbols):
+    return Cycle(1, 1, 0, pack_samples(symbols))
+
+
+def idle_cycle():
+    return Cycle(1, 0, 0, 0)
+
+
+def reset_cycle():
+    return Cycle(0, 0, 0, 0)
+
+
+def config_cycle(op, **fields):
+    return Cycle(1, 1, 1, config_word(op, **fields))
+
+
+# pre-slicer
+
+def preslice_entries(samples, alpha, clip):
+    entries = [None] * 32
+    for d in range(4):
+        y = samples[d]
+        a = alpha[d]
+        for p in range(4):
+            z = y - ((a * (2 * p - 3)) >> 2)
+            for b in range(2):
+                n = 1 if z >= 32 * b - 16 else 0
+                m = min(abs(z - amplitude(b + 2 * n)), 63)
+                entries[8 * d + 4 * b + p] = (n, min((m * m) >> (9 - BM_W), clip))
+    return entries
+
+
+def pack_record(entries):
+    record = 0
+    for j, (n, dist) in enumerate(entries):
+        record |= ((n << BM_W) | dist) << (ENTRY_W * j)
+    return record
+
+
+def record_entries(record):
+    mask = (1 << BM_W) - 1
+    entries = []
+    for j in range(32):
+        value = (record >> (ENTRY_W * j)) & ((1 << ENTRY_W) - 1)
+        entries.append((value >> BM_W, value & mask))
+    return entries
+
+
+def preslice_record(samples, alpha, clip):
+    return pack_record(preslice_entries(samples, alpha, clip))
+
+
+# add-compare-select
+
+def less(x, y):
+    """Modular order of path metrics."""
+    return ((x - y) & PM_MASK) >= PM_HALF
+
+
+def select(candidates):
+    """Winner of four candidates: 0 against 1, 2 against 3, then the two winners."""
+    low = 1 if less(candidates[1], candidates[0]) else 0
+    high = 3 if less(candidates[3], candidates[2]) else 2
+    return high if less(candidates[high], candidates[low]) else low
+
+
+BRANCHES = [[branch(next_state, p) for p in range(4)] for next_state in range(8)]
+COSETS = [[coset_bits(s, 0), coset_bits(s, 1)] for s in range(8)]
+
+
+def acs_step(metrics, levels, entries):
+    """One step. metrics[8], levels[8] of 4-tuples, entries of the record (int or list)."""
+    if isinstance(entries, int):
+        entries = record_entries(entries)
+
+    # subset metrics of every survivor
+    branch_metric = {}
+    for state in range(8):
+        last = levels[state]
+        rows = [(entries[8 * d + last[d]], entries[8 * d + 4 + last[d]]) for d in range(4)]
+        for s in range(state & 1, 8, 2):
+            c0, c1 = COSETS[s]
+            d0 = rows[0][c0[0]][1] + rows[1][c0[1]][1] + rows[2][c0[2]][1] + rows[3][c0[3]][1]
+            d1 = rows[0][c1[0]][1] + rows[1][c1[1]][1] + rows[2][c1[2]][1] + rows[3][c1[3]][1]
+            chosen = 1 if d1 < d0 else 0
+            coset = c1 if chosen else c0
+            n = tuple(rows[d][coset[d]][0] for d in range(4))
+            branch_metric[state, s] = (d1 if chosen else d0, chosen, n, coset)
+
+    # compare and select per state
+    new_metrics = [0] * 8
+    new_levels = [None] * 8
+    word = 0
+    for next_state in range(8):
+        candidates = []
+        for predecessor, s in BRANCHES[next_state]:
+            candidates.append((metrics[predecessor] + branch_metric[predecessor, s][0]) & PM_MASK)
+        p = select(candidates)
+        predecessor, s = BRANCHES[next_state][p]
+        _, chosen, n, coset = branch_metric[predecessor, s]
+        index = (chosen << 4) | (n[3] << 3) | (n[2] << 2) | (n[1] << 1) | n[0]
+        new_metrics[next_state] = candidates[p]
+        new_levels[next_state] = tuple(2 * n[d] + coset[d] for d in range(4))
+        word |= ((index << 2) | p) << (7 * next_state)
+    return new_metrics, new_levels, word
+
+
+def best_state(metrics):
+    best = 0
+    for state in range(1, 8):
+        if less(metrics[state], metrics[best]):
+            best = state
+    return best
+
+
+def traceback(words, best, table=None):
+    if table is None:
+        table = REFERENCE_TABLE
+    points = [None] * len(words)
+    state = best
+    for step in range(len(words) - 1, -1, -1):
+        value = (words[step] >> (7 * state)) & 0x7F
+        p = value & 3
+        i = value >> 2
+        s = (((state & 3) ^ p) << 1) | (state >> 2)
+        entry = table[(s << 5) | i]
+        if entry is None:
+            raise ModelError("subset table entry 0x%02x read before it was written" % ((s << 5) | i))
+        points[step] = (s, i, entry & 0x7F)
+        state = (p << 1) | (state >> 2)
+    return points
+
+
+class AcsResult(NamedTuple):
+    decisions: list     # labels of the decided steps, in symbol order
+    words: list         # survivor word of every step
+    metrics: list       # path metrics after every step
+    best: int           # best state at the last step
+    points: list        # traceback (s, i, label) of every step
+
+
+def acs_window(records, warm, decided=None, table=None):
+    """One window: records in step order, warm = number of warm-up steps (16 or 0)."""
+    metrics = [0] * 8
+    levels = [(0, 0, 0, 0)] * 8
+    words = []
+    history = []
+    for record in records:
+        metrics, levels, word = acs_step(metrics, levels, record)
+        words.append(word)
+        history.append(metrics)
+    if not records:
+        return AcsResult([], [], [], 0, [])
+    best = best_state(metrics)
+    points = traceback(words, best, table)
+    if decided is None:
+        decided = max(0, min(len(records) - warm, BLOCK_SYMBOLS))
+    decisions = [label for _, _, label in points[warm:warm + decided]]
+    return AcsResult(decisions, words, history, best, points)
+
+
+REFERENCE_TABLE = reference_table()
+
+
+# windows and closing
+
+@dataclass
+class Window:
+    g: int
+    segment: int
+    stream: int
+    block: int
+    warm: int
+    alpha: tuple
+    clip: int
+    open_cycle: int
+    first_symbol: int
+    table: tuple
+    k: int = 0
+    arrivals: list = field(default_factory=list)
+    end_cycle: int = None
+    end_reason: str = None
+    first_decided_cycle: int = None
+    credit: int = None
+    decisions: list = None
+
+    @property
+    def lane(self):
+        return self.g % 4
+
+    @property
+    def slot(self):
+        return (self.g // 4) % 2
+
+    @property
+    def buffer_slot(self):
+        return (self.g // 4) % 4
+
+    @property
+    def last_symbol(self):
+        return BLOCK_SYMBOLS * self.block + BLOCK_SYMBOLS + TAIL_STEPS - 1
+
+    @property
+    def closed(self):
+        """Complete or closed, so that its decisions will come out."""
+        return self.end_reason in ("complete", "flush", "timeout", "credit")
+
+    @property
+    def decided(self):
+        return max(0, min(self.k - self.warm, BLOCK_SYMBOLS))
+
+    @property
+    def tail(self):
+        return max(0, self.k - self.warm - self.decided)
+
+
+@dataclass
+class Stream:
+    segment: int
+    index: int
+    beats: list = field(default_factory=list)      # cycle of every data beat
+    data: list = field(default_factory=list)       # in_data of every data beat
+    windows: list = field(default_factory=list)
+
+
+class Close(NamedTuple):
+    cycle: int
+    reason: str
+    segment: int
+    windows: tuple      # G of the windows closed
+
+
+@dataclass
+class Layout:
+    windows: list = field(default_factory=list)
+    streams: list = field(default_factory=list)
+    closes: list = field(default_factory=list)
+    segments: int = 1
+    table_writes: list = field(default_factory=list)   # (cycle, address, entry, changed)
+    table: tuple = (None,) * 256
+
+
+class _Segment:
+    def __init__(self, index, layout):
+        self.index = index
+        self.layout = layout
+        self.alpha = (0, 0, 0, 0)
+        self.clip = CLIP_RESET
+        self.g = 0
+        self.stream = None
+        self.open = []
+        self.idle = 0
+        self.streams = 0
+
+    def data(self, cycle, word):
+        if self.stream is None:
+            self.stream = Stream(self.index, self.streams)
+            self.streams += 1
+            self.layout.streams.append(self.stream)
+        stream = self.stream
+        base = SYMBOLS_PER_BEAT * len(stream.beats)
+        stream.beats.append(cycle)
+        stream.data.append(word)
+        started = set()
+        received = {}
+        for k in range(SYMBOLS_PER_BEAT):
+            j = base + k
+            if j == 0 or j % BLOCK_SYMBOLS == BLOCK_SYMBOLS - WARM_STEPS:
+                block = 0 if j == 0 else (j + WARM_STEPS) // BLOCK_SYMBOLS
+                window = Window(self.g, self.index, stream.index, block, 0 if j == 0 else WARM_STEPS,
+                                self.alpha, self.clip, cycle, j, self.layout.table)
+                self.g += 1
+                self.open.append(window)
+                stream.windows.append(window)
+                self.layout.windows.append(window)
+            for window in list(self.open):
+                window.k += 1
+                window.arrivals.append(cycle)
+                received[window.g] = received.get(window.g, 0) + 1
+                if j == BLOCK_SYMBOLS * window.block:
+                    window.first_decided_cycle = cycle
+                    window.credit = CREDIT_START
+                    started.add(window.g)
+                if j == window.last_symbol:
+                    window.end_cycle = cycle
+                    window.end_reason = "complete"
+                    self.open.remove(window)
+        self.idle = 0
+        for window in self.open:
+            if window.credit is not None and window.g not in started:
+                window.credit = min(CREDIT_MAX, window.credit - 1 + 2 * received.get(window.g, 0))
+        if any(w.credit is not None and w.credit <= 0 for w in self.open):
+            self.close(cycle, "credit")
+
+    def no_data(self, cycle):
+        if not self.open:
+            return
+        self.idle += 1
+        for window in self.open:
+            if window.credit is not None:
+                window.credit = min(CREDIT_MAX, window.credit - 1)
+        if self.idle >= FLUSH_GAP:
+            self.close(cycle, "timeout")
+        elif any(w.credit is not None and w.credit <= 0 for w in self.open):
+            self.close(cycle, "credit")
+
+    def close(self, cycle, reason):
+        for window in self.open:
+            window.end_cycle = cycle
+            window.end_reason = reason
+        if self.open or reason in ("flush", "timeout", "credit"):
+            self.layout.closes.append(Close(cycle, reason, self.index, tuple(w.g for w in self.open)))
+        self.open = []
+        self.stream = None
+        self.idle = 0
+
+    def config(self, cycle, word):
+        op = (word >> 92) & 0xF
+        if op == OP_ALPHA:
+            self.alpha = tuple((word >> (6 * d)) & 0x3F for d in range(4))
+        elif op == OP_CLIP:
+            self.clip = word & ((1 << BM_W) - 1)
+        elif op == OP_TABLE:
+            address = (word >> 32) & 0xFF
+            entry = word & 0xFFFFFFFF
+            changed = self.layout.table[address] != entry
+            if changed:
+                self.check_pending(cycle, address)
+                table = list(self.layout.table)
+                table[address] = entry
+                self.layout.table = tuple(table)
+            self.layout.table_writes.append((cycle, address, entry, changed))
+        if op == OP_FLUSH:
+            self.close(cycle, "flush")
+        else:
+            self.no_data(cycle)
+
+    def check_pending(self, cycle, address):
+        # the lanes may use either entry while a decision is pending
+        for window in reversed(self.layout.windows):
+            if window.segment != self.index:
+                break
+            if window.end_cycle is None or cycle - window.end_cycle <= PENDING_CYCLES:
+                raise ModelError("cycle %d: table entry 0x%02x changed while window G=%d is pending"
+                                 % (cycle, address, window.g))
+            if cycle - window.end_cycle > 2 * PENDING_CYCLES:
+                break
+
+    def end(self, cycle, reason):
+        for window in self.open:
+            window.end_cycle = cycle
+            window.end_reason = reason
+        self.open = []
+        self.stream = None
+
+
+def layout(cycles, table=None):
+    """Windows, closes and streams of a cycle stream. No arithmetic on samples."""
+    result = Layout()
+    if table is not None:
+        result.table = tuple(table)
+    segment = None
+    running = False
+    for cycle, (rst_n, valid, cfg, data) in enumerate(cycles):
+        if not rst_n:
+            if running:
+                segment.end(cycle, "reset")
+                result.segments += 1
+                running = False
+            segment = None
+            continue
+        if segment is None:
+            segment = _Segment(result.segments - 1, result)
+        running = True
+        if valid and not cfg:
+            segment.data(cycle, data)
+        elif valid:
+            segment.config(cycle, data)
+        else:
+            segment.no_data(cycle)
+    if segment is not None:
+        segment.end(len(cycles), "end")
+    return result
+
+
+# decisions
+
+@dataclass
+class Decoded:
+    layout: Layout
+    segments: list          # expected output beats per reset segment
+    beat_cycles: list       # input cycle of every expected beat, per segment
+    unfinished: list        # windows still open at the end of the cycles
+
+
+def window_records(window, stream):
+    records = []
+    for j in range(window.first_symbol, window.first_symbol + window.k):
+        samples = unpack_samples(stream.data[j // SYMBOLS_PER_BEAT])[j % SYMBOLS_PER_BEAT]
+        records.append(preslice_entries(samples, window.alpha, window.clip))
+    return records
+
+
+def decode(cycles, table=None):
+    lay = layout(cycles, table)
+    segments = [[] for _ in range(lay.segments)]
+    beat_cycles = [[] for _ in range(lay.segments)]
+    for stream in lay.streams:
+        for window in stream.windows:
+            if window.closed:
+                result = acs_window(window_records(window, stream), window.warm, window.decided, window.table)
+                window.decisions = result.decisions
+        by_block = {w.block: w for w in stream.windows}
+        finished = False
+        for index, cycle in enumerate(stream.beats):
+            j = SYMBOLS_PER_BEAT * index
+            window = by_block[j // BLOCK_SYMBOLS]
+            if not window.closed:
+                finished = True
+                continue
+            if finished:
+                raise ModelError("stream %d of segment %d has a decided beat after an undecided one"
+                                 % (stream.index, stream.segment))
+            offset = j - BLOCK_SYMBOLS * window.block
+            labels = window.decisions[offset:offset + SYMBOLS_PER_BEAT]
+            if len(labels) != SYMBOLS_PER_BEAT:
+                raise ModelError("window G=%d lacks decisions for symbol %d" % (window.g, j))
+            segments[stream.segment].append(labels[0] | (labels[1] << 7) | (labels[2] << 14))
+            beat_cycles[stream.segment].append(cycle)
+    unfinished = [w for w in lay.windows if w.end_reason == "end"]
+    return Decoded(lay, segments, beat_cycles, unfinished)
+
+
+def decode_stream(cycles, table=None):
+    return decode(cycles, table).segments
+
+
+# input rules and latency
+
+def input_rule_violations(cycles):
+    """Breaches of the plan's rules on the input stream, as messages."""
+    problems = []
+    low = 0
+    started = False
+    last_flush = None
+    last_data = None
+    last_table = None
+    last_change = None
+    for cycle, (rst_n, valid, cfg, data) in enumerate(cycles):
+        if not rst_n:
+            low += 1
+            if last_change is not None and cycle - last_change < 16 and low == 1:
+                problems.append("cycle %d: reset %d cycles after a table change" % (cycle, cycle - last_change))
+            last_flush = last_data = last_table = None
+            continue
+        if low:
+            if low < RESET_MIN:
+                problems.append("cycle %d: reset held %d cycles, under %d" % (cycle, low, RESET_MIN))
+            started = True
+        elif not started and cycle == 0:
+            problems.append("cycle 0: the stream does not begin with a reset")
+            started = True
+        low = 0
+        if not valid:
+            continue
+        if not cfg:
+            if last_flush is not None and cycle - last_flush < RESTART_GAP:
+                problems.append("cycle %d: data beat %d cycles after a flush beat" % (cycle, cycle - last_flush))
+            last_data = cycle
+            continue
+        op = (data >> 92) & 0xF
+        if op == OP_FLUSH:
+            last_flush = cycle
+        if op == OP_TABLE:
+            pending = last_data is not None and cycle - last_data <= PENDING_CYCLES
+            if pending and last_table is not None and cycle - last_table < TABLE_GAP:
+                problems.append("cycle %d: table beat %d cycles after the previous one with decisions pending"
+                                % (cycle, cycle - last_table))
+            last_table = cycle
+            last_change = cycle
+    return problems
+
+
+def latency_estimate(window):
+    """Worst latency of the window's decisions from the plan's stage budget.
+
+    A step starts no earlier than LANE_DELAY cycles after its symbol and two
+    cycles after the previous step, and the last one no earlier than the
+    close reaches the lane. The traceback takes 2 (k - W) + 4 cycles and the
+    output OUTPUT_DELAY more.
+    """
+    start = None
+    for arrival in window.arrivals:
+        ready = arrival + LANE_DELAY
+        start = ready if start is None else max(ready, start + 2)
+    if window.end_reason != "complete":
+        start = max(start, window.end_cycle + LANE_DELAY)
+    traceback_cycles = 2 * (window.k - window.warm) + 4
+    return start + traceback_cycles + OUTPUT_DELAY - window.first_decided_cycle
+
+
+def latency_bound(window):
+    """The plan's bound on the last step: E + 2 (k - W - 1) after the first decided symbol."""
+    return CREDIT_START + 2 * (window.k - window.warm - 1) + LANE_DELAY
+
+
+# files
+
+END_MARK = 1 << 99
+SEGMENT_MARK = 0x400000
+FILE_MARK = 0x800000
+
+
+def stim_word(cycle):
+    rst_n, valid, cfg, data = cycle
+    return ((rst_n & 1) << 98) | ((valid & 1) << 97) | ((cfg & 1) << 96) | (data & ((1 << 96) - 1))
+
+
+def write_stim(path, cycles):
+    with open(path, "w") as handle:
+        for cycle in cycles:
+            handle.write("%025x\n" % stim_word(cycle))
+        handle.write("%025x\n" % END_MARK)
+
+
+def read_stim(path):
+    cycles = []
+    with open(path) as handle:
+        for line in handle:
+            word = int(line, 16)
+            if word == END_MARK:
+                return cycles
+            cycles.append(Cycle((word >> 98) & 1, (word >> 97) & 1, (word >> 96) & 1, word & ((1 << 96) - 1)))
+    raise ModelError("%s has no end marker" % path)
+
+
+def write_exp(path, segments):
+    with open(path, "w") as handle:
+        for number, beats in enumerate(segments):
+            if number:
+                handle.write("%06x\n" % SEGMENT_MARK)
+            for beat in beats:
+                handle.write("%06x\n" % beat)
+        handle.write("%06x\n" % FILE_MARK)
+
+
+def read_exp(path):
+    segments = [[]]
+    with open(path) as handle:
+        for line in handle:
+            word = int(line, 16)
+            if word == FILE_MARK:
+                return segments
+            if word == SEGMENT_MARK:
+                segments.append([])
+            else:
+                segments[-1].append(word)
+    raise ModelError("%s has no end marker" % path)
