@@ -656,6 +656,7 @@ def input_rule_violations(cycles):
     last_data = None
     last_table = None
     last_change = None
+    written = {}
     for cycle, (rst_n, valid, cfg, data) in enumerate(cycles):
         if not rst_n:
             low += 1
@@ -687,7 +688,10 @@ def input_rule_violations(cycles):
                 problems.append("cycle %d: table beat %d cycles after the previous one with decisions pending"
                                 % (cycle, cycle - last_table))
             last_table = cycle
-            last_change = cycle
+            address = (data >> 32) & 0xFF
+            if written.get(address) != data & 0xFFFFFFFF:
+                last_change = cycle
+            written[address] = data & 0xFFFFFFFF
     return problems
 
 
