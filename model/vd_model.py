@@ -393,6 +393,7 @@ class Window:
     first_decided_cycle: int = None
     credit: int = None
     decisions: list = None
+    result: AcsResult = None
 
     @property
     def lane(self):
@@ -618,8 +619,8 @@ def decode(cycles, table=None):
     for stream in lay.streams:
         for window in stream.windows:
             if window.closed:
-                result = acs_window(window_records(window, stream), window.warm, window.decided, window.table)
-                window.decisions = result.decisions
+                window.result = acs_window(window_records(window, stream), window.warm, window.decided, window.table)
+                window.decisions = window.result.decisions
         by_block = {w.block: w for w in stream.windows}
         finished = False
         for index, cycle in enumerate(stream.beats):

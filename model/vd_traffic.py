@@ -13,8 +13,17 @@ class Schedule:
     def now(self):
         return len(self.cycles)
 
-    def reset(self, count=10):
-        self.cycles.extend([vd.reset_cycle()] * count)
+    def reset(self, count=10, beats=False):
+        if not beats:
+            self.cycles.extend([vd.reset_cycle()] * count)
+            return
+
+        # beats offered during reset, which must be ignored
+        for number in range(count):
+            if number % 3 == 2:
+                self.cycles.append(vd.Cycle(0, 1, 1, vd.config_word(vd.OP_ALPHA, alpha=(63, 63, 63, 63))))
+            else:
+                self.cycles.append(vd.Cycle(0, 1, 0, None))
 
     def idle(self, count=1):
         self.cycles.extend([vd.idle_cycle()] * count)
@@ -76,6 +85,17 @@ def transmit(cycles, rng, channel_alpha, sigma=0.0):
         if original.data is None and not original.rst_n:
             filled[cycle] = vd.Cycle(0, 1, 0, rng.bits(64) | (rng.bits(32) << 64))
     return filled, information
+
+
+def piecewise(changes):
+    """A channel parameter that takes each value from its cycle on: [(cycle, value), ...]."""
+    def value_at(cycle):
+        current = changes[0][1]
+        for start, value in changes:
+            if cycle >= start:
+                current = value
+        return current
+    return value_at
 
 
 def beat_decisions(beats):
