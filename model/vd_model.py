@@ -12,12 +12,15 @@ API (integers throughout, records and beats as Python ints):
   traceback(words, best, table) -> [(s, i, label)]  one point per step, in step order
   acs_window(records, warm, decided=None, table=None) -> AcsResult
       (decisions, words, metrics, best, points) of one window
-  layout(cycles) -> Layout                          windows, closes, streams, beats, no arithmetic
+  layout(cycles) -> Layout                          windows, closes and streams, no arithmetic on samples
+      Window: g, lane, slot, buffer_slot, block, warm, k, decided (D), alpha, clip,
+      open_cycle, end_cycle, end_reason (complete, flush, timeout, credit, reset, end)
   decode(cycles) -> Decoded                         layout plus decisions and output segments
   decode_stream(cycles) -> [[beat]]                 expected output beats, one list per reset segment
   input_rule_violations(cycles) -> [str]            the plan's rules on the input stream
   latency_estimate(window) -> int                   worst latency of the window from the plan's stage budget
-  Cycle(rst_n, valid, cfg, data), data_word(), config_word(), pack_samples(), unpack_samples()
+  Cycle(rst_n, valid, cfg, data), data_word(symbols), config_cycle(op, ...), idle_cycle(), reset_cycle()
+  config_word(op, ...), pack_samples(symbols), unpack_samples(word)
   read_stim(path), write_stim(path, cycles), read_exp(path), write_exp(path, segments)
 
 A cycle is the value of rst_n, in_valid, in_cfg and in_data at the input pins.
