@@ -21,10 +21,6 @@ module vd_merge (
   logic [3:0]           ready;
   logic [3:0][5:0]      beats;
 
-  logic [3:0][3:0][5:0] queue_beats;
-  logic [3:0][1:0]      queue_head;
-  logic [3:0][1:0]      queue_tail;
-  logic [3:0][2:0]      queue_count;
   logic [3:0]           queue_busy;
   logic [3:0]           head_valid;
   logic [3:0][5:0]      head_beats;
@@ -41,7 +37,8 @@ module vd_merge (
   logic [3:0]           pull;
   logic [1:0]           near_pull;
   logic [3:2]           far_pull;
-  logic [3:2][1:0]      far_pull_delay;
+  logic [3:2]           far_pull_middle;
+  logic [3:2]           far_pull_last;
   logic [20:0]          beat_data;
 
   // ready of lanes 2 and 3, one cycle to match the midway register
@@ -61,37 +58,38 @@ module vd_merge (
   assign beats = {far_beats, dec_beats[1:0]};
 
   // ready queues, with a bypass when empty
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      queue_busy[k] = queue_count[k] != 3'd0;
-      head_valid[k] = queue_busy[k] | ready[k];
-      head_beats[k] = queue_busy[k] ? queue_beats[k][queue_head[k]] : beats[k];
-      store[k] = ready[k] & (queue_busy[k] | ~pop[k]);
-    end
-  end
+  for (genvar k = 0; k < 4; k++) begin : g_queue
+    logic [3:0][5:0] entry;
+    logic [1:0]      head;
+    logic [1:0]      tail;
+    logic [2:0]      count;
+    logic            remove;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      queue_head <= '0;
-      queue_tail <= '0;
-      queue_count <= '0;
-    end else begin
-      for (int k = 0; k < 4; k++) begin
+    assign queue_busy[k] = count != 3'd0;
+    assign head_valid[k] = queue_busy[k] | ready[k];
+    assign head_beats[k] = queue_busy[k] ? entry[head] : beats[k];
+    assign store[k] = ready[k] & (queue_busy[k] | ~pop[k]);
+    assign remove = pop[k] & queue_busy[k];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        head <= 2'd0;
+        tail <= 2'd0;
+        count <= 3'd0;
+      end else begin
         if (store[k]) begin
-          queue_tail[k] <= queue_tail[k] + 2'd1;
+          tail <= tail + 2'd1;
         end
-        if (pop[k] & queue_busy[k]) begin
-          queue_head[k] <= queue_head[k] + 2'd1;
+        if (remove) begin
+          head <= head + 2'd1;
         end
-        queue_count[k] <= queue_count[k] + {2'd0, store[k]} - {2'd0, pop[k] & queue_busy[k]};
+        count <= count + {2'd0, store[k]} - {2'd0, remove};
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
+    always_ff @(posedge clk) begin
       if (store[k]) begin
-        queue_beats[k][queue_tail[k]] <= beats[k];
+        entry[tail] <= beats[k];
       end
     end
   end
@@ -125,7 +123,8 @@ module vd_merge (
       pull_left <= 6'd0;
       near_pull <= '0;
       far_pull <= '0;
-      far_pull_delay <= '0;
+      far_pull_middle <= '0;
+      far_pull_last <= '0;
     end else begin
       if (take) begin
         turn <= turn + 2'd1;
@@ -138,14 +137,13 @@ module vd_merge (
       end
       near_pull <= pull[1:0];
       far_pull <= pull[3:2];
-      for (int k = 2; k < 4; k++) begin
-        far_pull_delay[k] <= {far_pull_delay[k][0], far_pull[k]};
-      end
+      far_pull_middle <= far_pull;
+      far_pull_last <= far_pull_middle;
     end
   end
 
   // pulls of lanes 2 and 3, two more cycles for the midway registers out and back
-  assign dec_pull = {far_pull_delay[3][1], far_pull_delay[2][1], near_pull};
+  assign dec_pull = {far_pull_last, near_pull};
 
   // output registers
   always_comb begin

@@ -204,10 +204,17 @@ module merge_tb;
   // queue occupancy, to show that the burst case fills every queue
   int queue_peak[4];
 
+  int queue_now[4];
+
+  assign queue_now[0] = int'(dut.g_queue[0].count);
+  assign queue_now[1] = int'(dut.g_queue[1].count);
+  assign queue_now[2] = int'(dut.g_queue[2].count);
+  assign queue_now[3] = int'(dut.g_queue[3].count);
+
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      if (int'(dut.queue_count[k]) > queue_peak[k]) begin
-        queue_peak[k] = int'(dut.queue_count[k]);
+      if (queue_now[k] > queue_peak[k]) begin
+        queue_peak[k] = queue_now[k];
       end
     end
   end
