@@ -145,7 +145,7 @@ module ingress_tb;
     @(posedge clk);
     oldest = older;
     older = old;
-    old = '{rst_n: rst_n, valid: in_valid, cfg: in_cfg, data: in_data};
+    old = {rst_n, in_valid, in_cfg, in_data};
     cycle++;
     #2;
   endtask

@@ -367,7 +367,9 @@ module merge_tb;
       block_release[g] = base + ((g % 4 == 0) ? 300 : 0);
     end
     block_count = 64;
-    queue_peak = '{default: 0};
+    for (int k = 0; k < 4; k++) begin
+      queue_peak[k] = 0;
+    end
     wait_drained("burst", 6000);
     report("burst");
     $display("burst: queue peaks %0d %0d %0d %0d", queue_peak[0], queue_peak[1], queue_peak[2], queue_peak[3]);
