@@ -139,7 +139,7 @@ Unit               Function
 vd_ingress         input register, split of data and configuration
 vd_config          decoder of configuration beats
 vd_merge           block order, output register
-vd_reset           reset distribution, two stages to each partition
+vd_reset           west-edge reset register, one stage to every partition
 =================  ===============================================
 
 The merge takes blocks in order of ``G``, starting with lane 0 after reset.

@@ -216,13 +216,20 @@ beat, the writes, and then new data.
 Reset
 -----
 
-``rst_n`` is active low and synchronous. It must be held low for at least
-8 cycles, which covers the top's input register, the top's distribution and
-each partition's own two stages. While it is low, and in the cycles it takes
-to reach each unit, no beat is taken. The first beat sampled in the cycle
-after ``rst_n`` returns high is taken. Reset clears every window, the block
-counter, α, the clip level, the write queues and the merge. It does not clear
-the memories, whose contents are never read before they are written.
+``rst_n`` is active low and synchronous. The top registers it at the west
+edge and hands that register's output to every partition and top unit, and
+each partition registers it twice more before its own fan-out. The
+partitions therefore leave reset 3 cycles after the pin, in the cycle in
+which the first beat after reset reaches staging, so that beat is taken.
+Another stage in the top would make staging leave reset one cycle after
+that beat and lose it. ``rst_n`` must be held low for at least 8 cycles,
+which covers these 3 stages and the 5-cycle path of a beat already in flight
+from the pins to staging and from the lanes to the merge. While it is low,
+and in the cycles it takes to reach each unit, no beat is taken. The first
+beat sampled in the cycle after ``rst_n`` returns high is taken. Reset clears
+every window, the block counter, α, the clip level, the write queues and the
+merge. It does not clear the memories, whose contents are never read before
+they are written.
 
 Pipeline and latency
 ====================
