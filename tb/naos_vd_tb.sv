@@ -11,6 +11,7 @@ module naos_vd_tb;
 
   // limits and sizes of the specification
   localparam int LATENCY_LIMIT = 520;
+  localparam int FULL_RATE_LATENCY = 500;
   localparam int RESET_MIN = 8;
   localparam int FLUSH_GAP = 32;
   localparam int CREDIT_START = 40;
@@ -30,7 +31,6 @@ module naos_vd_tb;
     int cycle;
     int stream;
     int block;
-    bit full_rate;
   } beat_t;
 
   logic        clk;
@@ -100,12 +100,14 @@ module naos_vd_tb;
   int beats_out;
   int max_latency;
   int quiet;
+  int stream_latency [int];
+  int stream_gap [int];
+  bit stream_irregular [int];
 
   // streams and windows, as staging opens and closes them
   bit stream_open;
   int stream_id;
   int stream_beats;
-  bit stream_full;
   int last_data_cycle;
   int idle_cycles;
   int credit [4];
@@ -160,16 +162,14 @@ module naos_vd_tb;
       stream_id++;
       streams_total++;
       stream_beats = 0;
-      stream_full = 1'b1;
     end else if (last_data_cycle != cycle - 1) begin
-      stream_full = 1'b0;
+      stream_irregular[stream_id] = 1'b1;
       all_full = 1'b0;
     end
 
     beat.cycle = cycle;
     beat.stream = stream_id;
     beat.block = stream_beats / BLOCK_BEATS;
-    beat.full_rate = stream_full;
     pending.push_back(beat);
     segment_in++;
 
@@ -293,13 +293,15 @@ module naos_vd_tb;
       end
       if (latency > LATENCY_LIMIT) fail($sformatf("latency %0d of the data beat of cycle %0d is over %0d", latency, beat.cycle, LATENCY_LIMIT));
 
+      // Gaps between blocks are allowed unless the whole stream came at full rate, which is known later.
       if (have_last && beat.stream == last_beat.stream && cycle != last_out + 1) begin
         if (beat.block == last_beat.block) begin
           fail($sformatf("gap of %0d cycles inside block %0d of stream %0d", cycle - last_out - 1, beat.block, beat.stream));
-        end else if (beat.full_rate) begin
-          fail($sformatf("gap of %0d cycles before block %0d of stream %0d, which came at full rate", cycle - last_out - 1, beat.block, beat.stream));
+        end else if (!stream_gap.exists(beat.stream)) begin
+          stream_gap[beat.stream] = cycle;
         end
       end
+      if (!stream_latency.exists(beat.stream) || latency > stream_latency[beat.stream]) stream_latency[beat.stream] = latency;
 
       if (beats_out == 0) first_out = cycle;
       last_out = cycle;
@@ -334,6 +336,18 @@ module naos_vd_tb;
     end
     $display("segment %0d complete: %0d data beats in, %0d beats out; %0d streams, %0d windows in the run",
              segment, segment_in, segment_out, streams_total, windows_opened);
+    foreach (stream_gap[stream]) begin
+      if (!stream_irregular.exists(stream)) begin
+        fail($sformatf("stream %0d came at full rate, but its output stops before the block that starts in cycle %0d", stream, stream_gap[stream]));
+        return;
+      end
+    end
+    foreach (stream_latency[stream]) begin
+      if (!stream_irregular.exists(stream) && stream_latency[stream] > FULL_RATE_LATENCY) begin
+        fail($sformatf("stream %0d came at full rate, but has a latency of %0d, over %0d", stream, stream_latency[stream], FULL_RATE_LATENCY));
+        return;
+      end
+    end
     $display("FIGURE latency_cycles %0d", max_latency);
 
     if (test == "workload") begin
@@ -387,7 +401,9 @@ module naos_vd_tb;
     stream_open = 1'b0;
     stream_id = 0;
     stream_beats = 0;
-    stream_full = 1'b0;
+    stream_latency.delete();
+    stream_gap.delete();
+    stream_irregular.delete();
     last_data_cycle = 0;
     idle_cycles = 0;
     windows_opened = 0;
