@@ -1,0 +1,44 @@
+# Naos-VD build: model, synthesis, and the physical flow of flow/pnr.mk
+
+LEVELS := naos_vd vd_staging vd_lane
+BUILD := build
+BUILD_CACHE := /var/cache/naos-vd/build
+
+# Tool threads, pinned for every run
+THREADS ?= 4
+
+# Synthesis settings: clock period (ps) for ABC, and the Vt flavours, the
+# first of which gives the flops, ties and clock buffers
+CLOCK_PERIOD ?= 1111
+VT_LIST ?= RVT LVT SLVT
+
+export THREADS CLOCK_PERIOD VT_LIST
+export TMPDIR := /tmp
+
+RTL := $(sort $(wildcard rtl/*.sv))
+
+.PHONY: model synth $(addprefix synth-,$(LEVELS))
+
+# Reference model and test cases
+model:
+	python3 model/gen_cases.py
+
+# Build folder, a link into the cache
+$(BUILD):
+	mkdir -p $(BUILD_CACHE)
+	ln -sfn $(BUILD_CACHE) $(BUILD)
+
+# Synthesis
+synth: $(addprefix synth-,$(LEVELS))
+
+$(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/1_synth.v))
+
+$(BUILD)/%/1_synth.v: $(RTL) flow/synth.tcl flow/common.tcl | $(BUILD)
+	mkdir -p $(@D)
+	LEVEL=$* OUT=$(@D) yosys -q -l $(@D)/synth.log -c flow/synth.tcl
+	@grep -h "^$*:" $(@D)/1_synth.stat
+
+$(BUILD)/%/1_synth.stat: $(BUILD)/%/1_synth.v ;
+
+# Floorplan, grid, placement and abstracts
+-include flow/pnr.mk

@@ -1,0 +1,88 @@
+# ASAP7 views for every stage, read in place from the installed platform
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+
+# Threshold flavours
+# The first one gives the flops, tie cells and clock buffers.
+if {[info exists ::env(VT_LIST)] && [string trim $::env(VT_LIST)] ne ""} {
+  set vt_list $::env(VT_LIST)
+} else {
+  set vt_list {RVT LVT SLVT}
+}
+proc vt_suffix {flavour} {
+  return [string map {VT ""} $flavour]
+}
+set primary_suffix [vt_suffix [lindex $vt_list 0]]
+
+set flop_cell DFFHQNx1_ASAP7_75t_$primary_suffix
+set scan_flop_cell SDFHx1_ASAP7_75t_$primary_suffix
+set clock_gate_cell ICGx1_ASAP7_75t_$primary_suffix
+set tie_high_cell TIEHIx1_ASAP7_75t_$primary_suffix
+set tie_low_cell TIELOx1_ASAP7_75t_$primary_suffix
+set buffer_cell BUFx2_ASAP7_75t_$primary_suffix
+set port_driver_cell BUFx4_ASAP7_75t_R
+
+# Physical views
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach flavour $vt_list {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_[vt_suffix $flavour]_1x_220121a.lef
+}
+
+set macro_names {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64 fakeregfile_64x64}
+set macro_lefs {}
+set macro_libs {}
+foreach macro $macro_names {
+  lappend macro_lefs $platform_dir/lef/$macro.lef
+  lappend macro_libs $lib_dir/$macro.lib
+}
+
+# Corners
+# Each macro has a typical view only, so it is read at every corner and
+# carries its own derate in the constraints.
+set corners {SS TT FF}
+array set corner_role {SS slow TT typical FF fast}
+
+proc corner_libs {corner} {
+  global lib_dir vt_list
+  set libs {}
+  foreach flavour $vt_list {
+    lappend libs \
+      $lib_dir/asap7sc7p5t_AO_${flavour}_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz \
+      $lib_dir/asap7sc7p5t_OA_${flavour}_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib \
+      $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_${corner}_nldm_211120.lib.gz
+  }
+  return $libs
+}
+
+# Hardened partitions as the top reads them
+set block_names {vd_staging vd_lane}
+proc block_views {build corner} {
+  global block_names
+  set lefs {}
+  set libs {}
+  foreach block $block_names {
+    lappend lefs $build/$block/$block.lef
+    lappend libs $build/$block/${block}_$corner.lib
+  }
+  return [list $lefs $libs]
+}
+
+# Cells kept out
+# The platform bars the small xp cells to ease congestion. DFFHQx4 has no
+# scan twin, so every flop is mapped to DFFHQNx1 and swapped for SDFHx1.
+set dont_use_synth {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx2* DFFHQNx3* DFFL* DFFASRHQN* DHL* DLL*}
+
+# Placement and repair may also use the hold cells (HB1 to HB4), which give
+# about 36 ps each at FF where a BUFx2 gives 14.
+set dont_use_flow {*x1p*_ASAP7* INVxp*_ASAP7* NAND*xp*_ASAP7* NOR*xp*_ASAP7* A*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* MAJ*xp*_ASAP7* HAxp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*}
+
+# Tool threads
+if {[info exists ::env(THREADS)]} {
+  set threads $::env(THREADS)
+} else {
+  set threads 4
+}
