@@ -47,8 +47,10 @@ class Schedule:
         self.config(vd.OP_TABLE, address=address, entry=entry)
 
     def load_table(self, table):
-        for address, entry in enumerate(table):
-            self.table_write(address, entry)
+        # Highest address first: entry 255 is not zero, so a design that drops
+        # the first beat after reset fails from a zero start too.
+        for address in reversed(range(len(table))):
+            self.table_write(address, table[address])
 
     def idle_until(self, cycle):
         self.idle(max(0, cycle - self.now))
