@@ -1,0 +1,221 @@
+// Unit bench of the lane: model vectors in, released blocks pulled like the merge does
+`timescale 1ns / 1ps
+
+module vd_lane_tb;
+
+  localparam int MAX_CYCLES = 20000;
+  localparam int MAX_BLOCKS = 64;
+  localparam int MAX_BEATS = 4096;
+
+  logic         clk;
+  logic         rst_n;
+  logic         rec_valid;
+  logic         rec_slot;
+  logic         rec_first;
+  logic         rec_last;
+  logic         rec_warm;
+  logic         rec_align;
+  logic [191:0] rec_data;
+  logic         tbl_we;
+  logic [7:0]   tbl_addr;
+  logic [31:0]  tbl_data;
+  logic         dec_ready;
+  logic [5:0]   dec_beats;
+  logic         dec_pull;
+  logic         dec_valid;
+  logic [20:0]  dec_data;
+  logic [3:0]   scan_out;
+
+  vd_lane dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .rec_valid (rec_valid),
+    .rec_slot  (rec_slot),
+    .rec_first (rec_first),
+    .rec_last  (rec_last),
+    .rec_warm  (rec_warm),
+    .rec_align (rec_align),
+    .rec_data  (rec_data),
+    .tbl_we    (tbl_we),
+    .tbl_addr  (tbl_addr),
+    .tbl_data  (tbl_data),
+    .dec_ready (dec_ready),
+    .dec_beats (dec_beats),
+    .dec_pull  (dec_pull),
+    .dec_valid (dec_valid),
+    .dec_data  (dec_data),
+    .scan_en   (1'b0),
+    .scan_in   (4'b0),
+    .scan_out  (scan_out)
+  );
+
+  // vectors
+  logic [239:0] stim [MAX_CYCLES];
+  logic [20:0]  expected_beat [MAX_BEATS];
+  int           ready_cycle [MAX_BLOCKS];
+  int           block_beats [MAX_BLOCKS];
+  int           pull_delay [MAX_BLOCKS];
+  int           blocks;
+  int           cycles;
+  string        folder;
+
+  initial begin
+    int handle;
+    int count;
+    int ready;
+    int beats;
+    int delay;
+    int beat_count;
+    if (!$value$plusargs("dir=%s", folder)) begin
+      folder = "build/lane_dev/vectors";
+    end
+    handle = $fopen({folder, "/blocks.txt"}, "r");
+    if (handle == 0) begin
+      $display("BENCH FAIL: no vectors in %s", folder);
+      $finish;
+    end
+    count = $fscanf(handle, "%d\n", cycles);
+    blocks = 0;
+    beat_count = 0;
+    count = $fscanf(handle, "%d %d %d\n", ready, beats, delay);
+    while (count == 3) begin
+      ready_cycle[blocks] = ready;
+      block_beats[blocks] = beats;
+      pull_delay[blocks] = delay;
+      beat_count += beats;
+      blocks++;
+      count = $fscanf(handle, "%d %d %d\n", ready, beats, delay);
+    end
+    $readmemh({folder, "/stim.hex"}, stim, 0, cycles - 1);
+    $readmemh({folder, "/beats.hex"}, expected_beat, 0, beat_count - 1);
+    $fclose(handle);
+  end
+
+  // clock and inputs, changed at the falling edge
+  int cycle;
+
+  initial begin
+    clk = 1'b0;
+    forever begin
+      #0.5 clk = 1'b1;
+      #0.5 clk = 1'b0;
+    end
+  end
+
+  // checks
+  int errors;
+  int released;
+  int pulled_block;
+  int next_pull;
+  int pull_cycle [MAX_BEATS];
+  int pulls;
+  int pull_index;
+  int answered;
+  int late_ready;
+
+  initial begin
+    errors = 0;
+    released = 0;
+    pulls = 0;
+    pull_index = 0;
+    answered = 0;
+    next_pull = 0;
+    cycle = 0;
+    rst_n = 1'b0;
+    {rec_valid, rec_slot, rec_first, rec_last, rec_warm, rec_align} = '0;
+    rec_data = '0;
+    {tbl_we, tbl_addr, tbl_data} = '0;
+    dec_pull = 1'b0;
+    @(posedge clk);
+    wait (cycles > 0);
+    // a port cycle runs from one rising edge to the next; its outputs and
+    // inputs are handled at the falling edge inside it
+    forever begin
+      @(negedge clk);
+      cycle++;
+
+      // outputs of this cycle
+      if (dec_ready === 1'b1) begin
+        if (released >= blocks) begin
+          $display("cycle %0d: ready of an extra block", cycle);
+          errors++;
+        end else begin
+          if (cycle != ready_cycle[released]) begin
+            $display("cycle %0d: block %0d ready, expected at %0d", cycle, released, ready_cycle[released]);
+            errors++;
+          end
+          if (dec_beats != 6'(block_beats[released])) begin
+            $display("cycle %0d: block %0d has %0d beats, expected %0d", cycle, released, dec_beats, block_beats[released]);
+            errors++;
+          end
+          // the merge pulls one block at a time, in consecutive cycles
+          next_pull = (cycle + pull_delay[released] > next_pull) ? cycle + pull_delay[released] : next_pull;
+          for (int j = 0; j < block_beats[released]; j++) begin
+            pull_cycle[pulls] = next_pull;
+            pulls++;
+            next_pull++;
+          end
+          released++;
+        end
+      end else if (dec_ready !== 1'b0 && cycle > 12) begin
+        $display("cycle %0d: dec_ready unknown", cycle);
+        errors++;
+      end
+
+      if (dec_valid === 1'b1) begin
+        if (answered >= pulls || cycle != pull_cycle[answered] + 3) begin
+          $display("cycle %0d: beat without a pull 3 cycles before", cycle);
+          errors++;
+        end else if (dec_data !== expected_beat[answered]) begin
+          $display("cycle %0d: beat %0d is %06x, expected %06x", cycle, answered, dec_data, expected_beat[answered]);
+          errors++;
+        end
+        answered++;
+      end else if (dec_valid !== 1'b0 && cycle > 12) begin
+        $display("cycle %0d: dec_valid unknown", cycle);
+        errors++;
+      end else if (answered < pulls && cycle == pull_cycle[answered] + 3) begin
+        $display("cycle %0d: no beat for the pull of cycle %0d", cycle, pull_cycle[answered]);
+        errors++;
+        answered++;
+      end
+
+      if (cycle >= cycles) begin
+        if (released != blocks) begin
+          $display("%0d of %0d blocks released", released, blocks);
+          errors++;
+        end
+        if (answered != pulls) begin
+          $display("%0d of %0d beats answered", answered, pulls);
+          errors++;
+        end
+        $display("FIGURE cycles %0d", cycle);
+        $display("blocks %0d beats %0d errors %0d", released, answered, errors);
+        if (errors == 0) begin
+          $display("BENCH PASS");
+        end else begin
+          $display("BENCH FAIL");
+        end
+        $finish;
+      end
+
+      // inputs of this cycle
+      rst_n = stim[cycle][239];
+      {rec_valid, rec_slot, rec_first, rec_last, rec_warm, rec_align} = stim[cycle][238:233];
+      rec_data = stim[cycle][232:41];
+      {tbl_we, tbl_addr, tbl_data} = stim[cycle][40:0];
+      dec_pull = pull_index < pulls && pull_cycle[pull_index] == cycle;
+      if (dec_pull) begin
+        pull_index++;
+      end
+    end
+  end
+
+  // watchdog
+  initial begin
+    #(MAX_CYCLES * 1.0 + 100);
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+endmodule
