@@ -30,6 +30,17 @@ if {$level eq "naos_vd"} {
 read_slang --threads $threads --ignore-assertions --top $level {*}$boxes {*}$sources
 hierarchy -check -top $level
 
+# The front end hands a boxed instance its module's generate variables as
+# parameters. A hardened partition takes none, so they are removed.
+if {$level eq "naos_vd"} {
+  foreach block $block_names {
+    set dump [tee -q -s result.string dump t:$block]
+    foreach {match name} [regexp -all -inline {parameter \\(\S+)} $dump] {
+      setparam -unset $name t:$block
+    }
+  }
+}
+
 # Generic synthesis
 # No adder map: ABC maps the arithmetic from gates, which was faster than
 # the kit's full and half adders on ASAP7.
@@ -57,12 +68,47 @@ puts $handle "set_driving_cell $buffer_cell"
 puts $handle "set_load 3.9"
 close $handle
 
+# ABC's view of the flavours
+# Each flavour has the same cell areas, so ABC would choose among them at
+# random wherever delay allows. In its own copies of the views the faster
+# flavours cost more area, so that it spends them only where delay needs
+# them and the SLVT share stays well under its limit.
+array set area_cost {RVT 1.0 LVT 1.2 SLVT 1.6}
+set abc_libs {}
+foreach lib [corner_libs SS] {
+  regexp {_(R|L|SL)VT_} $lib -> flavour
+  set cost $area_cost(${flavour}VT)
+  if {$cost == 1.0} {
+    lappend abc_libs -liberty $lib
+    continue
+  }
+  set handle [open $lib rb]
+  if {[file extension $lib] eq ".gz"} {
+    zlib push gunzip $handle
+  }
+  set text [read $handle]
+  close $handle
+  set costed ""
+  set start 0
+  foreach {match head value} [regexp -all -inline -indices {(\n\s*area\s*:\s*)([0-9.eE+-]+)} $text] {
+    append costed [string range $text $start [lindex $value 0]-1]
+    append costed [expr {$cost * [string range $text {*}$value]}]
+    set start [expr {[lindex $value 1] + 1}]
+  }
+  append costed [string range $text $start end]
+  set copy $out/abc_[file rootname [file tail [file rootname $lib]]].lib
+  set handle [open $copy w]
+  puts -nonewline $handle $costed
+  close $handle
+  lappend abc_libs -liberty $copy
+}
+
 set liberties {}
 foreach lib [corner_libs SS] {
   lappend liberties -liberty $lib
 }
 setundef -zero
-abc -D $period -constr $constraints {*}$liberties {*}$dont_use \
+abc -D $period -constr $constraints {*}$abc_libs {*}$dont_use \
   -script "+strash;&get,-n;&st;&dch;&nf,-D,$period;&st;&syn2;&if,-g,-K,6;&synch2;&nf,-D,$period;&put;buffer,-c;topo;stime,-c;upsize,-c;dnsize,-c"
 opt_clean -purge
 
