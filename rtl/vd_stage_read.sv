@@ -1,12 +1,10 @@
-// Record scheduler of one lane: issues one step per slot turn and reads its word.
-// Slot s owns window entries {0 or 1, s} and works through them in turn, issuing
-// only in cycles whose phase is s. Step j waits until symbol j is written and its
-// successor is written or the window is done, so that the last flag is known.
-// The counts cover words written up to the last cycle, and the read address
-// leaves without a register, so a word is read one cycle after it is written.
-// A window without warm-up starts a cycle later than it could, which puts its
-// first record on the grid of a warm-up window, whose second symbol comes a
-// beat after its first.
+// Record scheduler of one lane: slot s works through window entries {0 or 1, s}
+// in turn and issues one step in each cycle of phase s. Step j waits until
+// symbol j is written and its successor is written or the window done, so that
+// the last flag is known. The read address leaves without a register, so a word
+// is read one cycle after its write at the earliest. A window without warm-up
+// starts a cycle late, which puts its first record on the grid of a warm-up
+// window, whose second symbol comes a beat after its first.
 module vd_stage_read
   import vd_pkg::*;
 (
@@ -31,8 +29,7 @@ module vd_stage_read
   output logic                   step_last,
   output logic                   step_warm,
   output logic                   step_align,
-  output logic                   step_buffer,
-  output logic                   step_half,
+  output logic [3:0]             step_pick,
   output logic [23:0]            step_alpha,
   output logic [BM_W-1:0]        step_clip
 );
@@ -40,6 +37,7 @@ module vd_stage_read
   // slot state
   logic [1:0]      upper;
   logic [1:0][6:0] step;
+  logic [1:0][7:0] ahead;
   logic [1:0]      seen;
   logic [1:0]      pending;
 
@@ -52,32 +50,33 @@ module vd_stage_read
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_slot
     logic [7:0] count;
-    logic [7:0] next;
     logic       done;
 
     assign region[slot] = {upper[slot], 1'(slot)};
     assign count = win_count[region[slot]];
     assign done = win_done[region[slot]];
     assign warm[slot] = win_warm[region[slot]];
-    assign next = {1'b0, step[slot]} + 8'd1;
 
+    // ahead is j + 1, kept beside j to spare the compare an incrementer
     // symbol j written, and j+1 written or the window done
-    assign data_ok[slot] = win_live[region[slot]] & ((count > next) | (done & (count == next)));
+    assign data_ok[slot] = win_live[region[slot]] & ((count > ahead[slot]) | (done & (count == ahead[slot])));
     assign ready[slot] = data_ok[slot] & ((step[slot] != 7'd0) | warm[slot] | seen[slot]);
-    assign last[slot] = done & (count == next);
+    assign last[slot] = done & (count == ahead[slot]);
     assign issue[slot] = ready[slot] & (phase == 1'(slot));
 
     always_ff @(posedge clk) begin
       if (reset) begin
         upper[slot] <= 1'b0;
         step[slot] <= '0;
+        ahead[slot] <= 8'd1;
         seen[slot] <= 1'b0;
         pending[slot] <= 1'b0;
       end else begin
         seen[slot] <= data_ok[slot] & (step[slot] == 7'd0) & ~issue[slot];
         pending[slot] <= ready[slot] & ~issue[slot];
         if (issue[slot]) begin
-          step[slot] <= last[slot] ? 7'd0 : next[6:0];
+          step[slot] <= last[slot] ? 7'd0 : ahead[slot][6:0];
+          ahead[slot] <= last[slot] ? 8'd1 : ahead[slot] + 8'd1;
         end
         if (issue[slot] & last[slot]) begin
           upper[slot] <= ~upper[slot];
@@ -119,8 +118,7 @@ module vd_stage_read
     step_last <= last[phase];
     step_warm <= warm[phase];
     step_align <= ~pending[phase];
-    step_buffer <= current[1];
-    step_half <= current[0];
+    step_pick <= 4'b0001 << current[1:0];
     step_alpha <= win_alpha[region[phase]];
     step_clip <= win_clip[region[phase]];
   end

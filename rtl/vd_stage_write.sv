@@ -1,11 +1,9 @@
-// Input side of staging: cuts the sample stream into windows and writes them.
-// Three symbols arrive per beat and are packed two to a 64-bit word, the even
-// symbol in the low half. Every word goes to the newest window and, while two
-// windows overlap, to the older one too, which always sits in another lane.
-// Words are written from the input register in the cycle after the ports. The
-// module keeps the block counter, opens and closes windows, and holds for each
-// window (entry G mod 16) what the readers need: symbols written, warm-up, done
-// (complete or closed), and the alpha and clip level it was opened with.
+// Input side of staging: packs the samples two symbols to a 64-bit word, the
+// even one low, and writes each window's words to its lane's buffers straight
+// from the input register. While two windows overlap every word goes to both,
+// and they always sit in different lanes. The module keeps the block counter,
+// opens and closes windows, and holds for each window entry (G mod 16) what the
+// readers need: symbols written, warm-up, done, and the window's alpha and clip.
 module vd_stage_write
   import vd_pkg::*;
 (
@@ -95,6 +93,7 @@ module vd_stage_write
   logic         at_open;
   logic         at_last;
   logic         at_first;
+  logic         word0_buffer;
   logic [3:0]   block_count;
   logic [5:0]   idle_count;
   logic         idle_close;
@@ -102,8 +101,8 @@ module vd_stage_write
   logic         new_credit_on;
   logic [8:0]   new_credit;
   logic [8:0]   old_credit;
-  logic [5:0]   new_word;
-  logic [5:0]   old_word;
+  logic [7:0]   new_count;
+  logic [7:0]   old_count;
 
   logic start;
   logic advance;
@@ -128,7 +127,6 @@ module vd_stage_write
   logic [31:0] pending;
   logic [63:0] word0;
   logic [63:0] word1;
-  logic        word0_buffer;
   logic        put0;
   logic        put1;
   logic        half0;
@@ -136,7 +134,6 @@ module vd_stage_write
   assign odd = beat_index[0];
   assign word0 = odd ? {beat_data[31:0], pending} : beat_data[63:0];
   assign word1 = beat_data[95:32];
-  assign word0_buffer = beat_index[1] ^ beat_index[0];
 
   // A close with a symbol pending writes it as a half word, so that no word
   // ever holds symbols of two streams.
@@ -172,21 +169,25 @@ module vd_stage_write
 
   // Word j of a window goes to buffer j mod 2 at row j div 2, so with an odd
   // first word the even buffer takes the following word, one row further on.
+  logic [7:0]      new_base;
   logic [5:0]      new_first;
+  logic [5:0]      old_first;
   logic [1:0]      new_wen;
   logic [1:0]      old_wen;
   logic [1:0][6:0] new_waddr;
   logic [1:0][6:0] old_waddr;
 
-  assign new_first = start ? 6'd0 : new_word;
+  assign new_base = start ? 8'd0 : new_count;
+  assign new_first = new_base[6:1];
+  assign old_first = old_count[6:1];
   assign new_wen[0] = word0_buffer ? put1 : put0;
   assign new_wen[1] = word0_buffer ? put0 : put1;
   assign old_wen[0] = overlap & (word0_buffer ? old_put1 : put0);
   assign old_wen[1] = overlap & (word0_buffer ? put0 : old_put1);
   assign new_waddr[0] = {new_block[3:2], new_first[5:1] + 5'(new_first[0])};
   assign new_waddr[1] = {new_block[3:2], new_first[5:1]};
-  assign old_waddr[0] = {old_block[3:2], old_word[5:1] + 5'(old_word[0])};
-  assign old_waddr[1] = {old_block[3:2], old_word[5:1]};
+  assign old_waddr[0] = {old_block[3:2], old_first[5:1] + 5'(old_first[0])};
+  assign old_waddr[1] = {old_block[3:2], old_first[5:1]};
 
   // Buffer writes leave straight from the input register, so that a word is
   // written in the cycle after its last symbol reaches the ports.
@@ -226,7 +227,8 @@ module vd_stage_write
     end
   end
 
-  // beat position in the block, with its three landmarks decoded ahead
+  // Beat position in the block, with its landmarks and the buffer of the first
+  // word decoded ahead. A stream's first word always goes to buffer 0.
   logic [4:0] beat_next;
 
   always_comb begin
@@ -243,6 +245,7 @@ module vd_stage_write
     at_open <= beat_next == 5'(OPEN_BEAT);
     at_last <= beat_next == 5'(LAST_BEAT);
     at_first <= beat_next == 5'd0;
+    word0_buffer <= beat_next[1] ^ beat_next[0];
   end
 
   // Entry of the newest window, one-hot beside the counter for quick decodes.
@@ -323,15 +326,17 @@ module vd_stage_write
     end
   end
 
-  // word counts of the two live windows
+  // Symbols written to the two live windows, counted here once and copied
+  // into their entries.
+  logic [7:0] new_total;
+  logic [7:0] old_total;
+
+  assign new_total = new_base + new_gain;
+  assign old_total = old_count + old_gain;
+
   always_ff @(posedge clk) begin
-    if (grow) begin
-      new_word <= '0;
-      old_word <= new_word + 6'(put0);
-    end else begin
-      new_word <= new_first + 6'(put0) + 6'(put1);
-      old_word <= old_word + 6'(put0) + 6'(old_put1);
-    end
+    new_count <= grow ? 8'd0 : new_total;
+    old_count <= grow ? new_total : old_total;
   end
 
   // window entries, G mod 16
@@ -344,7 +349,6 @@ module vd_stage_write
     logic done_next;
     logic warm;
     logic [7:0] count;
-    logic [7:0] count_next;
     logic [23:0] alpha;
     logic [BM_W-1:0] clip;
 
@@ -364,18 +368,18 @@ module vd_stage_write
 
     assign done_next = ~opening & (done | ((is_new | is_old) & close) | (is_old & finish));
 
-    always_comb begin
-      count_next = opening ? 8'd0 : count;
-      if (is_new) begin
-        count_next = count_next + new_gain;
-      end else if (is_old) begin
-        count_next = count_next + old_gain;
-      end
+    always_ff @(posedge clk) begin
+      done <= done_next;
     end
 
     always_ff @(posedge clk) begin
-      done <= done_next;
-      count <= count_next;
+      if (is_new) begin
+        count <= new_total;
+      end else if (opening) begin
+        count <= 8'd0;
+      end else if (is_old) begin
+        count <= old_total;
+      end
     end
 
     always_ff @(posedge clk) begin

@@ -148,8 +148,7 @@ module vd_staging
     logic                  step_last;
     logic                  step_warm;
     logic                  step_align;
-    logic                  step_buffer;
-    logic                  step_half;
+    logic [3:0]            step_pick;
     logic [23:0]           step_alpha;
     logic [BM_W-1:0]       step_clip;
 
@@ -182,8 +181,7 @@ module vd_staging
       .step_last   (step_last),
       .step_warm   (step_warm),
       .step_align  (step_align),
-      .step_buffer (step_buffer),
-      .step_half   (step_half),
+      .step_pick   (step_pick),
       .step_alpha  (step_alpha),
       .step_clip   (step_clip)
     );
@@ -198,8 +196,7 @@ module vd_staging
       .step_last   (step_last),
       .step_warm   (step_warm),
       .step_align  (step_align),
-      .step_buffer (step_buffer),
-      .step_half   (step_half),
+      .step_pick   (step_pick),
       .step_alpha  (step_alpha),
       .step_clip   (step_clip),
       .rec_valid   (rec_valid[lane]),
