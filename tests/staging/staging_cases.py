@@ -27,6 +27,7 @@ DRAIN = 700          # idle cycles after a case, so that every window is read ou
 SETTLE = 600         # cycles a closed window needs, at most, to be read out
 FIRST_RECORD = 7     # staging budget from the beat of symbol 0 to the first record
 GRID = 7             # first record plus align, from that beat
+RECORD_DELAY = 3     # issue of a step to its record at the ports
 
 
 # cases at the pins
@@ -191,6 +192,18 @@ def case_restart(rng):
     return s
 
 
+def case_dense(rng):
+    """Short streams restarted as soon as allowed, the fastest reuse of window entries."""
+    s = traffic.Schedule()
+    s.reset(10)
+    for length in [27, 37, 27, 59, 26, 37] * 8:
+        s.data(length)
+        s.flush()
+        s.idle(vd.RESTART_GAP - 1)
+    s.idle(10)
+    return s
+
+
 def case_reset(rng):
     s = traffic.Schedule()
     s.reset(10)
@@ -249,6 +262,7 @@ CASES = {
     "credit": case_credit,
     "stopblock": case_stopblock,
     "restart": case_restart,
+    "dense": case_dense,
     "reset": case_reset,
     "random": case_random,
     "channel": case_channel,
@@ -386,6 +400,7 @@ def check(directory, name):
         errors.append("bench found %d reset segments, model %d" % (len(bounds), lay.segments))
 
     checked_latency = []
+    last_issue = {}
     grid_misses = 0
     windows_seen = 0
     for segment, (start, stop) in enumerate(bounds):
@@ -459,9 +474,23 @@ def check(directory, name):
                                 errors.append("%s: first record plus align at %d, not %d"
                                               % (label, first.cycle + first.align - t0, GRID))
                         previous_last = got[-1].cycle
+                        last_issue[segment, window.g] = got[-1].cycle - RECORD_DELAY
                 if position != len(observed):
                     errors.append("segment %d lane %d slot %d: %d records beyond the expected windows"
                                   % (segment, lane, slot, len(observed) - position))
+
+    # A window entry is reused 16 windows later. The read-out of the old
+    # window must be over when the new one opens, or its words are overwritten.
+    reuse_margin = None
+    for window in lay.windows:
+        older = last_issue.get((window.segment, window.g - 16))
+        if older is None:
+            continue
+        margin = window.open_cycle + BEAT_DELAY + 1 - older
+        reuse_margin = margin if reuse_margin is None else min(reuse_margin, margin)
+        if margin < 1:
+            errors.append("segment %d G=%d opens %d cycles after the last read of G=%d"
+                          % (window.segment, window.g, margin, window.g - 16))
 
     reasons = {}
     for close in lay.closes:
@@ -475,6 +504,8 @@ def check(directory, name):
         " ".join("%s=%d" % item for item in sorted(reasons.items())) or "none",
         ("%d..%d over %d windows" % (min(checked_latency), max(checked_latency), len(checked_latency)))
         if checked_latency else "not measured")
+    if reuse_margin is not None:
+        summary += ", entry reuse margin %d" % reuse_margin
     for error in errors[:20]:
         print("ERROR " + name + ": " + error)
     print(("PASS " if not errors else "FAIL ") + summary)
