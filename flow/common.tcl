@@ -76,9 +76,12 @@ proc block_views {build corner} {
 # scan twin, so every flop is mapped to DFFHQNx1 and swapped for SDFHx1.
 set dont_use_synth {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx2* DFFHQNx3* DFFL* DFFASRHQN* DHL* DLL*}
 
-# Placement and repair may also use the hold cells (HB1 to HB4), which give
-# about 36 ps each at FF where a BUFx2 gives 14.
-set dont_use_flow {*x1p*_ASAP7* INVxp*_ASAP7* NAND*xp*_ASAP7* NOR*xp*_ASAP7* A*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* MAJ*xp*_ASAP7* HAxp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*}
+# Placement and repair keep the same bar. The hold cells (HB1 to HB4) are
+# among the xp cells and stay barred there, because the resizer would take
+# them as port and repair buffers. They are freed for hold repair alone,
+# where one HB4 gives about 36 ps at FF against 14 for a BUFx2.
+set dont_use_flow {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*}
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # Tool threads
 if {[info exists ::env(THREADS)]} {
