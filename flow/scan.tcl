@@ -169,7 +169,8 @@ proc scan_stitch {order_file} {
   # Orders, backwards from the last flop
   set handle [open $order_file w]
   puts $handle "# chain K scan_in scan_out LENGTH, then K POSITION INSTANCE from scan_in to scan_out"
-  puts $handle "# SDFHx1 has QN only: every flop inverts, so the bit at position P has gone through P inversions"
+  puts $handle "# SDFHx1 has QN only and every flop inverts: QN at position P carries the scan_in bit inverted P times,"
+  puts $handle "# so the register holds the bit at odd positions and its inverse at even ones, and scan_out inverts on odd lengths"
   foreach k $chains {
     set order [list $last($k)]
     set left $strip($k)
