@@ -2,8 +2,6 @@
 
 LEVELS := naos_vd vd_staging vd_lane
 BUILD := build
-BUILD_CACHE := /var/cache/naos-vd/build
-
 # Tool threads, pinned for every run
 THREADS ?= 4
 
@@ -24,9 +22,10 @@ model:
 	python3 model/gen_cases.py
 
 # Build folder, a link into the cache
+# A fresh checkout builds into a plain folder, so CI and releases start
+# empty. A work area may make build a link to a cache folder by hand.
 $(BUILD):
-	mkdir -p $(BUILD_CACHE)
-	ln -sfn $(BUILD_CACHE) $(BUILD)
+	mkdir -p $(BUILD)
 
 # Synthesis
 synth: $(addprefix synth-,$(LEVELS))

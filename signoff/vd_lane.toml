@@ -33,3 +33,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after placement"
+
+# Crossing budget: 1111 ps split as 250 ps for the sender's register and
+# output, 611 ps for the top's wire, 250 ps for the receiver's input register
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.861]
+output_ns = [0.0, 0.861]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
