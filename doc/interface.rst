@@ -5,8 +5,8 @@ Naos-VD interface
 Every level has one clock, ``clk``, rising edge, and one synchronous
 active-low reset, ``rst_n``. Every port between partitions is registered at
 both ends, so a signal driven from a register in cycle ``t`` is registered by
-the receiver at the end of cycle ``t``. ``BM_W`` is 5 and ``R_W = 32 (BM_W +
-1) = 192``.
+the receiver at the end of cycle ``t``. ``BM_W`` is 6 and ``R_W = 32 (BM_W +
+1) = 224``.
 
 naos_vd
 =======
@@ -46,14 +46,14 @@ smp_flush          in   1      a close from the top (flush beat)
 smp_data           in   96     three samples, as ``in_data``
 cfg_load           in   1      load ``cfg_alpha`` and ``cfg_clip``
 cfg_alpha          in   24     ``a_d`` in ``[6d+5:6d]``
-cfg_clip           in   5      clip level
+cfg_clip           in   6      clip level
 recK_valid         out  1      a record for lane K (K = 0..3)
 recK_slot          out  1      the slot of the record
 recK_first         out  1      the first step of a window
 recK_last          out  1      the last step of a window
 recK_warm          out  1      with first: the window has 16 warm-up steps
 recK_align         out  1      with first: delay the block's ready by a cycle
-recK_data          out  192    the record
+recK_data          out  224    the record
 scan_en            in   1
 scan_in            in   4
 scan_out           out  4
@@ -77,7 +77,7 @@ rec_first          in   1      first step of a window
 rec_last           in   1      last step of a window
 rec_warm           in   1      window with warm-up
 rec_align          in   1      ready one cycle later
-rec_data           in   192    the record
+rec_data           in   224    the record
 tbl_we             in   1      a subset table write
 tbl_addr           in   8      its address ``{s, i}``
 tbl_data           in   32     its entry

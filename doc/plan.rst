@@ -11,7 +11,9 @@ are in the interface specification, Naos-VD interface. The reference model
 implements the function below bit for bit.
 
 The single sizing parameter is ``BM_W``, the branch-metric width, set in
-``vd_pkg``. Figures below are given for the chosen ``BM_W = 5``.
+``vd_pkg``. It was set to 6 after trial synthesis, which brought the cell counts nearest
+their planned sizes (the record of that trial is in runs/). Figures below are
+given for ``BM_W = 6``.
 
 Function
 ========
@@ -85,8 +87,9 @@ window's α and clip level are used. With integer arithmetic:
 
 Entry ``j = 8d + 4b + p`` of the record holds ``{n, dist}`` in bits
 ``[(BM_W+1) j + BM_W : (BM_W+1) j]``, with ``n`` on top. The record has
-``32 (BM_W + 1)`` bits, 192 at ``BM_W = 5``. The cap of 63 on ``|e|`` never
-changes ``dist``, because ``63² >> 4`` exceeds every clip level.
+``32 (BM_W + 1)`` bits, 224 at ``BM_W = 6``. The cap of 63 on ``|e|`` never
+changes ``dist``, because ``63² >> (9 - BM_W)`` exceeds every clip level for
+``BM_W`` from 4 to 6.
 
 Add-compare-select
 ------------------
@@ -117,8 +120,8 @@ State ``σ'`` occupies bits ``[7σ'+6:7σ']`` of the 64-bit survivor word, the
 predecessor in the low two bits. Bits ``[63:56]` are 0.
 
 The metric spread is at most two steps of the largest branch metric,
-``8 (2^BM_W - 1)``, and candidates spread by one more branch metric, 372 at
-``BM_W = 5``, under ``2^(W-1) = 512``. So the modular order is exact.
+``8 (2^BM_W - 1)``, and candidates spread by one more branch metric, 756 at
+``BM_W = 6``, under ``2^(W-1) = 1024``. So the modular order is exact.
 
 Traceback
 ---------
@@ -277,8 +280,8 @@ input column, lane 0 and lane 1 (both mirrored, MY), staging, lane 2 and
 lane 3 (R0) and the merge column. Lanes 1 and 2 take their records straight
 from staging's edges across a 2 um gap. Records for lanes 0 and 3 run in the
 10 um corridors along the north and south edges over lanes 1 and 2, and enter
-through 8 um channels. Over lane 1 the corridors carry about 391 signals at
-``BM_W = 5``, so each corridor is budgeted at about 215 signals on M4 and M6
+through 8 um channels. Over lane 1 the corridors carry about 423 signals at
+``BM_W = 6``, so each corridor is budgeted at about 215 signals on M4 and M6
 (364 tracks, under 60%). Every crossing is registered at both ends. The
 decisions of lanes 0 and 1 travel over 300 um to the merge and get a
 register midway.

@@ -48,11 +48,11 @@ def slow_entry(y, a, b, p, clip):
         if best is None or error < best[0] or (error == best[0] and level > best[1]):
             best = (error, level)
     error, level = best
-    return (level >> 1, min((error * error) // 16, clip))
+    return (level >> 1, min((error * error) >> (9 - vd.BM_W), clip))
 
 
 def check_preslicer():
-    for clip in (0, 1, 7, 31):
+    for clip in (0, 1, 7, (1 << vd.BM_W) - 1):
         for a in range(64):
             for y in range(-128, 128):
                 entries = vd.preslice_entries((y, y, y, y), (a, a, a, a), clip)
@@ -337,7 +337,7 @@ def check_config_timing():
     cycles, information, decoded = run_schedule(schedule, 501, alpha_a)
     windows = decoded.layout.windows
     got = [(w.block, w.alpha, w.clip) for w in windows]
-    want = [(0, alpha_a, 31), (1, alpha_b, 31), (2, alpha_c, 9)]
+    want = [(0, alpha_a, vd.CLIP_RESET), (1, alpha_b, vd.CLIP_RESET), (2, alpha_c, 9)]
     expect(got == want, "configuration per window %s, expected %s" % (got, want))
 
     # an empty block still takes a G, and a new stream starts at block 0

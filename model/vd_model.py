@@ -27,10 +27,23 @@ A cycle is the value of rst_n, in_valid, in_cfg and in_data at the input pins.
 """
 
 import math
+import re
+from pathlib import Path
 from dataclasses import dataclass, field
 from typing import NamedTuple
 
-BM_W = 5
+
+
+def _package_bm_w():
+    # the RTL package holds the one sizing parameter
+    text = (Path(__file__).resolve().parent.parent / "rtl" / "vd_pkg.sv").read_text()
+    found = re.search(r"localparam\s+int\s+BM_W\s*=\s*(\d+)\s*;", text)
+    if not found:
+        raise RuntimeError("BM_W not found in rtl/vd_pkg.sv")
+    return int(found.group(1))
+
+
+BM_W = _package_bm_w()
 ENTRY_W = BM_W + 1
 REC_W = 32 * ENTRY_W
 PM_W = BM_W + 5

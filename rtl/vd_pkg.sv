@@ -2,7 +2,7 @@
 package vd_pkg;
 
   // branch-metric width, the one sizing parameter
-  localparam int BM_W = 5;
+  localparam int BM_W = 6;
 
   localparam int ENTRY_W = BM_W + 1;
   localparam int REC_W = 32 * ENTRY_W;
