@@ -17,7 +17,7 @@ module vd_preslicer
   input  logic                 step_last,
   input  logic                 step_warm,
   input  logic                 step_align,
-  input  logic [3:0]           step_pick,
+  input  logic [3:0][3:0]      step_pick,
   input  logic [23:0]          step_alpha,
   input  logic [BM_W-1:0]      step_clip,
 
@@ -33,9 +33,6 @@ module vd_preslicer
   localparam int SHIFT = 9 - BM_W;
 
   // stage 1: the sample less the ISI of each previous level
-  logic [31:0]           from_even;
-  logic [31:0]           from_odd;
-  logic [31:0]           symbol;
   logic [3:0][3:0][8:0]  level;
   logic                  slice_valid;
   logic                  slice_slot;
@@ -45,17 +42,17 @@ module vd_preslicer
   logic                  slice_align;
   logic [BM_W-1:0]       slice_clip;
 
-  // Symbol j sits in half j mod 2 of the word read from buffer (j div 2)
-  // mod 2. The pick is one-hot, which keeps this to one and-or level.
-  assign from_even = ({32{step_pick[0]}} & buf_rdata[0][31:0]) | ({32{step_pick[1]}} & buf_rdata[0][63:32]);
-  assign from_odd = ({32{step_pick[2]}} & buf_rdata[1][31:0]) | ({32{step_pick[3]}} & buf_rdata[1][63:32]);
-  assign symbol = from_even | from_odd;
-
   for (genvar d = 0; d < 4; d++) begin : g_level
+    logic        [7:0] from_even;
+    logic        [7:0] from_odd;
     logic signed [7:0] sample;
     logic        [5:0] alpha;
 
-    assign sample = symbol[8 * d +: 8];
+    // Symbol j sits in half j mod 2 of the word read from buffer (j div 2)
+    // mod 2. The pick is one-hot, which keeps this to one and-or level.
+    assign from_even = ({8{step_pick[d][0]}} & buf_rdata[0][8 * d +: 8]) | ({8{step_pick[d][1]}} & buf_rdata[0][32 + 8 * d +: 8]);
+    assign from_odd = ({8{step_pick[d][2]}} & buf_rdata[1][8 * d +: 8]) | ({8{step_pick[d][3]}} & buf_rdata[1][32 + 8 * d +: 8]);
+    assign sample = from_even | from_odd;
     assign alpha = step_alpha[6 * d +: 6];
 
     for (genvar p = 0; p < 4; p++) begin : g_prev

@@ -29,7 +29,7 @@ module vd_stage_read
   output logic                   step_last,
   output logic                   step_warm,
   output logic                   step_align,
-  output logic [3:0]             step_pick,
+  output logic [3:0][3:0]        step_pick,
   output logic [23:0]            step_alpha,
   output logic [BM_W-1:0]        step_clip
 );
@@ -103,6 +103,19 @@ module vd_stage_read
   assign buf_ren[1] = issue[phase] & current[1];
   assign buf_raddr = {region[phase], current[6:2]};
 
+  // The symbol pick is kept once per sample dimension, each copy driving that
+  // dimension's eight multiplexers, to keep its fan-out off the buffer output
+  // path. The copies must not be merged.
+  for (genvar d = 0; d < 4; d++) begin : g_pick
+    (* keep *) logic [3:0] pick;
+
+    always_ff @(posedge clk) begin
+      pick <= 4'b0001 << current[1:0];
+    end
+
+    assign step_pick[d] = pick;
+  end
+
   // step, aligned with the buffer output
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -118,7 +131,6 @@ module vd_stage_read
     step_last <= last[phase];
     step_warm <= warm[phase];
     step_align <= ~pending[phase];
-    step_pick <= 4'b0001 << current[1:0];
     step_alpha <= win_alpha[region[phase]];
     step_clip <= win_clip[region[phase]];
   end

@@ -148,7 +148,7 @@ module vd_staging
     logic                  step_last;
     logic                  step_warm;
     logic                  step_align;
-    logic [3:0]            step_pick;
+    logic [3:0][3:0]       step_pick;
     logic [23:0]           step_alpha;
     logic [BM_W-1:0]       step_clip;
 
