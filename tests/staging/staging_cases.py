@@ -70,14 +70,14 @@ def case_config(rng):
     s.data(1)
     s.alpha((1, 2, 3, 4))
     s.data(60)
-    s.clip(31)
+    s.clip(vd.CLIP_RESET)
     s.alpha((0, 63, 63, 0))
     s.data(5)
     s.clip(7)
     s.data(100)
     for _ in range(6):
         s.alpha(tuple(rng.randrange(64) for _ in range(4)))
-        s.clip(rng.randrange(32))
+        s.clip(rng.randrange(1 << vd.BM_W))
         s.data(rng.randrange(20, 70))
     s.idle(40)
     s.alpha((5, 6, 7, 8))
@@ -233,7 +233,7 @@ def case_random(rng):
             s.idle(rng.choice((1, 2, 5, 12, 24, 31, 32, 33)))
         elif choice < 0.93:
             s.alpha(tuple(rng.randrange(64) for _ in range(4)))
-            s.clip(rng.randrange(32))
+            s.clip(rng.randrange(1 << vd.BM_W))
         else:
             s.flush()
             s.idle(vd.RESTART_GAP - 1)
@@ -320,7 +320,7 @@ def write_stim(path, ports):
     with open(path, "w") as out:
         for rst_n, valid, flush, load, clip, alpha, data in ports:
             word = (rst_n << 130) | (valid << 129) | (flush << 128) | (load << 127)
-            word |= (clip << 122) | (alpha << 98) | data
+            word |= (clip << 120) | (alpha << 96) | data
             out.write("%033x\n" % word)
         out.write("%033x\n" % (1 << 131))
 

@@ -4,8 +4,8 @@ module staging_tb;
 
   localparam int MAX_CYCLES = 200000;
 
-  // stimulus line: end, rst_n, smp_valid, smp_flush, cfg_load, cfg_clip,
-  // cfg_alpha, two spare bits, smp_data
+  // stimulus line: end [131], rst_n, smp_valid, smp_flush, cfg_load [127],
+  // cfg_clip [126:120], cfg_alpha [119:96], smp_data [95:0]
   logic [131:0] stimulus [0:MAX_CYCLES-1];
 
   logic             clk;
@@ -135,8 +135,8 @@ module staging_tb;
       smp_valid = stimulus[cycle][129];
       smp_flush = stimulus[cycle][128];
       cfg_load = stimulus[cycle][127];
-      cfg_clip = stimulus[cycle][122 +: BM_W];
-      cfg_alpha = stimulus[cycle][98 +: 24];
+      cfg_clip = stimulus[cycle][120 +: BM_W];
+      cfg_alpha = stimulus[cycle][96 +: 24];
       smp_data = stimulus[cycle][95:0];
     end
 
