@@ -42,23 +42,7 @@ $(BUILD)/%/1_synth.stat: $(BUILD)/%/1_synth.v ;
 # Floorplan, grid, placement and abstracts
 -include flow/pnr.mk
 
-# Continuous integration
-# Lock, design and bench at every level, the lane's flow through placement
-# with its floorplan check, and the early sign-off of every level: on the
-# lane's placed database, on the others' netlists. Every step runs, and the
-# target fails at the end if any of them did.
-CI_GROUPS ?= lock,design,bench
-
+# Landing checks: every step runs, and the last line counts them
 .PHONY: ci
 ci:
-	@failed=""; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only $(CI_GROUPS) || failed="$$failed $$level:$(CI_GROUPS)"; \
-	done; \
-	$(MAKE) place-vd_lane check-floorplan-vd_lane || failed="$$failed flow:vd_lane"; \
-	signoff run signoff/vd_lane.toml --early $(BUILD)/vd_lane/3_place.odb || failed="$$failed early:vd_lane"; \
-	for level in vd_staging naos_vd; do \
-	  $(MAKE) synth-$$level && signoff run signoff/$$level.toml --early $(BUILD)/$$level/1_synth.v \
-	    || failed="$$failed early:$$level"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "CI failed:$$failed"; exit 1; fi
+	scripts/ci.sh
