@@ -5,7 +5,7 @@ set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 work=$root/build/staging_dev/bench
 cases="python3 $root/tests/staging/staging_cases.py"
-sources="$root/rtl/vd_pkg.sv $root/rtl/vd_clock_gate.sv $root/tests/models/ICGx1_ASAP7_75t_R.sv
+sources="$root/rtl/vd_pkg.sv $root/rtl/vd_clock_gate.sv $root/rtl/models/ICGx1_ASAP7_75t_R.sv
   $root/rtl/models/fakeregfile_128x64.sv $root/rtl/vd_sample_buffer.sv $root/rtl/vd_stage_write.sv
   $root/rtl/vd_stage_read.sv $root/rtl/vd_preslicer.sv $root/rtl/vd_staging.sv $root/tests/staging/staging_tb.sv"
 mkdir -p "$work/verilator" "$work/icarus"
