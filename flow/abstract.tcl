@@ -1,0 +1,26 @@
+# Abstract of a partition for the top: LEF, and Liberty at one corner
+# A session reads one corner only. With several loaded, every view would
+# get the slow clock-to-output, which hides hold at the top.
+source flow/pnr_common.tcl
+set corner $::env(CORNER)
+set stage $::env(ABSTRACT_STAGE)
+
+read_timing_views $corner
+read_db $build/$stage.odb
+
+# Clocks and wires as far as the stage has them. An early abstract from
+# the floorplan has ideal wires and clocks.
+set ::clock_tree_built [expr {![string match {[23]_*} $stage]}]
+read_constraints constraints/$level.abstract.sdc
+source $platform_dir/setRC.tcl
+if {[file exists $build/$stage.spef]} {
+  read_spef $build/$stage.spef
+} elseif {![string match 2_* $stage]} {
+  estimate_parasitics -placement
+}
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -library_name ${level}_$corner -cell_name $level $build/${level}_$corner.lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $build/$level.lef
+}

@@ -1,0 +1,18 @@
+# Layout picture of a placed level, for the run records
+source flow/pnr_common.tcl
+read_db $build/$::env(IMAGE_STAGE).odb
+
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Nets/Signal" visible false
+gui::set_display_controls "Nets/Clock" visible false
+gui::set_display_controls "Tracks/*" visible false
+gui::set_display_controls "Misc/Instances/Names" visible true
+
+set die [[ord::get_db_block] getDieArea]
+set area {}
+foreach value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
+  lappend area [ord::dbu_to_microns $value]
+}
+gui::fit
+save_image -area $area -width $::env(IMAGE_WIDTH) $::env(IMAGE_FILE)

@@ -1,0 +1,53 @@
+# Power grid
+source flow/pnr_common.tcl
+read_db $build/2_1_floorplan.odb
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+if {$level ne "naos_vd"} {
+  # Partition grid
+  # Rails on M1 and M2, M5 and M6 straps 5.4 um apart for each net, and the
+  # M6 straps are the block's supply pins, which the top joins from M7.
+  define_pdn_grid -name core -voltage_domains CORE -pins M6
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+  add_pdn_connect -grid core -layers {M5 M6}
+
+  # SRAMs
+  # Their supply pins are M4 bars across the macro, joined where the core
+  # grid's M5 straps cross them.
+  define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_names \
+    -halo [lrepeat 4 $keep_out($level)]
+  add_pdn_connect -grid sram -layers {M4 M5}
+} else {
+  # Top grid
+  # The top's own rows get rails and M5 and M6 straps as in the partitions.
+  # M7 straps run over the whole die, a VDD and VSS pair every 10.8 um, so
+  # that every 21.6 um M8 strap of the chip crosses them.
+  define_pdn_grid -name core -voltage_domains CORE -pins M7
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 2.7
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+  add_pdn_connect -grid core -layers {M5 M6}
+  # V6 cuts at the default 34 nm spacing break the deck's 45 nm rule.
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
+
+  # Partitions: their M6 supply pins joined to the M7 straps above them
+  define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $block_names
+  add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.08 0.08}
+}
+
+pdngen
+check_supplies
+save_stage $build/2_2_pdn.odb

@@ -1,0 +1,101 @@
+# Floorplan, grid and placement settings of every level (um)
+
+set place_site asap7sc7p5t
+set row_height 0.27
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set row_min_width 14
+
+# Keep-outs: row-free halos around the SRAMs, and around the partitions at
+# the top, where the end columns need their rows
+set keep_out(vd_lane) 2.0
+set keep_out(vd_staging) 2.0
+set keep_out(naos_vd) 1.0
+
+# Placement grid
+# Macros and partitions sit on multiples of 2.16 um in y, where the 0.27 um
+# rows and the 0.048 um M4 tracks meet, so their M4 pins land on tracks.
+set grid_x 0.054
+set grid_y 2.16
+
+# Heights
+# The die is 112.32 um high (416 rows). The partitions take 90.72 um
+# (336 rows, 334 of them in the core) between the top's 10.8 um corridors.
+set corridor 10.8
+set partition_height 90.72
+set die_height [expr {$partition_height + 2 * $corridor}]
+
+# Partition widths
+# Sized from the first placement (scan flops in, placement repair done) at
+# 52% in the lane and 50% in staging, counting standard cells, taps and
+# macros over the core (90.18 um high), and fixed from then on.
+#
+#                         lane        staging
+#   synthesis, cells      2392 um2    2420 um2
+#   placed, cells         2592 um2    2754 um2   (+8% and +14%: scan flops,
+#                                                 ties, port and repair buffers)
+#   taps and end caps       43 um2      59 um2
+#   macros (LEF)          1990 um2    2247 um2
+#   core at the target    8892 um2   10120 um2
+#   width                 98.60 um   112.32 um  (whole sites of 0.054 um)
+#
+# The first placement ran at 101.09 and 112.32 um and gave 50.7% and 50.0%.
+set lane_width 98.604
+set staging_width 112.32
+
+# Top strip, west to east
+# The end columns hold the port registers in rows at least 14 um wide.
+set input_column 15.0
+set outer_channel 8.0
+set inner_gap 2.0
+set merge_column 15.0
+set die_width [expr {$input_column + 4 * $lane_width + $staging_width \
+  + 2 * $outer_channel + 2 * $inner_gap + $merge_column}]
+set die_width [expr {ceil($die_width / $grid_x) * $grid_x}]
+
+set outline(vd_lane) [list $lane_width $partition_height]
+set outline(vd_staging) [list $staging_width $partition_height]
+set outline(naos_vd) [list $die_width $die_height]
+
+# Utilization targets (standard cells, taps and macros over the core)
+set utilization(vd_lane) 0.52
+set utilization(vd_staging) 0.50
+
+# Routing and grid layers
+set top_layer(vd_lane) M6
+set top_layer(vd_staging) M6
+set top_layer(naos_vd) M7
+
+# Record pins
+# Lane and staging put record bit i at the same height, so that records
+# cross the 2 um gaps straight. Nine M4 tracks apart, 198 pins span 85.5 um.
+set record_pin_pitch 0.432
+set record_pin_base 2.46
+
+# Lane columns
+# The traceback sits between the table column and the survivor memories.
+# Table, decision, clock, reset and scan pins use this span of the north
+# and south edges from the inner end.
+set lane_traceback_width 20.0
+set lane_end_pin_span 28.0
+
+# Hold buffer headroom
+# Strips in front of each SRAM pin edge keep the density below this share
+# (percent), so that B0 can put its hold buffers beside the pins.
+set pin_edge_depth 4.0
+set pin_edge_density 30
+
+# Placement
+# Target density of the global placer. Cells keep some room around them,
+# which routing growth and the B0 hold buffers take later.
+set place_density(vd_lane) 0.58
+set place_density(vd_staging) 0.58
+set place_density(naos_vd) 0.50
+
+# Staging columns
+# Each end keeps this width for the two pre-slicers and the record
+# registers in front of the outer buffers. The pins of lanes 0 and 3 and
+# the input pins use the north and south edges of that column only, where
+# rows reach the edge, so that their port registers sit at the pins.
+set staging_slicer_width 24.0
+set staging_end_pin_span [expr {$staging_slicer_width - $keep_out(vd_staging) - 2.0}]
