@@ -11,9 +11,10 @@ PNR_COMMON := flow/common.tcl flow/checks.tcl flow/scan.tcl flow/pnr_common.tcl 
 # log's end when it fails
 define run_stage
 	@mkdir -p $(BUILD)/$*/logs
-	@echo "$* $(1)"
-	@$(OPENROAD_RUN) $(2) > $(BUILD)/$*/logs/$(1).log 2>&1 \
-	  || { tail -n 30 $(BUILD)/$*/logs/$(1).log; exit 1; }
+	@start=$$(date +%s); \
+	$(OPENROAD_RUN) $(2) > $(BUILD)/$*/logs/$(1).log 2>&1 \
+	  || { tail -n 30 $(BUILD)/$*/logs/$(1).log; exit 1; }; \
+	echo "$* $(1): $$(( $$(date +%s) - start )) s"
 endef
 
 .PHONY: $(foreach level,$(LEVELS),floorplan-$(level) gplace-$(level) place-$(level) \
@@ -79,14 +80,18 @@ early-abstract-$(1): $(BUILD)/$(1)/2_floorplan.odb flow/abstract.tcl constraints
 endef
 $(foreach block,$(PARTITIONS),$(eval $(call abstract_rules,$(block))))
 
-# Floorplan and scan check of the placed database
-check-floorplan-%: $(BUILD)/%/3_place.odb
-	LEVEL=$* openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+# Floorplan and scan check of the placed database, and the layout picture
+# for the run records
+define level_rules
+check-floorplan-$(1): $(BUILD)/$(1)/3_place.odb
+	LEVEL=$(1) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-# Layout picture for the run records
-image-%: $(BUILD)/%/3_place.odb flow/image.tcl
-	LEVEL=$* IMAGE_STAGE=3_place IMAGE_WIDTH=1000 IMAGE_FILE=runs/$*_place.png \
+image-$(1): $(BUILD)/$(1)/3_place.odb flow/image.tcl
+	LEVEL=$(1) IMAGE_STAGE=3_place IMAGE_WIDTH=600 IMAGE_FILE=runs/$(1)_place.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/image.tcl
+	convert runs/$(1)_place.png -colors 8 runs/$(1)_place.png
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # Stage databases stay when a later stage fails
 .PRECIOUS: $(BUILD)/%/2_1_floorplan.odb $(BUILD)/%/2_2_pdn.odb $(BUILD)/%/2_floorplan.odb \
