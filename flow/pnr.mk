@@ -67,9 +67,14 @@ define abstract_views
 	@echo $(2) > $(BUILD)/$(1)/abstract_stage
 endef
 
+# Views from another stage (an early abstract) are always rewritten.
 define abstract_rules
 $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/$(ABSTRACT_STAGE).odb flow/abstract.tcl constraints/$(1).abstract.sdc
 	$$(call abstract_views,$(1),$(ABSTRACT_STAGE))
+
+ifneq ($(shell cat $(BUILD)/$(1)/abstract_stage 2>/dev/null),$(ABSTRACT_STAGE))
+$(BUILD)/$(1)/$(1).lef: pnr_force
+endif
 
 $(foreach corner,$(CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib): $(BUILD)/$(1)/$(1).lef ;
 
@@ -79,6 +84,9 @@ early-abstract-$(1): $(BUILD)/$(1)/2_floorplan.odb flow/abstract.tcl constraints
 	$$(call abstract_views,$(1),2_floorplan)
 endef
 $(foreach block,$(PARTITIONS),$(eval $(call abstract_rules,$(block))))
+
+.PHONY: pnr_force
+pnr_force:
 
 # Floorplan and scan check of the placed database, and the layout picture
 # for the run records
