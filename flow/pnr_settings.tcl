@@ -31,7 +31,7 @@ set die_height [expr {$partition_height + 2 * $corridor}]
 # macros over the core (90.18 um high), and fixed from then on.
 #
 #                         lane        staging
-#   synthesis, cells      2392 um2    2420 um2
+#   synthesis, cells      2392 um2    2420 um2   (BM_W = 5)
 #   placed, cells         2592 um2    2754 um2   (+8% and +14%: scan flops,
 #                                                 ties, port and repair buffers)
 #   taps and end caps       43 um2      59 um2
@@ -40,7 +40,11 @@ set die_height [expr {$partition_height + 2 * $corridor}]
 #   width                 98.60 um   112.32 um  (whole sites of 0.054 um)
 #
 # The first placement ran at 101.09 and 112.32 um and gave 50.7% and 50.0%.
-set lane_width 98.604
+# BM_W then went from 5 to 6: the lane placed at 98.60 um gave 2959 um2 of
+# cells and 56.1%, so its core at 52% is (2959 + 43 + 1990) / 0.52 = 9600 um2
+# with taps growing with the width, 106.54 um (1973 sites). Staging was
+# already placed at BM_W = 6.
+set lane_width 106.542
 set staging_width 112.32
 
 # Top strip, west to east
@@ -68,8 +72,9 @@ set top_layer(naos_vd) M7
 
 # Record pins
 # Lane and staging put record bit i at the same height, so that records
-# cross the 2 um gaps straight. Nine M4 tracks apart, 198 pins span 85.5 um.
-set record_pin_pitch 0.432
+# cross the 2 um gaps straight. Eight M4 tracks apart, the 230 pins of
+# BM_W = 6 span 87.9 um.
+set record_pin_pitch 0.384
 set record_pin_base 2.46
 
 # Lane columns
