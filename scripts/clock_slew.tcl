@@ -1,0 +1,165 @@
+# Clock net slew at every pin of the clock tree, one corner and one mode
+# openroad -exit scripts/clock_slew.tcl, with LEVEL, DATABASE, CORNER and
+# MODE set. Exits with 1 on a pin over the limit or when it cannot run.
+#
+# The tree is traced from the clk port through buffers, inverters and the
+# clock gates to its sinks: register and latch clock pins, SRAM clock pins
+# and, at the top, the partitions' clock pins. Every pin on the way is read,
+# drivers and loads. A final database is read with its extracted SPEF, any
+# earlier one with parasitics estimated from placement.
+
+set level $::env(LEVEL)
+set database $::env(DATABASE)
+set corner $::env(CORNER)
+set mode $::env(MODE)
+source flow/common.tcl
+source $platform_dir/liberty_suppressions.tcl
+
+set max_slew 80.0
+
+set sdc constraints/$level.$mode.sdc
+set spef [file rootname $database].spef
+set final [expr {[file tail [file rootname $database]] eq "final"}]
+set needed [list $database $sdc]
+if {$final} {
+  lappend needed $spef
+}
+if {$level eq "naos_vd"} {
+  lassign [block_views build $corner] block_lefs block_libs
+  lappend needed {*}$block_lefs {*}$block_libs
+}
+foreach file $needed {
+  if {![file exists $file]} {
+    puts "ERROR clock_slew: $file is missing"
+    exit 1
+  }
+}
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib [concat [corner_libs $corner] $macro_libs] {
+  read_liberty $lib
+}
+if {$level eq "naos_vd"} {
+  foreach lef $block_lefs {
+    read_lef $lef
+  }
+  foreach lib $block_libs {
+    read_liberty $lib
+  }
+}
+read_db $database
+set block [ord::get_db_block]
+
+# Clock tree from the port
+proc is_sink {master pin} {
+  if {[$master isBlock]} {
+    return 1
+  }
+  return [regexp {^(SDF|DFF|DHL|DLL|ASYNC)} [$master getName]]
+}
+
+set clock_port [$block findBTerm clk]
+if {$clock_port eq "NULL"} {
+  puts "ERROR clock_slew: $level has no clk port"
+  exit 1
+}
+set nets [list [$clock_port getNet]]
+set seen {}
+set pins {}
+set sinks 0
+set repeaters 0
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  if {[dict exists $seen [$net getName]]} {
+    continue
+  }
+  dict set seen [$net getName] 1
+  foreach iterm [$net getITerms] {
+    lappend pins $iterm
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set pin [[$iterm getMTerm] getName]
+    if {[is_sink $master $pin]} {
+      incr sinks
+      continue
+    }
+    if {[string match ICG* [$master getName]] && $pin ne "CLK"} {
+      continue
+    }
+    if {[regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
+      incr repeaters
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+}
+if {$repeaters == 0} {
+  puts "ERROR clock_slew: no clock tree in $database: clk reaches its $sinks sinks through no buffer"
+  exit 1
+}
+
+# Timing views of the mode, with the clocks propagated
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+if {$final} {
+  read_spef $spef
+} else {
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  puts "note: parasitics estimated from placement"
+}
+
+set worst 0.0
+set worst_pin ""
+set over 0
+set over_pins {}
+set unread {}
+foreach iterm $pins {
+  set name [$iterm getName]
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    lappend unread $name
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew]} {
+    lappend unread $name
+    continue
+  }
+  if {$slew > $max_slew} {
+    incr over
+    lappend over_pins [list $name $slew]
+  }
+  if {$slew > $worst} {
+    set worst $slew
+    set worst_pin $name
+  }
+}
+if {[llength $unread]} {
+  puts "ERROR clock_slew: no slew at [llength $unread] pins, such as [lrange $unread 0 4]"
+  exit 1
+}
+
+foreach entry [lrange [lsort -real -decreasing -index 1 $over_pins] 0 9] {
+  puts [format "  %-60s %7.1f ps" [string map {\\ {}} [lindex $entry 0]] [lindex $entry 1]]
+}
+if {$over == 0} {
+  set verdict PASS
+} else {
+  set verdict FAIL
+}
+puts [format "%s clock_slew %s %s %s: worst %.1f ps at %s, %d of %d pins over %.0f ps (%d sinks, %d buffers and inverters)" \
+  $verdict $level $corner $mode $worst $worst_pin $over [llength $pins] $max_slew $sinks $repeaters]
+exit [expr {$over > 0}]
