@@ -6,19 +6,36 @@ Seeds are fixed, so a plain run regenerates every file identically.
 """
 
 import argparse
+import contextlib
 import os
 import sys
+from typing import NamedTuple
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import vd_model as vd
-from vd_traffic import Schedule, transmit, piecewise, beat_decisions
+from vd_traffic import Schedule, transmit, piecewise, beat_decisions, placeholders
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 DEFAULT_OUT = os.path.join(HERE, "..", "tests", "cases")
 
 END_IDLE = 700
 ALPHA_MAIN = (18, 27, 9, 30)
+
+# table changes in traffic
+QUIET_TABLE = 200       # idle cycles after the rewrites
+CHANGE_START = 270      # first write, in cycles after the first restricted beat
+CHANGE_COUNT = 16
+CHANGE_GAP = 10
+CHANGE_MARGIN = 100     # cycles a queued write may take to land
+
+
+class Case(NamedTuple):
+    schedule: Schedule
+    alpha: object
+    sigma: object
+    mask: object = None
+    changes_in_traffic: bool = False
 
 
 def start(schedule, alpha=ALPHA_MAIN, clip=None):
@@ -189,6 +206,11 @@ def changed_table(rng):
     return table
 
 
+def next_window(schedule):
+    """Block counter G of the next window that the schedule would open."""
+    return len(vd.layout(placeholders(schedule.cycles)).windows)
+
+
 def run_table(rng):
     schedule = Schedule()
     start(schedule)
@@ -201,6 +223,40 @@ def run_table(rng):
     for address in addresses:
         schedule.table_write(address, vd.REFERENCE_TABLE[address])
         schedule.data(vd.TABLE_GAP - 1)
+    schedule.flush()
+    schedule.idle(QUIET_TABLE)
+
+    # One-beat streams until the next window goes to lane 0.
+    while next_window(schedule) % 4:
+        schedule.data(1)
+        schedule.flush()
+        schedule.idle(vd.RESTART_GAP - 1)
+
+    # Changes in traffic. The first stream puts a complete block 0 in lane 0
+    # and a short block in lane 1, the second one beat in lane 2, and the
+    # third a block 0 in lane 3 and an empty block 1 in lane 0's other slot.
+    # The writes come while lane 0 traces back its block 0 and every other
+    # lane has at most one traceback, so every lane keeps free table cycles
+    # and no write may be lost. An empty block has no traceback: a lane that
+    # ran one would read the table in every cycle and drop writes. The three
+    # streams send no point with i[4] set, which is where the writes go.
+    restricted = schedule.now
+    schedule.data(38)
+    schedule.flush()
+    schedule.idle(vd.RESTART_GAP - 1)
+    schedule.data(1)
+    schedule.flush()
+    schedule.idle(vd.RESTART_GAP - 1)
+    schedule.data(32)
+    schedule.flush()
+    unrestricted = schedule.now
+    schedule.idle_until(restricted + CHANGE_START)
+    for address in rng_sample(rng, [a for a in range(256) if a & 16], CHANGE_COUNT):
+        s, i = address >> 5, address & 31
+        schedule.table_write(address, vd.table_entry((((s >> 1) << 5) | i) ^ 0x2A, vd.point_levels(s, i)))
+        schedule.idle(CHANGE_GAP - 1)
+    schedule.idle(CHANGE_MARGIN)
+    schedule.data(32 * 8 + 10)
 
     # a clean change: flush, drain, write, resume
     schedule.flush()
@@ -209,7 +265,20 @@ def run_table(rng):
     schedule.idle(4)
     schedule.data(320)
     schedule.idle(END_IDLE)
-    return schedule, lambda cycle: ALPHA_MAIN, 3.0
+
+    def mask(cycle):
+        return 0x6F if restricted <= cycle < unrestricted else 0x7F
+
+    sigma = piecewise([(0, 3.0), (restricted, 0.0), (unrestricted, 3.0)])
+    return Case(schedule, lambda cycle: ALPHA_MAIN, sigma, mask, changes_in_traffic=True)
+
+
+def rng_sample(rng, values, count):
+    values = list(values)
+    for position in range(count):
+        other = position + rng.below(len(values) - position)
+        values[position], values[other] = values[other], values[position]
+    return values[:count]
 
 
 def run_reset():
@@ -248,10 +317,20 @@ def run_noise():
     schedule.data(500)
     schedule.flush()
     schedule.idle(vd.RESTART_GAP - 2)
+
+    # flush in the overlap of G = 42 and 43, then no close for a long stream
     schedule.clip(31)
+    schedule.data(32 * 4)
+    schedule.flush()
+    schedule.idle(vd.RESTART_GAP - 2)
+
+    # At clip 1 every distance is 0 or 1, so the two coset sums of a subset
+    # often differ by one or two and every survivor's select bit matters.
+    schedule.clip(1)
+    low_noise = schedule.now
     schedule.data(450)
     schedule.idle(END_IDLE)
-    return schedule, lambda cycle: alpha, 8.0
+    return schedule, lambda cycle: alpha, piecewise([(0, 8.0), (low_noise, 4.0)])
 
 
 RUNS = [
@@ -336,18 +415,76 @@ def info_text(name, cycles, decoded, information):
     return "\n".join(lines) + "\n"
 
 
+@contextlib.contextmanager
+def changes_in_traffic(allowed):
+    """Let the model take table changes while decisions are pending.
+
+    The model refuses any such change, because a window in traceback may use
+    the old or the new entry. A run that changes only entries which no window
+    near the write decides has one outcome, which check_changes() confirms.
+    """
+    refuse = vd._Segment.check_pending
+    if allowed:
+        vd._Segment.check_pending = lambda segment, cycle, address: None
+    try:
+        yield
+    finally:
+        vd._Segment.check_pending = refuse
+
+
+def decided_points(window):
+    return {(s << 5) | i for s, i, _ in window.result.points[window.warm:window.warm + window.decided]}
+
+
+def check_changes(name, decoded):
+    # A window reads the table from its opening until its last decision
+    # leaves, and a queued write may land up to CHANGE_MARGIN cycles late.
+    lay = decoded.layout
+    windows = [w for w in lay.windows if w.closed and w.decided]
+    changes = []
+    for cycle, address, _, changed in lay.table_writes:
+        pending = [w for w in lay.windows
+                   if w.open_cycle < cycle and (w.end_cycle is None or cycle - w.end_cycle <= vd.PENDING_CYCLES)]
+        if not changed or not pending:
+            continue
+        changes.append((cycle, address))
+        for window in windows:
+            last_read = window.first_decided_cycle + vd.latency_estimate(window)
+            if window.open_cycle > cycle + CHANGE_MARGIN or last_read < cycle:
+                continue
+            if address in decided_points(window):
+                raise vd.ModelError("run %s: table entry 0x%02x changes in cycle %d while window G=%d decides it"
+                                    % (name, address, cycle, window.g))
+
+    # A full queue drops the newest writes, so lane 0 must use the last ones.
+    if changes:
+        last = changes[-1][0]
+        later = [cycle for cycle, _, _, _ in lay.table_writes if cycle > last]
+        rewrite = later[0] if later else None
+        used = set()
+        for window in windows:
+            if window.lane == 0 and window.open_cycle > last and (rewrite is None or window.open_cycle < rewrite):
+                used |= decided_points(window)
+        missing = [address for _, address in changes[-4:] if address not in used]
+        if missing:
+            raise vd.ModelError("run %s: lane 0 never decides the changed entries %s"
+                                % (name, " ".join("0x%02x" % a for a in missing)))
+
+
 def generate(name, seed, build, out):
     rng = vd.Random64(seed)
-    if build is run_table:
-        schedule, channel_alpha, sigma = build(rng)
-    else:
-        schedule, channel_alpha, sigma = build()
-    cycles, information = transmit(schedule.cycles, rng, channel_alpha, sigma)
+    case = build(rng) if build is run_table else build()
+    if not isinstance(case, Case):
+        case = Case(*case)
+    with changes_in_traffic(case.changes_in_traffic):
+        cycles, information = transmit(case.schedule.cycles, rng, case.alpha, case.sigma, case.mask)
+        decoded = vd.decode(cycles)
+    if case.changes_in_traffic:
+        check_changes(name, decoded)
 
     problems = vd.input_rule_violations(cycles)
     if problems:
         raise vd.ModelError("run %s breaks the input rules: %s" % (name, "; ".join(problems[:4])))
-    decoded = vd.decode(cycles)
     if decoded.unfinished:
         raise vd.ModelError("run %s ends with windows open" % name)
     for window in decoded.layout.windows:
