@@ -1,0 +1,18 @@
+====
+Runs
+====
+
+One row for each run that decided something, newest last. WNS and TNS are
+setup at SS (0.63 V, 100 C) with the flow constraints of the level, hold at
+FF where a clock tree exists. Area is standard-cell area. A record (.rst)
+beside this file gives the cause and fix of each.
+
+==========  ===========  ==========  =========  ========  =======  ========  =====  =========  =========================
+Level       Stage        BM_W        WNS (ps)   TNS (ps)  Hold     Overflow  DRC    Area um2   Record, commit
+==========  ===========  ==========  =========  ========  =======  ========  =====  =========  =========================
+all         synthesis    4, 5, 6     n/a        n/a       n/a      n/a       n/a    n/a        synth_bm_w.rst, b39aaa0
+vd_lane     placement    5           +38        0         n/a      n/a       n/a    2590       placement.rst, 395d98f
+vd_staging  placement    6           -18        -51       n/a      n/a       n/a    2754       placement.rst, 395d98f
+naos_vd     placement    5 (lanes)   +33        0         n/a      n/a       n/a    514        placement.rst, 02c1fc5
+vd_lane     placement    6           +1         0         n/a      n/a       n/a    2959       placement.rst, ede1125
+==========  ===========  ==========  =========  ========  =======  ========  =====  =========  =========================
