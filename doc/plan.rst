@@ -269,7 +269,7 @@ is ``40 + 222 + 10 + 228 + 11 = 511`` cycles, inside the limit of 520.
 Floorplan
 =========
 
-The slice is a strip of about 560 by 112 um. Its height is set by the
+The slice is a strip of 588.5 by 112.3 um. Its height is set by the
 neighbouring slices, which abut on the long edges, so no signal pin sits on
 the north or south edge. Input, clock, reset and scan-in pins are on the west
 edge, and output and scan-out pins on the east edge.
@@ -296,20 +296,24 @@ Main sizes
 ----------
 
 The partitions are sized from their first placement, with scan flops in and
-placement repair done, at 52% utilization in the lanes and 50% in staging
-(DR-6). A first estimate, at about 0.12 um² a cell:
+placement repair done, at 52% utilization in the lanes and 50% in staging,
+counting standard cells, taps and macros over the core (DR-6). Both are
+90.72 um high, which leaves the top its two 10.8 um corridors in a die of
+112.32 um. The placed figures at ``BM_W = 6`` give:
 
-=========  ======  =================  ==========  ============
-Level      Cells   Macros (um²)       Core (um²)  Width (um)
-=========  ======  =================  ==========  ============
-vd_lane    22,000  1,989 (4 macros)   8,900       101 at 88 um
-vd_staging 19,000  2,247 (8 macros)   9,050       103 at 88 um
-=========  ======  =================  ==========  ============
+==========  ==============  ============  =========  ============
+Level       Standard cells  Macros (um²)  Core um²   Width (um)
+==========  ==============  ============  =========  ============
+vd_lane     2,959 um²       1,990         9,608      106.54
+vd_staging  2,754 um²       2,247         10,129     112.32
+==========  ==============  ============  =========  ============
 
-Four lanes, staging, 20 um of channels and gaps and two end columns of about
-15 um fill about 560 um. Routing adds 8 to 24% of cell area, which the free
-area inside each partition takes. The outline is fixed at the first
-placement and recorded with its figures in runs/.
+Four lanes, staging, two 8 um channels, two 2 um gaps and two 15 um end
+columns make a strip of 588.5 um, 5.2 times its height. That is 5% over the
+planned 560 um, because ``BM_W = 6`` made the lane 14% larger than the first
+estimate at 5. Routing adds 8 to 24% of cell area, which the free area inside
+each partition takes. The outline derivation stands in the flow's settings,
+and the runs that fixed it are recorded in runs/.
 
 Clocking
 ========
