@@ -26,26 +26,23 @@ set partition_height 90.72
 set die_height [expr {$partition_height + 2 * $corridor}]
 
 # Partition widths
-# Sized from the first placement (scan flops in, placement repair done) at
-# 52% in the lane and 50% in staging, counting standard cells, taps and
-# macros over the core (90.18 um high), and fixed from then on.
+# Sized from the first placement of the BM_W = 6 netlists (scan flops in,
+# placement repair done) at 52% in the lane and 50% in staging, counting
+# standard cells, taps and macros over the core (90.18 um high), and fixed
+# from then on. Taps grow with the width.
 #
 #                         lane        staging
-#   synthesis, cells      2392 um2    2420 um2   (BM_W = 5)
-#   placed, cells         2592 um2    2754 um2   (+8% and +14%: scan flops,
+#   synthesis, cells      2749 um2    2559 um2
+#   placed, cells         2959 um2    2907 um2   (+8% and +14%: scan flops,
 #                                                 ties, port and repair buffers)
-#   taps and end caps       43 um2      59 um2
+#   taps and end caps       47 um2      61 um2
 #   macros (LEF)          1990 um2    2247 um2
-#   core at the target    8892 um2   10120 um2
-#   width                 98.60 um   112.32 um  (whole sites of 0.054 um)
+#   core at the target    9608 um2   10431 um2
+#   width                106.54 um   115.67 um  (whole sites of 0.054 um)
 #
-# The first placement ran at 101.09 and 112.32 um and gave 50.7% and 50.0%.
-# BM_W then went from 5 to 6: the lane placed at 98.60 um gave 2959 um2 of
-# cells and 56.1%, so its core at 52% is (2959 + 43 + 1990) / 0.52 = 9600 um2
-# with taps growing with the width, 106.54 um (1973 sites). Staging was
-# already placed at BM_W = 6.
+# Those placements ran at 98.60 and 112.32 um and gave 56.1% and 51.5%.
 set lane_width 106.542
-set staging_width 112.32
+set staging_width 115.668
 
 # Top strip, west to east
 # The end columns hold the port registers in rows at least 14 um wide.

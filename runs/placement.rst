@@ -13,40 +13,52 @@ placed partitions (``make abstract-vd_lane abstract-vd_staging`` on
 Results
 =======
 
+At ``BM_W = 6``, with the outline of ``flow/pnr_settings.tcl``:
+
 =========== ====== ========= ======== ======== ============ =========
 Level       Width  Std cells Cells    Util.    WNS (ps)     TNS (ps)
 =========== ====== ========= ======== ======== ============ =========
-vd_lane     98.60  2590 um2  18,063   52.0%    +38          0
-vd_staging  112.32 2754 um2  21,300   50.0%    -18          -51
-naos_vd     556.74 514 um2   4,175    74.7%    +33          0
+vd_lane     106.54 2959 um2  20,449   52.0%    +0.9         0
+vd_staging  115.67 2908 um2  22,301   50.0%    -25.5        -49
+naos_vd     591.84 536 um2   4,415    75.2%    +9.7         0
 =========== ====== ========= ======== ======== ============ =========
 
 Heights are 90.72 um for the partitions and 112.32 um for the die.
 Utilization counts standard cells, taps and macros over the core, so at the
 top it is mostly the partitions. ``scripts/check_floorplan.tcl`` passes on
-all three databases, and ``signoff run --early`` passes on all three.
+all three databases, and ``signoff run --early`` passed on all three at
+``BM_W = 5``.
 
 The pictures are ``vd_lane_place.png``, ``vd_staging_place.png`` and
 ``naos_vd_place.png``.
 
+Stage times on 4 threads, lane and staging: floorplan 11 and 13 s, grid 16
+and 22 s, pins 1 s, global placement 91 and 95 s, repair and detailed
+placement 21 and 34 s; abstracts about 15 s a corner; the top about 2
+minutes in all.
+
 Outline
 =======
 
-The first run placed the lane at 101.09 um and staging at 112.32 um, widths
-estimated from synthesis with 10% for scan and repair. It measured:
+The first run placed the ``BM_W = 5`` netlists at 101.09 um (lane) and
+112.32 um (staging), widths estimated from synthesis with 10% for scan and
+repair, and gave 50.7% and 50.0%. The lane was set to 98.60 um for 52%.
+``BM_W`` then went to 6, and the new netlists placed at 56.1% and 51.5% in
+those outlines:
 
 =====================  =========  ==========
                        vd_lane    vd_staging
 =====================  =========  ==========
-synthesis, std cells   2392 um2   2420 um2
-placed, std cells      2592 um2   2754 um2
+synthesis, std cells   2749 um2   2559 um2
+placed, std cells      2959 um2   2907 um2
 growth                 +8%        +14%
-utilization            50.7%      50.0%
+width at the target    106.54 um  115.67 um
 =====================  =========  ==========
 
-The lane was then narrowed to 98.604 um for 52%, and staging kept. The
-derivation stands in ``flow/pnr_settings.tcl``. With 15 um end columns, two
-8 um channels and two 2 um gaps the die is 556.74 um wide.
+The derivation stands in ``flow/pnr_settings.tcl``. With 15 um end columns,
+two 8 um channels and two 2 um gaps the die is 591.84 um wide, 6% over the
+planned 560 um, because the partitions grew with ``BM_W``. A 5.27:1 strip
+holds the targets, and only the height is fixed by the neighbours.
 
 Port registers
 ==============
@@ -94,26 +106,38 @@ HB1 to HB4, which are left to hold repair.
 Worst paths
 ===========
 
-Staging: the four ``recK_slot`` outputs come from one register, which
-synthesis shared because the four lanes' slot bits are equal, so one
+Staging (-25.5 ps): one record output, whose register the legalizer left
+away from its pin, and the four ``recK_slot`` outputs, which come from one
+register because synthesis shared the four lanes' equal slot bits, so one
 register drives pins at both ends of the partition::
 
-  rec0_slot$_DFF_P_ -> rec0_slot   -18.20
-  rec0_slot$_DFF_P_ -> rec1_slot   -15.08
-  rec0_slot$_DFF_P_ -> rec2_slot    -8.83
-  rec0_slot$_DFF_P_ -> rec3_slot    -8.43
-  rec0_data[155]    -> rec0_data[155]  +7.94
+  rec0_data[109]    -> rec0_data[109]  -25.49
+  rec0_slot$_DFF_P_ -> rec3_slot        -9.40
+  rec0_slot$_DFF_P_ -> rec2_slot        -7.54
+  rec0_slot$_DFF_P_ -> rec0_slot        -4.99
+  rec0_slot$_DFF_P_ -> rec1_slot        -1.83
 
-Keeping one slot register per lane in the RTL removes these. The worst
-register-to-register path has +302 ps (pre-slicer of lane 1).
+Keeping one slot register per lane in the RTL removes the last four. The
+worst register-to-register path has +315 ps (pre-slicer of lane 3).
 
-Lane: the decision outputs (``dec_beats``, ``dec_data``) have +38 to +58 ps.
-The worst internal path, +78 ps, runs from the slot select
-``u_bm_acs.in_bank0`` through a buffer tree of about 70 loads (160 ps) and
-the compare chain of the add-compare-select to ``g_state[6].index[12]``.
+Lane (+0.9 ps): the add-compare-select loop. Its slot select
+``u_bm_acs.in_bank0`` spends 295 ps on one SDFHx1 driving 9 fF and three
+levels of buffers to about 90 loads before the compare chain starts::
 
-Top: the worst path (+33 ps) runs from the merge's reset register to the
-reset pin of lane 3.
+     2    8.84  145.40  135.70  135.70 ^ u_bm_acs.in_bank0/QN (SDFHx1_ASAP7_75t_R)
+     9   14.73   40.75   46.48  182.18 ^ place7733/Y (BUFx6f_ASAP7_75t_L)
+    20   21.66   50.80   51.88  234.06 ^ place7732/Y (BUFx6f_ASAP7_75t_L)
+    52   48.04   70.94   61.28  295.33 ^ place7729/Y (BUFx10_ASAP7_75t_L)
+    ...
+                                  0.89   slack (MET)  g_state[6].index[18]
+
+Copies of the select register, one for each group of states, would give
+back most of that 295 ps. At ``BM_W = 5`` the same path had +78 ps.
+
+Top (+9.7 ps): the register ``merge_rst_n`` resets both the ``out_valid``
+register at the east end and the ``smp_valid`` register in front of staging
+(+23 ps), and the same path reaches lane 3's reset pin at +49 ps. A reset
+register for each end would shorten it.
 
 Not checked
 ===========
