@@ -26,8 +26,8 @@ naos_vd     591.84 536 um2   4,415    75.2%    +9.7         0
 Heights are 90.72 um for the partitions and 112.32 um for the die.
 Utilization counts standard cells, taps and macros over the core, so at the
 top it is mostly the partitions. ``scripts/check_floorplan.tcl`` passes on
-all three databases, and ``signoff run --early`` passed on all three at
-``BM_W = 5``.
+all three databases, and ``signoff run --early`` passes on all three
+(lock, placement taps, sdc, constrained, exceptions).
 
 The pictures are ``vd_lane_place.png``, ``vd_staging_place.png`` and
 ``naos_vd_place.png``.
