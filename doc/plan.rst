@@ -158,11 +158,11 @@ Staging closes every open window at its last received symbol when any of
 these happens at the input pins:
 
 * a flush configuration beat,
-* ``F = 32`` consecutive cycles without a data beat while a window is open,
+* ``F = 37`` consecutive cycles without a data beat while a window is open,
 * a window runs out of input credit.
 
-A window that has received ``k`` of its symbols, ``k >= W``, then has
-``S = k`` steps, ``D = min(k - W, 96)`` decided steps and ``k - W - D`` tail
+A window that has received ``k`` of its symbols then has ``S = k`` steps,
+``D = max(0, min(k - W, 96))`` decided steps and ``k - W - D`` tail
 steps. ``D`` can be zero, for a window closed inside its warm-up, and the
 block is then empty: it still travels through its lane and the merge, with
 no decision. Because every stream starts at a beat boundary and a close falls
@@ -179,11 +179,25 @@ runs one step in two cycles, the credit is the number of cycles that the
 window's last step can still wait for input, and ``E`` is the latency margin
 derived below.
 
-After a flush beat the next data beat must come at least ``R = 32`` cycles
-later. This keeps window openings at least 32 cycles apart, which is the
-rate at which the four lanes take windows. A close by timeout or credit
-needs no such rule, because it comes at least 32 cycles after the last
-opening.
+A full window holds its lane slot for 256 cycles, so any eight consecutive
+window openings must span at least 256 cycles, or a window waits for its
+slot and the output of a full-rate stream loses cycles. Within a stream
+blocks open 32 cycles apart, except blocks 0 and 1, which open 26 apart
+because block 0 has no warm-up. A restart must make up those 6 cycles. So
+after a flush beat the next data beat must come at least ``R = 38`` cycles
+later, and ``F`` is 37, so that the first data beat after a timeout comes at
+least 38 cycles after the last opening too. Every restart then adds at least
+6 cycles to its eight-window span and every stream start takes at most 6.
+With ``R = 32`` a stream stopped two beats into a window's warm-up and
+restarted at full rate left one block up to 4 cycles late (bench
+``restart``). A credit close comes at least 40 cycles after the opening of a
+stream's first window, and otherwise only when the input is too slow to open
+windows faster than the lanes take them.
+
+A gap shorter than ``F`` can still cost latency. At the worst position, just
+after a block's first decided beat, a gap of ``g`` cycles stalls the
+add-compare-select by ``g - 30`` cycles, 6 at ``g = 36``, well inside the
+margin of 20.
 
 Configuration
 -------------
@@ -211,7 +225,11 @@ the first data beat.
 Table writes go to all four lanes. The traceback keeps priority on the
 table port. Each lane queues up to 8 writes and issues them in cycles with
 no table read. While any decision is pending, table beats must be at least 8
-cycles apart. A table beat that finds a full queue is dropped. A decision of
+cycles apart. A table beat that finds a full queue is dropped. In steady
+full-rate traffic the two slots' tracebacks read the table together for 64
+cycles at most, and the queue never overflows at that rate. After a close a
+window with no tail starts its traceback at once, the two tracebacks can
+overlap for about 128 cycles, and writes at that rate can be dropped. A decision of
 a window in traceback at the time of a write may use the old or the new
 entry, so a clean change of the table is a flush, a wait for the last output
 beat, the writes, and then new data.

@@ -345,7 +345,7 @@ def check_config_timing():
     schedule.reset()
     table_and_setup(schedule, alpha_a)
     schedule.data(32)
-    schedule.idle(32)
+    schedule.idle(vd.FLUSH_GAP)
     schedule.data(32 * 2 + 6)
     schedule.flush()
     schedule.idle(vd.RESTART_GAP - 1)

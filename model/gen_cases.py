@@ -151,6 +151,16 @@ def run_restart():
     start(schedule)
     for beats in (40, 70, 1, 33, 96, 26, 2, 100):
         flushed_stream(schedule, beats)
+
+    # streams stopped 2 to 5 beats into a window's warm-up, so that a window
+    # opens just before the close, then full rate again at exactly R or right
+    # after the timeout: eight openings must still span 256 cycles
+    for beats in (92, 93, 95):
+        flushed_stream(schedule, beats)
+    stream_with_gap(schedule, 124, vd.FLUSH_GAP)
+    schedule.data(200)
+    schedule.flush()
+    schedule.idle(vd.RESTART_GAP - 1)
     schedule.data(64)
     schedule.idle(END_IDLE)
     return schedule, lambda cycle: ALPHA_MAIN, 2.0

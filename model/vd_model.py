@@ -57,10 +57,10 @@ TAIL_STEPS = 16
 WINDOW_STEPS = WARM_STEPS + BLOCK_SYMBOLS + TAIL_STEPS
 SYMBOLS_PER_BEAT = 3
 
-FLUSH_GAP = 32          # F, idle cycles that close the open windows
+FLUSH_GAP = 37          # F, idle cycles that close the open windows
 CREDIT_START = 40       # E
 CREDIT_MAX = 511
-RESTART_GAP = 32        # R, cycles from a flush beat to the next data beat
+RESTART_GAP = 38        # R, cycles from a flush beat to the next data beat
 RESET_MIN = 8
 TABLE_GAP = 8
 LATENCY_LIMIT = 520

@@ -9,7 +9,7 @@ package vd_pkg;
   localparam int PM_W = BM_W + 5;
 
   // closing and credit
-  localparam int FLUSH_GAP = 32;
+  localparam int FLUSH_GAP = 37;
   localparam int CREDIT_START = 40;
   localparam int CREDIT_MAX = 511;
 

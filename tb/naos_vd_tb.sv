@@ -13,7 +13,7 @@ module naos_vd_tb;
   localparam int LATENCY_LIMIT = 520;
   localparam int FULL_RATE_LATENCY = 500;
   localparam int RESET_MIN = 8;
-  localparam int FLUSH_GAP = 32;
+  localparam int FLUSH_GAP = 37;
   localparam int CREDIT_START = 40;
   localparam int CREDIT_MAX = 511;
   localparam int WARM_STEPS = 16;
