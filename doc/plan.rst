@@ -287,7 +287,7 @@ is ``40 + 222 + 10 + 228 + 11 = 511`` cycles, inside the limit of 520.
 Floorplan
 =========
 
-The slice is a strip of 588.5 by 112.3 um. Its height is set by the
+The slice is a strip of 591.8 by 112.3 um. Its height is set by the
 neighbouring slices, which abut on the long edges, so no signal pin sits on
 the north or south edge. Input, clock, reset and scan-in pins are on the west
 edge, and output and scan-out pins on the east edge.
@@ -323,11 +323,11 @@ counting standard cells, taps and macros over the core (DR-6). Both are
 Level       Standard cells  Macros (um²)  Core um²   Width (um)
 ==========  ==============  ============  =========  ============
 vd_lane     2,959 um²       1,990         9,608      106.54
-vd_staging  2,754 um²       2,247         10,129     112.32
+vd_staging  2,908 um²       2,247         10,431     115.67
 ==========  ==============  ============  =========  ============
 
 Four lanes, staging, two 8 um channels, two 2 um gaps and two 15 um end
-columns make a strip of 588.5 um, 5.2 times its height. That is 5% over the
+columns make a strip of 591.8 um, 5.3 times its height. That is 6% over the
 planned 560 um, because ``BM_W = 6`` made the lane 14% larger than the first
 estimate at 5. Routing adds 8 to 24% of cell area, which the free area inside
 each partition takes. The outline derivation stands in the flow's settings,
