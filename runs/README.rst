@@ -15,4 +15,6 @@ vd_lane     placement    5           +38        0         n/a      n/a       n/a
 vd_staging  placement    6           -18        -51       n/a      n/a       n/a    2754       placement.rst, 395d98f
 naos_vd     placement    5 (lanes)   +33        0         n/a      n/a       n/a    514        placement.rst, 02c1fc5
 vd_lane     placement    6           +1         0         n/a      n/a       n/a    2959       placement.rst, ede1125
+vd_staging  placement    6           -26        -49       n/a      n/a       n/a    2908       placement.rst, 8e442be
+naos_vd     placement    6           +10        0         n/a      n/a       n/a    536        placement.rst, 8e442be
 ==========  ===========  ==========  =========  ========  =======  ========  =====  =========  =========================
