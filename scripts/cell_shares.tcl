@@ -1,7 +1,4 @@
 # SLVT share of cells and hold buffer share of cell area of one level
-# openroad -exit scripts/cell_shares.tcl, with LEVEL set and DATABASE naming
-# the database. Exits with 1 on a miss or when it cannot run.
-#
 # Cells are the standard cells with signal pins, so taps, end caps, fill and
 # the macros or partitions are left out. A hold buffer is an HB1 to HB4 delay
 # cell, or any cell that hold repair inserted under its own name (hold*).

@@ -1,7 +1,4 @@
 # Clock net slew at every pin of the clock tree, one corner and one mode
-# openroad -exit scripts/clock_slew.tcl, with LEVEL, DATABASE, CORNER and
-# MODE set. Exits with 1 on a pin over the limit or when it cannot run.
-#
 # The tree is traced from the clk port through buffers, inverters and the
 # clock gates to its sinks: register and latch clock pins, SRAM clock pins
 # and, at the top, the partitions' clock pins. Every pin on the way is read,
@@ -144,7 +141,7 @@ foreach iterm $pins {
   }
   if {$slew > $worst} {
     set worst $slew
-    set worst_pin $name
+    set worst_pin [string map {\\ {}} $name]
   }
 }
 if {[llength $unread]} {

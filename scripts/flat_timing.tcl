@@ -1,9 +1,4 @@
 # Flat timing of the whole hierarchy at one corner, mode func
-# sta -exit scripts/flat_timing.tcl, with CORNER set (SS or FF). Every
-# level's final netlist is read, the top is linked with the partitions as
-# modules, and each level's parasitics are read, a partition's under its
-# instance path. Exits with 1 on a negative slack or when it cannot run.
-#
 # NETLIST_DIR (default build) holds LEVEL/final.v and LEVEL/final.spef.
 # NO_PARASITICS=1 times the netlists without wires; such a run is a trial
 # of the script and never a sign-off figure.
