@@ -41,8 +41,6 @@ module vd_bm_acs
   logic                     in_last;
   logic                     in_warm;
   logic                     in_align;
-  logic                     in_bank0;
-  logic                     in_bank1;
   logic [31:0][ENTRY_W-1:0] in_entry;
 
   always_ff @(posedge clk) begin
@@ -52,8 +50,6 @@ module vd_bm_acs
     in_last <= rec_last;
     in_warm <= rec_warm;
     in_align <= rec_align;
-    in_bank0 <= !rec_first && !rec_slot;
-    in_bank1 <= !rec_first && rec_slot;
     in_entry <= rec_data;
   end
 
@@ -78,6 +74,16 @@ module vd_bm_acs
     logic [1:0][1:0][BM_W:0]  inner;
     logic [PM_W-1:0]          base0;
     logic [PM_W-1:0]          base1;
+    logic                     in_bank0;
+    logic                     in_bank1;
+
+    // One bank select per state keeps a buffer tree out of the loop.
+    // Kept, because synthesis merges equal registers.
+    (* keep *)
+    always_ff @(posedge clk) begin
+      in_bank0 <= !rec_first && !rec_slot;
+      in_bank1 <= !rec_first && rec_slot;
+    end
 
     // a window starts from zero metrics and levels
     assign metric = (bank_metric[0][state] & {PM_W{in_bank0}}) | (bank_metric[1][state] & {PM_W{in_bank1}});

@@ -64,17 +64,6 @@ module vd_staging
   assign reset = ~reset_sync[1];
   assign reset_next = ~reset_sync[0];
 
-  // slot phase of every lane
-  logic phase;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      phase <= 1'b0;
-    end else begin
-      phase <= ~phase;
-    end
-  end
-
   // input side
   logic [7:0]            buf_wen;
   logic [7:0][6:0]       buf_waddr;
@@ -151,6 +140,18 @@ module vd_staging
     logic [3:0][3:0]       step_pick;
     logic [23:0]           step_alpha;
     logic [BM_W-1:0]       step_clip;
+
+    // Every lane keeps its own slot phase, so that its slot output has its
+    // own register and no register drives record pins at both ends.
+    logic                  phase;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        phase <= 1'b0;
+      end else begin
+        phase <= ~phase;
+      end
+    end
 
     for (genvar region = 0; region < 4; region++) begin : g_region
       assign live[region] = win_live[4 * region + lane];
