@@ -41,6 +41,7 @@ $(BUILD)/%/1_synth.stat: $(BUILD)/%/1_synth.v ;
 
 # Floorplan, grid, placement and abstracts
 -include flow/pnr.mk
+-include flow/signoff.mk
 -include flow/own_checks.mk
 
 # Landing checks: every step runs, and the last line counts them

@@ -1,0 +1,55 @@
+# Clock tree, routing, fill and GDS of the partitions, their routed views
+# and sign-off runs
+# Each stage is one OpenROAD session that saves a database, with its log
+# under build/LEVEL/logs (run_stage of flow/pnr.mk).
+
+.PHONY: $(foreach block,$(PARTITIONS),cts-$(block) grt-$(block) route-$(block) \
+  final-$(block) views-$(block) signoff-$(block) route-image-$(block))
+
+$(foreach block,$(PARTITIONS),$(eval cts-$(block): $(BUILD)/$(block)/4_cts.odb))
+$(foreach block,$(PARTITIONS),$(eval grt-$(block): $(BUILD)/$(block)/5_1_grt.odb))
+$(foreach block,$(PARTITIONS),$(eval route-$(block): $(BUILD)/$(block)/5_route.odb))
+$(foreach block,$(PARTITIONS),$(eval final-$(block): $(BUILD)/$(block)/final.gds))
+
+STAGE_COMMON := flow/corners.tcl $(PNR_COMMON)
+
+# Clock tree, SRAM taps and repair
+$(BUILD)/%/4_cts.odb: $(BUILD)/%/3_place.odb flow/cts.tcl $(STAGE_COMMON)
+	$(call run_stage,4_cts,flow/cts.tcl)
+	@head -n 6 $(BUILD)/$*/4_cts_timing.rpt
+
+# Global route and repair; detailed routing starts only from a global
+# route without overflow, which global_route itself refuses to pass.
+$(BUILD)/%/5_1_grt.odb: $(BUILD)/%/4_cts.odb flow/global_route.tcl $(STAGE_COMMON)
+	$(call run_stage,5_1_grt,flow/global_route.tcl)
+	@head -n 6 $(BUILD)/$*/5_1_grt_timing.rpt
+
+$(BUILD)/%/5_route.odb: $(BUILD)/%/5_1_grt.odb flow/detail_route.tcl
+	$(call run_stage,5_2_route,flow/detail_route.tcl)
+
+# Fill, final database, parasitics and GDS
+$(BUILD)/%/final.odb: $(BUILD)/%/5_route.odb flow/finish.tcl flow/stream_gds.py
+	$(call run_stage,6_finish,flow/finish.tcl)
+	@cat $(BUILD)/$*/final_clock_slew.rpt
+
+$(BUILD)/%/final.gds $(BUILD)/%/final.spef: $(BUILD)/%/final.odb ;
+
+# Views for the top from the routed database
+# The abstract rules of flow/pnr.mk follow ABSTRACT_STAGE, so the routed
+# LEF and Liberty replace the placed ones, and a later make at the default
+# stage keeps them, since they are newer than the placed database.
+$(foreach block,$(PARTITIONS),$(eval views-$(block): $(BUILD)/$(block)/final.odb ; \
+  $(MAKE) abstract-$(block) ABSTRACT_STAGE=final))
+
+# Sign-off of a routed partition
+$(foreach block,$(PARTITIONS),$(eval signoff-$(block): $(BUILD)/$(block)/final.gds ; \
+  signoff run signoff/$(block).toml --out $(BUILD)/signoff/$(block)))
+
+# Layout picture of the routed partition
+$(foreach block,$(PARTITIONS),$(eval route-image-$(block): $(BUILD)/$(block)/final.odb flow/image.tcl ; \
+  LEVEL=$(block) IMAGE_STAGE=final IMAGE_WIDTH=600 IMAGE_FILE=runs/$(block)_route.png \
+    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/image.tcl && \
+  convert runs/$(block)_route.png -colors 8 runs/$(block)_route.png))
+
+.PRECIOUS: $(BUILD)/%/4_cts.odb $(BUILD)/%/5_1_grt.odb $(BUILD)/%/5_route.odb \
+  $(BUILD)/%/final.odb $(BUILD)/%/final.gds
