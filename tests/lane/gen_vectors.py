@@ -2,10 +2,10 @@
 """Vectors for the lane unit bench, from the reference model.
 
 Writes into the given folder:
-  stim.hex    one line per cycle of the lane's inputs, 60 hex digits:
-              [239] rst_n, [238] rec_valid, [237] rec_slot, [236] rec_first,
-              [235] rec_last, [234] rec_warm, [233] rec_align,
-              [232:41] rec_data, [40] tbl_we, [39:32] tbl_addr, [31:0] tbl_data
+  stim.hex    one line per cycle of the lane's inputs, R = REC_W:
+              [R+47] rst_n, [R+46] rec_valid, [R+45] rec_slot, [R+44] rec_first,
+              [R+43] rec_last, [R+42] rec_warm, [R+41] rec_align,
+              [R+40:41] rec_data, [40] tbl_we, [39:32] tbl_addr, [31:0] tbl_data
   blocks.txt  the number of cycles, then a line per block in release order:
               ready cycle, beats, pull delay
   beats.hex   the expected beats of all blocks in order, 21 bits each
@@ -206,15 +206,15 @@ def main():
     for cycle in range(total):
         word = 0
         if cycle >= reset_cycles:
-            word |= 1 << 239
+            word |= 1 << (vd.REC_W + 47)
         if cycle in record_at:
             block, k = record_at[cycle]
-            word |= 1 << 238
-            word |= block.slot << 237
-            word |= int(k == 0) << 236
-            word |= int(k == block.symbols - 1) << 235
-            word |= int(k == 0 and block.warm > 0) << 234
-            word |= int(k == 0 and block.align > 0) << 233
+            word |= 1 << (vd.REC_W + 46)
+            word |= block.slot << (vd.REC_W + 45)
+            word |= int(k == 0) << (vd.REC_W + 44)
+            word |= int(k == block.symbols - 1) << (vd.REC_W + 43)
+            word |= int(k == 0 and block.warm > 0) << (vd.REC_W + 42)
+            word |= int(k == 0 and block.align > 0) << (vd.REC_W + 41)
             word |= block.records[k] << 41
         if table_start <= cycle < table_start + 256:
             address = cycle - table_start
@@ -222,7 +222,7 @@ def main():
         elif cycle in writes:
             address, entry = writes[cycle]
             word |= (1 << 40) | (address << 32) | entry
-        lines.append("%060x" % word)
+        lines.append("%0*x" % ((vd.REC_W + 48) // 4, word))
 
     with open(os.path.join(out, "stim.hex"), "w") as handle:
         handle.write("\n".join(lines) + "\n")

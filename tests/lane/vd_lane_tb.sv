@@ -15,7 +15,7 @@ module vd_lane_tb;
   logic         rec_last;
   logic         rec_warm;
   logic         rec_align;
-  logic [191:0] rec_data;
+  logic [vd_pkg::REC_W-1:0] rec_data;
   logic         tbl_we;
   logic [7:0]   tbl_addr;
   logic [31:0]  tbl_data;
@@ -50,7 +50,7 @@ module vd_lane_tb;
   );
 
   // vectors
-  logic [239:0] stim [MAX_CYCLES];
+  logic [vd_pkg::REC_W+47:0] stim [MAX_CYCLES];
   logic [20:0]  expected_beat [MAX_BEATS];
   int           ready_cycle [MAX_BLOCKS];
   int           block_beats [MAX_BLOCKS];
@@ -200,9 +200,9 @@ module vd_lane_tb;
       end
 
       // inputs of this cycle
-      rst_n = stim[cycle][239];
-      {rec_valid, rec_slot, rec_first, rec_last, rec_warm, rec_align} = stim[cycle][238:233];
-      rec_data = stim[cycle][232:41];
+      rst_n = stim[cycle][vd_pkg::REC_W+47];
+      {rec_valid, rec_slot, rec_first, rec_last, rec_warm, rec_align} = stim[cycle][vd_pkg::REC_W+46:vd_pkg::REC_W+41];
+      rec_data = stim[cycle][vd_pkg::REC_W+40:41];
       {tbl_we, tbl_addr, tbl_data} = stim[cycle][40:0];
       dec_pull = pull_index < pulls && pull_cycle[pull_index] == cycle;
       if (dec_pull) begin
