@@ -81,7 +81,9 @@ proc clock_taps {block} {
   return $taps
 }
 
-set tap_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+# An SRAM clock pin is 25 fF. A BUFx4 drove it at 106 ps at SS, over the
+# 80 ps clock limit, so the tap buffer is a BUFx12f.
+set tap_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set tap_buffers {}
 foreach iterm $sram_clock_pins {
   set inst [$iterm getInst]

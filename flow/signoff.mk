@@ -35,9 +35,9 @@ $(BUILD)/%/final.odb: $(BUILD)/%/5_route.odb flow/finish.tcl flow/stream_gds.py
 $(BUILD)/%/final.gds $(BUILD)/%/final.spef: $(BUILD)/%/final.odb ;
 
 # Views for the top from the routed database
-# The abstract rules of flow/pnr.mk follow ABSTRACT_STAGE, so the routed
-# LEF and Liberty replace the placed ones, and a later make at the default
-# stage keeps them, since they are newer than the placed database.
+# The abstract rules of flow/pnr.mk follow ABSTRACT_STAGE and rewrite views
+# of any other stage, so the top reads the routed LEF and Liberty when make
+# runs with ABSTRACT_STAGE=final, and the placed ones at the default.
 $(foreach block,$(PARTITIONS),$(eval views-$(block): $(BUILD)/$(block)/final.odb ; \
   $(MAKE) abstract-$(block) ABSTRACT_STAGE=final))
 
