@@ -17,4 +17,8 @@ naos_vd     placement    5 (lanes)   +33        0         n/a      n/a       n/a
 vd_lane     placement    6           +1         0         n/a      n/a       n/a    2959       placement.rst, ede1125
 vd_staging  placement    6           -26        -49       n/a      n/a       n/a    2908       placement.rst, 8e442be
 naos_vd     placement    6           +10        0         n/a      n/a       n/a    536        placement.rst, 8e442be
+vd_lane     tree         6           -17        -33       +4.6     n/a       n/a    3085       partitions_route.rst, 8acbdbc
+vd_staging  tree         6           -8         -94       +5.7     n/a       n/a    3006       partitions_route.rst, 8acbdbc
+vd_lane     global rt.   6           0          0         +0.3     0         n/a    3086       partitions_route.rst, 8acbdbc
+vd_staging  global rt.   6           -6         -12       +4.9     0         n/a    3011       partitions_route.rst, 8acbdbc
 ==========  ===========  ==========  =========  ========  =======  ========  =====  =========  =========================

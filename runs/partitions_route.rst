@@ -1,0 +1,80 @@
+Clock tree and routing of the partitions
+========================================
+
+Both partitions were taken from their placed databases at BM_W = 6 through
+``make final-LEVEL`` (flow/cts.tcl, global_route.tcl, detail_route.tcl and
+finish.tcl), with 4 threads. Setup is at SS and hold at FF, both corners in
+one session, with the flow constraints (scan_en free).
+
+Record pins outside the die
+---------------------------
+
+At BM_W = 6 the lane has 230 record pins. Nine M4 tracks apart (0.432 um)
+from 2.46 um they ran to 101.4 um, and 25 of them lay above the 90.72 um die
+edge::
+
+    rec_data[199] 0 91008 91032
+    outside: 25
+
+The pitch went to eight tracks (0.384 um), so the 230 pins span 87.9 um
+inside the die. Staging uses the same heights on its inner edges.
+
+SRAM clocks and the register tree
+---------------------------------
+
+The tree builder puts the 19 clock gates of the lane on a tree of their own
+(``Clock net "clk" for macros has 19 sinks``) and balances the registers to
+them with a chain of delay buffers, so the register tree starts 100 to
+120 ps late and its insertion delay at SS is about 290 ps. Launch and
+capture split at the clock port, so no CRPR credit comes back and each side
+of a path takes its 5% derate over the whole insertion. The first runs, with
+RVT clock buffers, read the lane at -92 ps after the tree (launch 376 ps,
+capture 399 ps at SS). LVT clock buffers took about 20% off the insertion
+delay.
+
+The SRAM clock pins leave the clock net before the tree is built and join
+it afterwards through a BUFx4 of their own beside the pin, driven from the
+ungated tree net that brings the pin nearest 40 ps before the registers'
+mean arrival at SS. Four passes measure the delay from tap to pin and
+choose again. The tree offers only a few arrival steps near the goal, so
+the result spreads:
+
+==========  =============================  =====================
+Level       SRAM clock pins                Early at SS (ps)
+==========  =============================  =====================
+vd_lane     5 (survivors, table, reorder)  26.6 to 41.4
+vd_staging  16 (eight buffers, r and w)    17.1 to 40.2
+==========  =============================  =====================
+
+Hold at the port registers
+--------------------------
+
+Inputs arrive 0 ps after the mean clock arrival at the earliest, and the
+port registers sit at the pins, where the tree clocks some of them up to
+40 ps after the mean. repair_timing -hold left these endpoints
+(``RSZ-0064 Unable to repair all hold checks within margin``, -26 ps on
+``u_bm_acs.in_first`` and -22 ps on ``u_write.beat_alpha`` at FF) and
+inserted no buffer on them. The flow now puts one delay cell (HB1, HB2 or
+HB4, the largest that the endpoint's setup slack at SS takes) in front of
+each endpoint still under the 6 ps margin.
+
+Figures
+-------
+
+==========  ===================  =========  ========  =========  ==========  ==========
+Level       Stage                WNS (ps)   TNS (ps)  Hold (ps)  Hold cells  Area (um2)
+==========  ===================  =========  ========  =========  ==========  ==========
+vd_lane     after tree           -13.9      -69       -47.3      0           3052
+vd_lane     tree, repaired       -17.4      -33       +4.6       321         3085
+vd_lane     global route         -8.5       -27       -3.1       321         3085
+vd_lane     global route, rep.   0.0        0         +0.3       336         3086
+vd_staging  after tree           -40.8      -107      -26.5      0           2988
+vd_staging  tree, repaired       -7.7       -94       +5.7       180         3006
+vd_staging  global route         -11.8      -252      +2.2       180         3006
+vd_staging  global route, rep.   -5.9       -12       +4.9       203         3011
+==========  ===================  =========  ========  =========  ==========  ==========
+
+Global routing had no overflow at either level (lane 19.7% and staging
+21.6% of the M1 to M6 resources). The lane's worst setup path after the
+tree came from tbl_data through an HB4 that hold repair had put there, into
+a port register clocked 40 ps before the mean.
