@@ -21,4 +21,7 @@ vd_lane     tree         6           -17        -33       +4.6     n/a       n/a
 vd_staging  tree         6           -8         -94       +5.7     n/a       n/a    3006       partitions_route.rst, 8acbdbc
 vd_lane     global rt.   6           0          0         +0.3     0         n/a    3086       partitions_route.rst, 8acbdbc
 vd_staging  global rt.   6           -6         -12       +4.9     0         n/a    3011       partitions_route.rst, 8acbdbc
+vd_lane     placement    6           +18        0         n/a      n/a       n/a    n/a        clean clone of 030e03a (RTL fix d72fc3b)
+vd_staging  placement    6           -36        -49       n/a      n/a       n/a    n/a        clean clone of 030e03a (RTL fix d72fc3b)
+naos_vd     placement    6           +83        0         n/a      n/a       n/a    533        clean clone of 030e03a (RTL fix d72fc3b)
 ==========  ===========  ==========  =========  ========  =======  ========  =====  =========  =========================
