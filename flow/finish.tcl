@@ -4,9 +4,13 @@ read_timing_views TT
 read_db $build/5_route.odb
 
 # Fill
-# Filler cells only: decaps placed after routing can break spacing to the
-# wires over them.
-filler_placement [list FILLERxp5_ASAP7_75t_$primary_suffix FILLER_ASAP7_75t_$primary_suffix]
+# Filler cells only, since decaps placed after routing can break spacing
+# to the wires over them. Each Vt flavour fills next to its own cells.
+set fillers {}
+foreach flavour $vt_list {
+  lappend fillers FILLERxp5_ASAP7_75t_[vt_suffix $flavour] FILLER_ASAP7_75t_[vt_suffix $flavour]
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
