@@ -78,3 +78,55 @@ Global routing had no overflow at either level (lane 19.7% and staging
 21.6% of the M1 to M6 resources). The lane's worst setup path after the
 tree came from tbl_data through an HB4 that hold repair had put there, into
 a port register clocked 40 ps before the mean.
+
+Detailed route and GDS
+----------------------
+
+Detailed routing on M1 to M6 converged at both levels, in 66 minutes for
+the lane and 68 for staging on 4 threads (``make route-LEVEL``)::
+
+    vd_lane     5267 746 455 102 70 45 45 13 13 6 5 5 0
+    vd_staging  7563 1023 696 82 49 45 45 1 1 0
+
+The 45 that stood for two passes were M4 shorts and spacing; the stubborn
+tiles passes cleared them. Fill first stopped with ``DPL-0050 No fillers
+found for LVTN``: rows hold cells of all three flavours, so each flavour's
+fillers are now given. Fill, the final database, extraction and the GDS
+stream took 43 s a level. At TT the register clock pins read 43.3 ps (lane)
+and 45.2 ps (staging) against 60, and every tree pin 57.1 and 58.8 ps.
+
+Sign-off
+--------
+
+``signoff run signoff/LEVEL.toml`` on the routed databases passed lock,
+placement, grid, size, structure, design, equiv, crossings, macros,
+electrical (lane), corners, coverage, lvs, bench, exceptions, constrained,
+clocks, sdc, routing, gatesim and rtl at both levels. These failed:
+
+==========  ==============================  =============================================
+Level       Check                           Figure
+==========  ==============================  =============================================
+vd_lane     parasitics (SS, TT, FF)         27 of 21574 nets partial (south-edge ports)
+vd_lane     slack setup/func/SS             -37 ps, scan_in[3] to bank_level[124]/SI
+vd_lane     drc rule/M4.S.2                 10 markers at the west record pins
+vd_staging  parasitics (SS, TT, FF)         896 of 23604 nets partial (rec3, rec0 ports)
+vd_staging  slack setup/func/SS             -4.6 ps, cfg_alpha[21] to beat_alpha[21]
+vd_staging  electrical slew/func, shift/SS  177.5 ps on 12 pins (limit 160)
+vd_staging  drc rule/M4.S.2                 18 markers at the record pins
+==========  ==============================  =============================================
+
+The partial parasitics come with ``STA-1652 ... pin dec_data[6]:10 not
+found`` when the flow reads its own SPEF: the extraction names nodes on
+the port wires PORT:N, which the timer does not know, on 27 lane ports and
+hundreds of staging ports, all on the north and south edges. The lane's
+setup miss is a constraint mismatch: the flow constraints give scan_in nine
+cycles of setup, so hold repair put an HB4 (103 ps at SS) on scan_in[3],
+while the func mode of sign-off times it in one cycle. The staging slew
+miss is a scan flop's QN driving its logic and the next SI after routing,
+with no repair after detailed route. The M4 spacing markers lie at the
+inner end of the 0.24 um record pins on the west edge.
+
+The clock slew script reads the SRAM tap buffers at 106 ps (lane) and
+108 ps (staging) at SS after the tree, over 80 ps: a BUFx4 drives the
+25 fF SRAM clock pin. The flow now uses a BUFx12f there, which takes
+effect in the next run and was not run here.
