@@ -24,4 +24,6 @@ vd_staging  global rt.   6           -6         -12       +4.9     0         n/a
 vd_lane     placement    6           +18        0         n/a      n/a       n/a    n/a        clean clone of 030e03a (RTL fix d72fc3b)
 vd_staging  placement    6           -36        -49       n/a      n/a       n/a    n/a        clean clone of 030e03a (RTL fix d72fc3b)
 naos_vd     placement    6           +83        0         n/a      n/a       n/a    533        clean clone of 030e03a (RTL fix d72fc3b)
+vd_lane     GDS          6           -37        -54       +3.1     0         10     3086       partitions_route.rst, f2ec445
+vd_staging  GDS          6           -5         -5        +2.0     0         18     3011       partitions_route.rst, f2ec445
 ==========  ===========  ==========  =========  ========  =======  ========  =====  =========  =========================
