@@ -130,3 +130,23 @@ The clock slew script reads the SRAM tap buffers at 106 ps (lane) and
 108 ps (staging) at SS after the tree, over 80 ps: a BUFx4 drives the
 25 fF SRAM clock pin. The flow now uses a BUFx12f there, which takes
 effect in the next run and was not run here.
+
+Sign-off's own figures on the routed databases (func mode, extracted):
+
+==========  ===========  ==========  ===========  ==========  ============  ===============
+Level       Setup SS     Hold FF     Clock skew   Latency     Port skew     Clock slew (TT)
+==========  ===========  ==========  ===========  ==========  ============  ===============
+vd_lane     -37.3 ps     +3.1 ps     32.5 ps      243 ps      17.4 ps       25.7 ps
+vd_staging  -4.6 ps      +2.0 ps     36.0 ps      203 ps      22.7 ps       33.5 ps
+==========  ===========  ==========  ===========  ==========  ============  ===============
+
+Hold at FF holds alone but keeps less than the 4 to 6 ps that flat timing
+takes, because the last hold repair ran on global-route estimates and the
+repair at global route ended at +0.3 ps (lane) and +4.9 ps (staging). The
+mutants check of the lane (25 of 30) belongs to the bench. Power and ir did
+not run: they stop on the same PORT:N nodes. The row in runs/signoff.csv is
+left for a run without other misses.
+
+The LEF and the Liberty at SS, TT and FF were written from the routed
+databases and their SPEF (``make abstract-LEVEL ABSTRACT_STAGE=final``,
+one session a corner).
