@@ -114,7 +114,7 @@ first record, where ``H`` is the ready cycle of a complete window with
 warm-up (128 steps), less 6 for a window without warm-up, plus 1 when the
 first record carried ``rec_align``. A complete window with warm-up is ready
 exactly at its release cycle. So every block is released on the same grid,
-6 cycles (the lead of a warm-up over its first decided beat) being the
+6 cycles (the time by which a warm-up precedes its first decided beat) being the
 difference between a window with and without warm-up, and the output has
 no gap at full rate. A block with no decision still gives ``dec_ready`` with
 ``dec_beats = 0``. The merge pulls a block's beats one per cycle with

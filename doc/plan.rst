@@ -262,7 +262,7 @@ the cycle its decision is on the output pins.
 Stage                                                          Cycles
 =============================================================  ======
 input pins to the first record of the window in the lane       10
-less the lead of the warm-up (symbol 96n-16) over symbol 96n   -5
+less the head start of the warm-up (96n-16 ahead of 96n)       -5
 add-compare-select over 128 steps                              256
 traceback to the decision of symbol 96n                        228
 reorder buffer to output pins                                  10
