@@ -21,7 +21,6 @@ RTL := $(sort $(wildcard rtl/*.sv))
 model:
 	python3 model/gen_cases.py
 
-# Build folder, a link into the cache
 # A fresh checkout builds into a plain folder, so CI and releases start
 # empty. A work area may make build a link to a cache folder by hand.
 $(BUILD):
