@@ -58,7 +58,8 @@
       "+test=config",
       "+test=table",
       "+test=reset",
-      "+test=noise"
+      "+test=noise",
+      "+test=metrics"
     ]
   },
   "spec": "doc/plan.rst",

@@ -23,11 +23,24 @@ END_IDLE = 700
 ALPHA_MAIN = (18, 27, 9, 30)
 
 # table changes in traffic
-QUIET_TABLE = 200       # idle cycles after the rewrites
-CHANGE_START = 270      # first write, in cycles after the first restricted beat
+QUIET_TABLE = 100       # idle cycles after the queue groups
+CHANGE_START = 270      # first write, in cycles after the first beat of the traced block
 CHANGE_COUNT = 16
 CHANGE_GAP = 10
 CHANGE_MARGIN = 100     # cycles a queued write may take to land
+
+# queue groups: blocks 0 to 7 of a stream, the last one closed 82 symbols in
+QUEUE_GROUPS = 8
+QUEUE_WRITES = 7        # one short of the queue depth, so no write can be dropped
+QUEUE_STREAM = 246      # beats
+QUEUE_OFFSET = 140      # beats of a stream ahead of its first write
+QUEUE_FLIP = 0x4C       # label change of a queued write
+CHECK_BEATS = 32 * 12 + 10   # stream after the changes, long enough for lane 0 to decide them all
+
+# shaped window endings
+SHAPED_PAIRS = [(state, 0) for state in range(1, 8)] + [(7, state) for state in range(1, 7)]
+SHAPE_SPAN = 64
+SHAPE_TRIES = 20000
 
 
 class Case(NamedTuple):
@@ -36,6 +49,7 @@ class Case(NamedTuple):
     sigma: object
     mask: object = None
     changes_in_traffic: bool = False
+    settle: object = None   # settle(cycles, decoded) -> cycles, applied after a first decode
 
 
 def start(schedule, alpha=ALPHA_MAIN, clip=None):
@@ -206,14 +220,13 @@ def run_config():
     return schedule, lambda cycle: ALPHA_MAIN, 3.0
 
 
+def relabeled(address, flip):
+    s, i = address >> 5, address & 31
+    return vd.table_entry((((s >> 1) << 5) | i) ^ flip, vd.point_levels(s, i))
+
+
 def changed_table(rng):
-    table = []
-    for address in range(256):
-        s, i = address >> 5, address & 31
-        label = (((s >> 1) << 5) | i) ^ 0x5A
-        entry = vd.table_entry(label, vd.point_levels(s, i)) | (rng.bits(17) << 15)
-        table.append(entry)
-    return table
+    return [relabeled(address, 0x5A) | (rng.bits(17) << 15) for address in range(256)]
 
 
 def next_window(schedule):
@@ -224,16 +237,33 @@ def next_window(schedule):
 def run_table(rng):
     schedule = Schedule()
     start(schedule)
+    masked = schedule.now
 
-    # rewrites of the current entries at the highest allowed rate
-    addresses = list(range(256))
-    for position in range(255, 0, -1):
-        other = rng.below(position + 1)
-        addresses[position], addresses[other] = addresses[other], addresses[position]
-    for address in addresses:
-        schedule.table_write(address, vd.REFERENCE_TABLE[address])
-        schedule.data(vd.TABLE_GAP - 1)
+    # Queue groups. Each stream of blocks 0 to 7 starts in lane 1, so lane 0
+    # gets a complete block 3 and a block 7 closed by the flush. Their two
+    # tracebacks read the table in every cycle from about 145 to 275 cycles
+    # after the flush, and the next stream sends seven writes 8 cycles apart
+    # into that stretch, so they queue up behind each other. A group of seven
+    # can never fill the queue, and the groups start on every queue entry in
+    # turn. The writes change labels of points with i[4] set, which the
+    # traffic up to the check stream never sends, and the check stream
+    # decides every changed point in lane 0.
+    schedule.data(1)
     schedule.flush()
+    schedule.idle(vd.RESTART_GAP - 1)
+    queued = []
+    for group in range(QUEUE_GROUPS + 1):
+        if group:
+            schedule.data(QUEUE_OFFSET)
+            for _ in range(QUEUE_WRITES):
+                queued.append(schedule.now)
+                schedule.table_write(0, vd.REFERENCE_TABLE[0])
+                schedule.data(vd.TABLE_GAP - 1)
+            schedule.data(QUEUE_STREAM - QUEUE_OFFSET - QUEUE_WRITES * (vd.TABLE_GAP - 1))
+        else:
+            schedule.data(QUEUE_STREAM)
+        schedule.flush()
+        schedule.idle(vd.RESTART_GAP - 1)
     schedule.idle(QUIET_TABLE)
 
     # One-beat streams until the next window goes to lane 0.
@@ -250,7 +280,7 @@ def run_table(rng):
     # and no write may be lost. An empty block has no traceback: a lane that
     # ran one would read the table in every cycle and drop writes. The three
     # streams send no point with i[4] set, which is where the writes go.
-    restricted = schedule.now
+    traced = schedule.now
     schedule.data(38)
     schedule.flush()
     schedule.idle(vd.RESTART_GAP - 1)
@@ -259,17 +289,20 @@ def run_table(rng):
     schedule.idle(vd.RESTART_GAP - 1)
     schedule.data(32)
     schedule.flush()
-    unrestricted = schedule.now
-    schedule.idle_until(restricted + CHANGE_START)
-    for address in rng_sample(rng, [a for a in range(256) if a & 16], CHANGE_COUNT):
-        s, i = address >> 5, address & 31
-        schedule.table_write(address, vd.table_entry((((s >> 1) << 5) | i) ^ 0x2A, vd.point_levels(s, i)))
+    unmasked = schedule.now
+    schedule.idle_until(traced + CHANGE_START)
+    traced_writes = []
+    for _ in range(CHANGE_COUNT):
+        traced_writes.append(schedule.now)
+        schedule.table_write(0, vd.REFERENCE_TABLE[0])
         schedule.idle(CHANGE_GAP - 1)
     schedule.idle(CHANGE_MARGIN)
-    schedule.data(32 * 8 + 10)
+    checked = schedule.now
+    schedule.data(CHECK_BEATS)
 
     # a clean change: flush, drain, write, resume
     schedule.flush()
+    rewritten = schedule.now
     schedule.idle(vd.PENDING_CYCLES + 80)
     schedule.load_table(changed_table(rng))
     schedule.idle(4)
@@ -277,10 +310,25 @@ def run_table(rng):
     schedule.idle(END_IDLE)
 
     def mask(cycle):
-        return 0x6F if restricted <= cycle < unrestricted else 0x7F
+        return 0x6F if masked <= cycle < unmasked else 0x7F
 
-    sigma = piecewise([(0, 3.0), (restricted, 0.0), (unrestricted, 3.0)])
-    return Case(schedule, lambda cycle: ALPHA_MAIN, sigma, mask, changes_in_traffic=True)
+    def settle(cycles, decoded):
+        # Every write changes a point that lane 0 decides in the check stream.
+        decided = []
+        for window in decoded.layout.windows:
+            if window.lane == 0 and window.closed and window.decided and checked <= window.open_cycle < rewritten:
+                decided += [address for address in sorted(decided_points(window))
+                            if address & 16 and address not in decided]
+        writes = [(cycle, QUEUE_FLIP) for cycle in queued] + [(cycle, 0x2A) for cycle in traced_writes]
+        if len(decided) < len(writes):
+            raise vd.ModelError("run table: lane 0 decides %d points for %d changes" % (len(decided), len(writes)))
+        settled = list(cycles)
+        for (cycle, flip), address in zip(writes, rng_sample(rng, decided, len(writes))):
+            settled[cycle] = vd.config_cycle(vd.OP_TABLE, address=address, entry=relabeled(address, flip))
+        return settled
+
+    sigma = piecewise([(0, 3.0), (masked, 0.0), (unmasked, 3.0)])
+    return Case(schedule, lambda cycle: ALPHA_MAIN, sigma, mask, changes_in_traffic=True, settle=settle)
 
 
 def rng_sample(rng, values, count):
@@ -343,6 +391,76 @@ def run_noise():
     return schedule, lambda cycle: alpha, piecewise([(0, 8.0), (low_noise, 4.0)])
 
 
+def runner_up(metrics, best):
+    """The state that the best-state scan would pick with the best one left out."""
+    second = None
+    for state in range(8):
+        if state != best and (second is None or vd.less(metrics[state], metrics[second])):
+            second = state
+    return second
+
+
+def shape_ending(window, stream, cycles, pair, rng):
+    """New last data word of a stream, with its last two symbols drawn again
+    until the final metrics rank pair[0] first and pair[1] second.
+
+    The window is block 0 and ends at the flush without a tail, so the entry
+    of the best state is the last decision. The runner-up's entry must have a
+    bit that the best one lacks, so that a scan that takes the runner-up, or
+    both states, changes that decision.
+    """
+    metrics = [0] * 8
+    levels = [(0, 0, 0, 0)] * 8
+    for record in vd.window_records(window, stream)[:-2]:
+        metrics, levels, _ = vd.acs_step(metrics, levels, record)
+    symbols = vd.unpack_samples(cycles[stream.beats[-1]].data)
+    for _ in range(SHAPE_TRIES):
+        ending = [tuple(rng.below(2 * SHAPE_SPAN + 1) - SHAPE_SPAN for _ in range(4)) for _ in range(2)]
+        final, last = metrics, levels
+        for samples in ending:
+            final, last, word = vd.acs_step(final, last, vd.preslice_entries(samples, window.alpha, window.clip))
+        best = vd.best_state(final)
+        second = runner_up(final, best)
+        if (best, second) != pair:
+            continue
+        if (word >> (7 * second)) & ~(word >> (7 * best)) & 0x7F:
+            return vd.data_word(symbols[:1] + ending)
+    raise vd.ModelError("no ending ranks state %d first and state %d second for window G=%d" % (pair + (window.g,)))
+
+
+def run_metrics(rng):
+    schedule = Schedule()
+    start(schedule, clip=32)
+
+    # Heavy noise at clip 32: two clipped distances reach 64, so the coset
+    # sums use their top bit and the two cosets of a subset are often close.
+    schedule.data(32 * 10)
+    schedule.flush()
+    schedule.idle(vd.RESTART_GAP - 1)
+
+    # Short streams closed by a flush, one window each, so every lane ends
+    # every pair of SHAPED_PAIRS once: each state first with state 0 second,
+    # and state 7 first with each other state second.
+    shaped = schedule.now
+    pairs = {}
+    for number in range(4 * len(SHAPED_PAIRS)):
+        pairs[schedule.now] = SHAPED_PAIRS[number // 4]
+        schedule.data(4 + number % 13)
+        schedule.flush()
+        schedule.idle(vd.RESTART_GAP - 1)
+    schedule.idle(END_IDLE)
+
+    def settle(cycles, decoded):
+        settled = list(cycles)
+        for stream in decoded.layout.streams:
+            pair = pairs.get(stream.beats[0])
+            if pair is not None:
+                settled[stream.beats[-1]] = shape_ending(stream.windows[0], stream, cycles, pair, rng)
+        return settled
+
+    return Case(schedule, lambda cycle: ALPHA_MAIN, piecewise([(0, 16.0), (shaped, 6.0)]), settle=settle)
+
+
 RUNS = [
     ("workload", 1, run_workload),
     ("idle80", 2, run_idle80),
@@ -354,6 +472,7 @@ RUNS = [
     ("table", 8, run_table),
     ("reset", 9, run_reset),
     ("noise", 10, run_noise),
+    ("metrics", 11, run_metrics),
 ]
 
 
@@ -483,12 +602,15 @@ def check_changes(name, decoded):
 
 def generate(name, seed, build, out):
     rng = vd.Random64(seed)
-    case = build(rng) if build is run_table else build()
+    case = build(rng) if build in (run_table, run_metrics) else build()
     if not isinstance(case, Case):
         case = Case(*case)
     with changes_in_traffic(case.changes_in_traffic):
         cycles, information = transmit(case.schedule.cycles, rng, case.alpha, case.sigma, case.mask)
         decoded = vd.decode(cycles)
+        if case.settle is not None:
+            cycles = case.settle(cycles, decoded)
+            decoded = vd.decode(cycles)
     if case.changes_in_traffic:
         check_changes(name, decoded)
 
