@@ -21,6 +21,19 @@ if {[file exists $build/$stage.spef]} {
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $build/${level}_$corner.lib
+
+# Insertion delay for the top's clock balancing
+# The mean clock arrival at the registers (SRAMs left out, since they are
+# tapped early), in ps from the clock pin.
+set arrivals {}
+foreach pin [sta::all_registers -clock_pins] {
+  if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+  lappend arrivals [get_property $pin arrival_max_rise]
+}
+set insertion [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set file [open $build/${level}_$corner.insertion w]
+puts $file [format %.1f $insertion]
+close $file
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build/$level.lef
 }

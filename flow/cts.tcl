@@ -160,16 +160,17 @@ report_stage 4_1_tree
 
 # Repair: slew and load, then setup at SS, then hold at FF with the hold
 # cells freed. The hold margin keeps 6 ps for flat timing, where a block's
-# hold reads 4 to 6 ps worse than alone.
+# hold reads 4 to 6 ps worse than alone, and about as much again for what
+# routing and sign-off's extraction take (global_route.tcl).
 repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -setup -setup_margin 10 -repair_tns 100
 free_hold_cells
-repair_timing -hold -hold_margin 6
+repair_timing -hold -hold_margin 12
 bar_hold_cells
 estimate_parasitics -placement
-mend_hold 6 cts
+mend_hold 12 cts
 estimate_parasitics -placement
-mend_hold 6 cts
+mend_hold 12 cts
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -11,10 +11,13 @@ if {$level ne "naos_vd"} {
   # Partition grid
   # Rails on M1 and M2, M5 and M6 straps 5.4 um apart for each net, and the
   # M6 straps are the block's supply pins, which the top joins from M7.
+  # The first M5 strap starts 0.54 um in from the west edge: at 0.3 its M4
+  # via pads stood 8 nm from the ends of the 0.24 um record pins there,
+  # under the 40 nm end spacing of M4 (M4.S.2 in the first routed sign-off).
   define_pdn_grid -name core -voltage_domains CORE -pins M6
   add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.6
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}

@@ -53,6 +53,32 @@ opt_clean -purge
 splitnets
 yosys rename -wire -move-to-cell {t:$_*DFF*}
 
+# A flop named after the output bit it drives would share its name with the
+# port's net. Parasitics name a net's inner nodes NET:N and an instance's pins
+# INSTANCE:PIN, so a reader that finds the instance first loses those nodes
+# (the port nets had partial parasitics in the first routed sign-off). Such
+# flops take the usual register suffix: NAME_reg[BIT].
+set output_ports {}
+foreach entry [split [tee -q -s result.string select -list o:*] \n] {
+  if {[string match $level/* $entry]} { dict set output_ports [string range $entry [string length $level/] end] 1 }
+}
+set flop_names [split [tee -q -s result.string select -list {t:$_*DFF*}] \n]
+yosys cd $level
+set renamed 0
+foreach entry $flop_names {
+  if {![string match $level/* $entry]} continue
+  set name [string range $entry [string length $level/] end]
+  if {[regexp {^(.+)\[(\d+)\]$} $name -> base bit] && [dict exists $output_ports $base]} {
+    yosys rename $name "${base}_reg\[$bit\]"
+    incr renamed
+  } elseif {[dict exists $output_ports $name]} {
+    yosys rename $name "${name}_reg"
+    incr renamed
+  }
+}
+yosys cd ..
+puts "Flops renamed apart from their output ports: $renamed"
+
 # Flops
 set dont_use {}
 foreach pattern $dont_use_synth {
