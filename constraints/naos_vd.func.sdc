@@ -62,3 +62,13 @@ set_input_delay {*}$outside -max $input_max $scan_inputs
 set_input_delay {*}$outside -min $port_min $scan_inputs
 set_output_delay {*}$outside -max $output_max [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min $port_min [get_ports {scan_out[*]}]
+
+# Scan ports in func
+# With scan_en held low, every scan flop loads D, and scan_in reaches
+# nothing but the SI pins at the heads of the chains (the top's own, and
+# through the partitions' scan_in pins theirs), so no capture in func depends
+# on its arrival. scan_out is sampled only in shift. Both cross the whole
+# strip for the chains of the far lanes, and mode shift times them at 10 ns,
+# so func drops their setup and keeps their hold.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]

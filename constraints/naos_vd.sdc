@@ -59,13 +59,14 @@ set_output_delay {*}$outside -max $output_max [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min $port_min [get_ports {scan_out[*]}]
 
 # Shift paths
-# scan_en moves only in shift, at the 10 ns scan clock, and is held low in
-# func (case analysis there), so setup from it gets nine functional periods.
-# scan_in keeps the one-period budget of every other input: func times its
-# paths to the first flop of each chain at that budget, and the flow repairs
-# them to it.
-set_multicycle_path -setup 9 -from [get_ports scan_en]
+# scan_en, scan_in and scan_out move only in shift, at the 10 ns scan clock.
+# func holds scan_en low and drops the setup of scan_in and scan_out, whose
+# chains cross the whole strip, so the flow gives all three nine functional
+# periods of setup.
+set_multicycle_path -setup 9 -from [get_ports {scan_en scan_in[*]}]
+set_multicycle_path -setup 9 -to [get_ports {scan_out[*]}]
 
-# Hold from scan_en stays at the launch edge, so that placement and tree
-# repair fix shift hold.
-set_multicycle_path -hold 8 -from [get_ports scan_en]
+# Hold stays at the launch edge, so that placement and tree repair fix shift
+# hold.
+set_multicycle_path -hold 8 -from [get_ports {scan_en scan_in[*]}]
+set_multicycle_path -hold 8 -to [get_ports {scan_out[*]}]

@@ -23,7 +23,7 @@ out_valid          out  1      a beat of three decisions is present
 out_data           out  21     decisions, the oldest in ``[6:0]``
 scan_en            in   1      scan shift enable
 scan_in            in   22     scan chain inputs
-scan_out           out  22     scan chain outputs
+scan_out           out  22     scan chain outputs, read only in shift
 =================  ===  =====  ===============================================
 
 A beat is sampled when ``in_valid`` is high. ``in_cfg`` selects a

@@ -227,9 +227,13 @@ table port. Each lane queues up to 8 writes and issues them in cycles with
 no table read. While any decision is pending, table beats must be at least 8
 cycles apart. A table beat that finds a full queue is dropped. In steady
 full-rate traffic the two slots' tracebacks read the table together for 64
-cycles at most, and the queue never overflows at that rate. After a close a
-window with no tail starts its traceback at once, the two tracebacks can
-overlap for about 128 cycles, and writes at that rate can be dropped. A decision of
+cycles at most. The queue refuses a write in a cycle that pops one when it
+holds 8, so an overlap of exactly 64 cycles leaves no margin, and a drop in
+the input rate stretched one overlap to 66 cycles in a probe, with writes
+dropped. After a close a window with no tail starts its traceback at once,
+the two tracebacks can overlap for about 128 cycles, and writes at that rate
+are dropped as well. A write that must land is therefore made by the clean
+sequence below. A decision of
 a window in traceback at the time of a write may use the old or the new
 entry, so a clean change of the table is a flush, a wait for the last output
 beat, the writes, and then new data.
@@ -346,18 +350,43 @@ partitions' insertion delays from their timing views. SRAM clock pins join
 the register tree, tapped about 40 ps early, which gives their inputs hold
 margin and their reads the same 40 ps.
 
-The port registers at the west and east ends are clocked from early taps of
-the trunk and are not balanced with the partitions. Their insertion delay is
-budgeted at both corners: the input budget of 445 ps leaves 666 ps, less
-setup and uncertainty, for the input pin to the first register, and the
-output budget of 555 ps leaves 521 ps from the clock pin for the tap's
-insertion delay, clock-to-output and the output buffer. The skew between a
-port register and staging or the merge falls in a crossing of its own, with
-a register added where a cycle can't take it.
+The top's clock is built by script (flow/cts_top.tcl). The trunk runs from
+the pin up the input column and along the north corridor to the split above
+staging's centre, one BUFx16f every 75 um, and equal branches of BUFx16f at
+most 50 um apart run from there to both end columns. Each partition's clock
+pin is fed from the split, and the top's registers are grouped by corridor
+and 50 um of strip, each group with a root buffer and a subtree of its own
+from its nearest branch buffer. Between tap and load, a chain of delay
+stages and carrying buffers sets every item's arrival, so that the mean
+arrival at the registers behind every partition pin (its pin arrival plus
+the insertion delay that its views report) and behind every group is the
+same at SS. The trunk, branches and carrying buffers are SLVT, which keeps
+the common insertion short: the 5% derate on either side of a path grows
+with it. A group in the south corridor is reached through the nearest end
+column or channel between lanes, where there are no rows, with one wire
+between buffers at both ends of the crossing.
+
+The port registers are balanced with every other register, like the
+partitions. The port budgets count from the mean clock arrival, so their
+insertion delay does not enter the 445 ps and 555 ps budgets, and the
+sign-off port skew check holds a port register within 5% of the period of
+that mean.
 
 Every register is a scan flop. Each partition has four chains and the top two
 of its own, 22 in all (``scan_in[21:0]``, ``scan_out[21:0]``). Clock gates
 take ``scan_en`` as test enable, so that shift clocks every register.
+
+The chains of lanes 2 and 3 start at the west edge and those of lanes 0 and
+1 end at the east edge, so at the top ``scan_in`` and ``scan_out`` cross up
+to 560 um, which one functional period does not carry. Mode ``func`` gives
+them no setup check, and this is why it is safe. With ``scan_en`` at 0 every
+scan flop loads D. ``scan_in`` drives only SI pins of chain heads, directly
+at the top and through the partitions' ``scan_in`` pins inside them (the scan
+stitch connects nothing else, and the scan shift simulation passes the
+chains pin to pin), so no register captures anything from ``scan_in`` in
+func. ``scan_out`` is read only in shift. Mode ``shift`` times both at the
+10 ns scan clock, and both keep their hold check in func. The partitions
+time their scan ports in func at the crossing budget, which they meet.
 
 Power
 =====

@@ -4,11 +4,16 @@
 source flow/pnr_common.tcl
 
 proc open_corners {odb} {
-  global flow_sdc macro_libs platform_dir
+  global flow_sdc macro_libs platform_dir level
   define_corners SS FF
   foreach corner {SS FF} {
     foreach lib [concat [corner_libs $corner] $macro_libs] {
       read_liberty -corner $corner $lib
+    }
+    if {$level eq "naos_vd"} {
+      foreach lib [lindex [block_views build $corner] 1] {
+        read_liberty -corner $corner $lib
+      }
     }
   }
   read_db $odb

@@ -55,6 +55,14 @@ set lefs [concat $tech_lef $cell_lefs $macro_lefs]
 set gds_files [lmap flavour $vt_list {
   file normalize $platform_dir/gds/asap7sc7p5t_28_[vt_suffix $flavour]_220121a.gds
 }]
+
+# The top merges its partitions' routed layouts
+if {$level eq "naos_vd"} {
+  lappend lefs {*}[lindex [block_views build SS] 0]
+  foreach name $block_names {
+    lappend gds_files [file normalize build/$name/final.gds]
+  }
+}
 exec klayout -zz -r flow/stream_gds.py \
   -rd tech_file=$platform_dir/KLayout/asap7.lyt \
   -rd lef_files=[join [lmap lef $lefs {file normalize $lef}] ,] \

@@ -15,6 +15,37 @@ remove_buffers
 # The timing-driven placer buffers nets as it goes. scan_en stays whole
 # until the stitch, which looks for every flop on the port's own net.
 set_dont_touch [get_nets scan_en]
+
+# East reset register
+# It takes rst_n from the west pin and resets lanes 2 and 3 and the merge at
+# the east end. Placed freely it sat beside the pin with its inverter, 590 um
+# from its loads, so it is fixed in the middle of the north corridor, half a
+# cycle of wire from either end, before the placer places its fan-out.
+if {$level eq "naos_vd"} {
+  set register [[ord::get_db_block] findInst merge_rst_n]
+  if {$register eq "NULL"} {
+    error "naos_vd: no east reset register merge_rst_n"
+  }
+  set die [[ord::get_db_block] getDieArea]
+  set target_x [expr {[$die xMax] / 2}]
+  set target_y [expr {[$die yMax] - [ord::microns_to_dbu 5.4]}]
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {$target_y >= [$box yMin] && $target_y < [$box yMax] \
+        && $target_x >= [$box xMin] && $target_x < [$box xMax]} {
+      set site_width [[$row getSite] getWidth]
+      set x [expr {[$box xMin] + (($target_x - [$box xMin]) / $site_width) * $site_width}]
+      $register setOrient [$row getOrient]
+      $register setLocation $x [$box yMin]
+      $register setPlacementStatus FIRM
+      break
+    }
+  }
+  if {[$register getPlacementStatus] ne "FIRM"} {
+    error "naos_vd: no row for the east reset register"
+  }
+}
+
 global_placement -timing_driven -routability_driven -density $place_density($level)
 
 # Port registers at their pins

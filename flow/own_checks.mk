@@ -7,9 +7,10 @@ CHECK_STAGE ?= final
 CELL_MODELS := $(BUILD)/cells/asap7_cells.v
 SLEW_CORNERS := SS TT FF
 SLEW_MODES := func shift
+FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,SS FF,flat-timing-$(mode)-$(corner)))
 OPENROAD_CHECK = openroad -no_init -no_splash -exit
 
-.PHONY: own-checks flat-timing $(addprefix flat-timing-,SS FF) \
+.PHONY: own-checks flat-timing $(FLAT_RUNS) \
   $(foreach level,$(LEVELS),scan-shift-$(level) reset-x-$(level) cell-shares-$(level) clock-slew-$(level))
 
 own-checks: $(foreach level,$(LEVELS),scan-shift-$(level) reset-x-$(level) cell-shares-$(level) clock-slew-$(level)) \
@@ -50,7 +51,8 @@ clock-slew-$(1):
 endef
 $(foreach level,$(LEVELS),$(eval $(call clock_slew_rule,$(level))))
 
-# Flat timing of the hierarchy, a session a corner
-flat-timing: $(addprefix flat-timing-,SS FF)
+# Flat timing of the hierarchy, a session a corner and mode
+flat-timing: $(FLAT_RUNS)
 
-$(foreach corner,SS FF,$(eval flat-timing-$(corner): ; scripts/flat_timing.sh $(corner)))
+$(foreach mode,func shift,$(foreach corner,SS FF,$(eval flat-timing-$(mode)-$(corner): ; \
+  scripts/flat_timing.sh $(corner) $(mode))))

@@ -6,7 +6,7 @@ open_stage $build/3_1_gplace.odb SS
 set_dont_use [concat $dont_use_flow HB*_ASAP7*]
 
 estimate_parasitics -placement
-repair_design
+repair_design {*}$repair_args($level)
 
 # The global placer kept the strips in front of the SRAM pins at their
 # partial density. The legalizer takes any blockage as hard, so the strips

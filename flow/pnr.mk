@@ -76,7 +76,7 @@ ifneq ($(shell cat $(BUILD)/$(1)/abstract_stage 2>/dev/null),$(ABSTRACT_STAGE))
 $(BUILD)/$(1)/$(1).lef: pnr_force
 endif
 
-$(foreach corner,$(CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib): $(BUILD)/$(1)/$(1).lef ;
+$(foreach corner,$(CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib $(BUILD)/$(1)/$(1)_$(corner).insertion): $(BUILD)/$(1)/$(1).lef ;
 
 abstract-$(1): $(BUILD)/$(1)/$(1).lef
 

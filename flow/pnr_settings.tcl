@@ -67,6 +67,15 @@ set top_layer(vd_lane) M6
 set top_layer(vd_staging) M6
 set top_layer(naos_vd) M7
 
+# Repair
+# The top's corridor nets run up to 500 um. The resizer missed the slew at
+# the far end of long wires: without a length limit it left 190 um unbuffered
+# into a lane's scan input (310 ps on the pin), and at 100 um a 95 um rise of
+# scan_en through the east column (190 ps).
+set repair_args(vd_lane) {}
+set repair_args(vd_staging) {}
+set repair_args(naos_vd) {-max_wire_length 80}
+
 # Record pins
 # Lane and staging put record bit i at the same height, so that records
 # cross the 2 um gaps straight. Eight M4 tracks apart, the 230 pins of

@@ -51,5 +51,56 @@ $(foreach block,$(PARTITIONS),$(eval route-image-$(block): $(BUILD)/$(block)/fin
     QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/image.tcl && \
   convert runs/$(block)_route.png -colors 8 runs/$(block)_route.png))
 
+# The top
+# Placed against its partitions' routed views, so its targets run make again
+# with ABSTRACT_STAGE=final. The trunk, branches and balancing chains are
+# scripted, and the partitions' insertion delays come with their views.
+TOP_LEVEL := naos_vd
+TOP_INSERTION := $(foreach block,$(PARTITIONS),$(foreach corner,SS FF,$(BUILD)/$(block)/$(block)_$(corner).insertion))
+
+define run_top_stage
+	@mkdir -p $(BUILD)/$(TOP_LEVEL)/logs
+	@start=$$(date +%s); \
+	LEVEL=$(TOP_LEVEL) openroad -no_init -no_splash -exit $(2) > $(BUILD)/$(TOP_LEVEL)/logs/$(1).log 2>&1 \
+	  || { tail -n 30 $(BUILD)/$(TOP_LEVEL)/logs/$(1).log; exit 1; }; \
+	echo "$(TOP_LEVEL) $(1): $$(( $$(date +%s) - start )) s"
+endef
+
+$(BUILD)/$(TOP_LEVEL)/4_cts.odb: $(BUILD)/$(TOP_LEVEL)/3_place.odb flow/cts_top.tcl $(STAGE_COMMON) $(TOP_INSERTION)
+	$(call run_top_stage,4_cts,flow/cts_top.tcl)
+	@cat $(BUILD)/$(TOP_LEVEL)/4_clock_balance.rpt
+	@head -n 6 $(BUILD)/$(TOP_LEVEL)/4_cts_timing.rpt
+
+.PHONY: place-top cts-top grt-top route-top final-top signoff-top route-image-top views
+views: $(addprefix views-,$(PARTITIONS))
+
+place-top: views
+	$(MAKE) ABSTRACT_STAGE=final $(BUILD)/$(TOP_LEVEL)/3_place.odb
+cts-top: views
+	$(MAKE) ABSTRACT_STAGE=final $(BUILD)/$(TOP_LEVEL)/4_cts.odb
+grt-top: views
+	$(MAKE) ABSTRACT_STAGE=final $(BUILD)/$(TOP_LEVEL)/5_1_grt.odb
+route-top: views
+	$(MAKE) ABSTRACT_STAGE=final $(BUILD)/$(TOP_LEVEL)/5_route.odb
+final-top: views
+	$(MAKE) ABSTRACT_STAGE=final $(BUILD)/$(TOP_LEVEL)/final.gds
+signoff-top: final-top
+	signoff run signoff/$(TOP_LEVEL).toml --out $(BUILD)/signoff/$(TOP_LEVEL)
+route-image-top: final-top
+	LEVEL=$(TOP_LEVEL) IMAGE_STAGE=final IMAGE_WIDTH=1200 IMAGE_FILE=runs/$(TOP_LEVEL)_route.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/image.tcl
+	convert runs/$(TOP_LEVEL)_route.png -colors 8 runs/$(TOP_LEVEL)_route.png
+
+# Sign-off of every level from the committed files
+# The partitions are routed side by side and the top after their views.
+# The three sign-off runs then go side by side at SIGNOFF_CORES cores each,
+# and the project's own scripts follow.
+SIGNOFF_CORES ?= 5
+.PHONY: signoff
+signoff:
+	$(MAKE) -j2 $(addprefix final-,$(PARTITIONS))
+	$(MAKE) final-top
+	scripts/signoff_all.sh $(SIGNOFF_CORES)
+
 .PRECIOUS: $(BUILD)/%/4_cts.odb $(BUILD)/%/5_1_grt.odb $(BUILD)/%/5_route.odb \
   $(BUILD)/%/final.odb $(BUILD)/%/final.gds

@@ -30,6 +30,16 @@ if {$level eq "naos_vd"} {
 read_slang --threads $threads --ignore-assertions --top $level {*}$boxes {*}$sources
 hierarchy -check -top $level
 
+# Kept copies
+# The front end drops (* keep *) on the registers of an instantiated module,
+# so the copies that the RTL keeps apart would merge: the reset's west and
+# east edge registers, the add-compare-select bank selects and the sample
+# pick of the stage reader. Their drivers are kept here by name. Merged, the
+# one reset register sat at the west pin, 590 um from lanes 2 and 3.
+set kept {c:$driver$*edge_*_rst_n c:$driver$*in_bank0 c:$driver$*in_bank1 c:$driver$*g_pick*.pick}
+setattr -set keep 1 {*}$kept
+puts "Kept register copies: [llength [split [string trim [tee -q -s result.string select -list {*}$kept]] \n]]"
+
 # The front end hands a boxed instance its module's generate variables as
 # parameters. A hardened partition takes none, so they are removed.
 if {$level eq "naos_vd"} {

@@ -1,10 +1,17 @@
-# Flat timing of the whole hierarchy at one corner, mode func
-# NETLIST_DIR (default build) holds LEVEL/final.v and LEVEL/final.spef.
+# Flat timing of the whole hierarchy at one corner and mode
+# Each level's netlist and parasitics are its sign-off run's (under
+# build/signoff/LEVEL: layout/final.v and parasitics/CORNER.spef), so that
+# every level is timed on the same extraction as in sign-off. NETLIST_DIR
+# instead reads LEVEL/final.v and LEVEL/final.spef of the flow below it.
 # NO_PARASITICS=1 times the netlists without wires; such a run is a trial
 # of the script and never a sign-off figure.
 
 set corner $::env(CORNER)
-set netlist_dir build
+set mode func
+if {[info exists ::env(MODE)]} {
+  set mode $::env(MODE)
+}
+set netlist_dir ""
 if {[info exists ::env(NETLIST_DIR)]} {
   set netlist_dir $::env(NETLIST_DIR)
 }
@@ -15,13 +22,22 @@ if {$corner ni {SS FF}} {
   puts "ERROR flat_timing: corner '$corner' is not SS or FF"
   exit 1
 }
+if {$mode ni {func shift}} {
+  puts "ERROR flat_timing: mode '$mode' is not func or shift"
+  exit 1
+}
 
 # Inputs, all checked before anything is read
 set levels [concat $block_names naos_vd]
 set missing {}
 foreach level $levels {
-  set netlist($level) $netlist_dir/$level/final.v
-  set spef($level) $netlist_dir/$level/final.spef
+  if {$netlist_dir eq ""} {
+    set netlist($level) build/signoff/$level/layout/final.v
+    set spef($level) build/signoff/$level/parasitics/$corner.spef
+  } else {
+    set netlist($level) $netlist_dir/$level/final.v
+    set spef($level) $netlist_dir/$level/final.spef
+  }
   set files [list $netlist($level)]
   if {$parasitics} {
     lappend files $spef($level)
@@ -32,7 +48,7 @@ foreach level $levels {
     }
   }
 }
-set sdc constraints/naos_vd.func.sdc
+set sdc constraints/naos_vd.$mode.sdc
 if {![file exists $sdc]} {
   lappend missing $sdc
 }
@@ -106,6 +122,6 @@ foreach {check wns tns} [list setup $setup_wns $setup_tns hold $hold_wns $hold_t
     set verdict FAIL
     incr failures
   }
-  puts [format "%s flat_timing %s %s: WNS %.1f ps, TNS %.1f ps" $verdict $corner $check $wns $tns]
+  puts [format "%s flat_timing %s %s %s: WNS %.1f ps, TNS %.1f ps" $verdict $mode $corner $check $wns $tns]
 }
 exit [expr {$failures > 0}]
