@@ -27,9 +27,14 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A swap between Vt flavours keeps the footprint and the wires.
+proc footprint {inst} {
+  regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] {} base
+  return [list $base [$inst getLocation]]
+}
 set cells_before {}
 foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set cells_before [$inst getName] [footprint $inst]
 }
 set nets_before {}
 foreach net [$block getNets] {
@@ -38,7 +43,10 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 {*}$repair_args($level)
-repair_timing -setup -setup_margin 5 -repair_tns 100
+# The flow's extraction reads setup about 10 ps better than sign-off's, hence
+# the margin. Buffer removal crashes on extracted parasitics (stitchTrees),
+# so it is left out.
+repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffer_removal
 free_hold_cells
 repair_timing -hold -hold_margin 8
 bar_hold_cells
@@ -54,7 +62,7 @@ foreach inst $placed {
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation]]
+  set now [footprint $inst]
   if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $now} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -76,7 +84,7 @@ foreach net [dict values $touched] {
   }
 }
 puts "ECO: [dict size $touched] nets to route again"
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 check_placement -verbose
 
 set_routing_layers -signal M1-$top_layer($level) -clock M4-$top_layer($level)

@@ -27,8 +27,13 @@ $(BUILD)/%/5_1_grt.odb: $(BUILD)/%/4_cts.odb flow/global_route.tcl $(STAGE_COMMO
 $(BUILD)/%/5_route.odb: $(BUILD)/%/5_1_grt.odb flow/detail_route.tcl
 	$(call run_stage,5_2_route,flow/detail_route.tcl)
 
+# Post-route repair of the last violations, on the extracted routing
+$(BUILD)/%/5_3_eco.odb: $(BUILD)/%/5_route.odb flow/eco.tcl
+	$(call run_stage,5_3_eco,flow/eco.tcl)
+	@head -n 6 $(BUILD)/$*/5_3_eco_timing.rpt
+
 # Fill, final database, parasitics and GDS
-$(BUILD)/%/final.odb: $(BUILD)/%/5_route.odb flow/finish.tcl flow/stream_gds.py
+$(BUILD)/%/final.odb: $(BUILD)/%/5_3_eco.odb flow/finish.tcl flow/stream_gds.py
 	$(call run_stage,6_finish,flow/finish.tcl)
 	@cat $(BUILD)/$*/final_clock_slew.rpt
 
@@ -102,5 +107,5 @@ signoff:
 	$(MAKE) final-top
 	scripts/signoff_all.sh $(SIGNOFF_CORES)
 
-.PRECIOUS: $(BUILD)/%/4_cts.odb $(BUILD)/%/5_1_grt.odb $(BUILD)/%/5_route.odb \
+.PRECIOUS: $(BUILD)/%/4_cts.odb $(BUILD)/%/5_1_grt.odb $(BUILD)/%/5_route.odb $(BUILD)/%/5_3_eco.odb \
   $(BUILD)/%/final.odb $(BUILD)/%/final.gds
