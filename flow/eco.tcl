@@ -1,12 +1,12 @@
-# Post-route repair: slew, setup and hold on the extracted routing
-# Cells placed before stay where they are. Only new and resized cells are
-# legalized, their nets are routed again, and the router then mends what
-# the change broke.
+# Post-route repair of the last setup misses, on the extracted routing
+# Only swaps between Vt flavours of the same footprint are allowed. They
+# keep every pin and wire, so the routing stands and only the GDS changes.
+# A repair that also sized and buffered had to route 89 nets again, and the
+# router then started from 260,000 markers on the routed block.
 source flow/corners.tcl
 set ::clock_tree_built 1
 open_corners $build/5_route.odb
 bar_hold_cells
-set block [ord::get_db_block]
 
 proc extract_routed {} {
   global platform_dir
@@ -14,83 +14,48 @@ proc extract_routed {} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 }
 
-# Before
 extract_routed
 report_stage 5_3_before_eco
 
-# Placed cells stay
-set placed {}
+# The flow's extraction read setup 25 ps better than sign-off's on the lane
+# (+19 against -6 ps), hence the margin. Buffer removal also crashes on
+# extracted parasitics.
+set block [ord::get_db_block]
+set footprints {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend placed $inst
-  }
+  dict set footprints [$inst getName] [[$inst getMaster] getName]
+}
+# Hold cells stay as they are: the resizer takes a faster flavour of an
+# HB4 for a BUFx4, which would undo the hold repair.
+foreach inst [hold_buffers] {
+  set_dont_touch [get_cells [$inst getName]]
 }
 
-# A swap between Vt flavours keeps the footprint and the wires.
-proc footprint {inst} {
-  regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] {} base
-  return [list $base [$inst getLocation]]
-}
-set cells_before {}
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [footprint $inst]
-}
-set nets_before {}
-foreach net [$block getNets] {
-  dict set nets_before [$net getName] [llength [$net getITerms]]
-}
-
+# The router must be set up for the resizer's cell swaps, which otherwise
+# crash in its callback. Nothing is routed again.
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10 {*}$repair_args($level)
-# The flow's extraction reads setup about 10 ps better than sign-off's, hence
-# the margin. Buffer removal crashes on extracted parasitics (stitchTrees),
-# so it is left out.
-repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffer_removal
-free_hold_cells
-repair_timing -hold -hold_margin 8
-bar_hold_cells
-detailed_placement
-foreach inst $placed {
-  if {![catch {$inst getName}]} {
-    $inst setPlacementStatus PLACED
-  }
-}
+repair_timing -setup -setup_margin 35 -repair_tns 100 -sequence vt_swap -match_cell_footprint \
+  -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -skip_size_down
 
-# Nets of new, resized or moved cells, and nets whose pins changed, lose
-# their wires and are routed again
-set touched {}
+# Every change must be a Vt swap in place
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [footprint $inst]
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $now} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-        dict set touched [$net getName] $net
-      }
+  if {![dict exists $footprints $name]} {
+    error "ECO: new instance $name, which would need routing"
+  }
+  set before [dict get $footprints $name]
+  set after [[$inst getMaster] getName]
+  if {$before ne $after} {
+    regsub {_ASAP7_75t_[A-Z]+$} $before {} base_before
+    regsub {_ASAP7_75t_[A-Z]+$} $after {} base_after
+    if {$base_before ne $base_after} {
+      error "ECO: $name went from $before to $after, another footprint"
     }
+    incr swapped
   }
 }
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] != [llength [$net getITerms]]} {
-    dict set touched $name $net
-  }
-}
-foreach net [dict values $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "ECO: [dict size $touched] nets to route again"
-global_route -end_incremental -allow_congestion
-check_placement -verbose
+puts "ECO: $swapped cells swapped to another Vt"
 
-set_routing_layers -signal M1-$top_layer($level) -clock M4-$top_layer($level)
-detailed_route -output_drc $build/5_3_eco_drc.rpt -verbose 1
-
-# After
-extract_routed
 report_stage 5_3_eco
 save_stage $build/5_3_eco.odb
