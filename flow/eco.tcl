@@ -1,8 +1,12 @@
-# Post-route repair of the last setup misses, on the extracted routing
+# Post-route repair of the last setup misses, on the extracted routing:
+# the swap list
 # Only swaps between Vt flavours of the same footprint are allowed. They
 # keep every pin and wire, so the routing stands and only the GDS changes.
 # A repair that also sized and buffered had to route 89 nets again, and the
-# router then started from 260,000 markers on the routed block.
+# router then started from 260,000 markers on the routed block. The
+# resizer's swaps in this session also drop the wires of the swapped cells'
+# nets (through the router's incremental mode), so this session only writes
+# the list, and flow/eco_apply.tcl swaps the cells on the routed database.
 source flow/corners.tcl
 set ::clock_tree_built 1
 open_corners $build/5_route.odb
@@ -38,7 +42,7 @@ repair_timing -setup -setup_margin 35 -repair_tns 100 -sequence vt_swap -match_c
   -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -skip_size_down
 
 # Every change must be a Vt swap in place
-set swapped 0
+set swaps {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $footprints $name]} {
@@ -52,10 +56,12 @@ foreach inst [$block getInsts] {
     if {$base_before ne $base_after} {
       error "ECO: $name went from $before to $after, another footprint"
     }
-    incr swapped
+    lappend swaps [list $name $after]
   }
 }
-puts "ECO: $swapped cells swapped to another Vt"
-
-report_stage 5_3_eco
-save_stage $build/5_3_eco.odb
+set file [open $build/5_3_eco_swaps.txt w]
+foreach swap $swaps {
+  puts $file $swap
+}
+close $file
+puts "ECO: [llength $swaps] cells to swap to another Vt"

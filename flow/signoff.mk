@@ -28,8 +28,9 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/5_1_grt.odb flow/detail_route.tcl
 	$(call run_stage,5_2_route,flow/detail_route.tcl)
 
 # Post-route repair of the last violations, on the extracted routing
-$(BUILD)/%/5_3_eco.odb: $(BUILD)/%/5_route.odb flow/eco.tcl
-	$(call run_stage,5_3_eco,flow/eco.tcl)
+$(BUILD)/%/5_3_eco.odb: $(BUILD)/%/5_route.odb flow/eco.tcl flow/eco_apply.tcl
+	$(call run_stage,5_3_eco_swaps,flow/eco.tcl)
+	$(call run_stage,5_3_eco,flow/eco_apply.tcl)
 	@head -n 6 $(BUILD)/$*/5_3_eco_timing.rpt
 
 # Fill, final database, parasitics and GDS
