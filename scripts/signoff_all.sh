@@ -1,6 +1,7 @@
 #!/bin/sh
 # Sign-off runs of every level side by side, then the project's own scripts
 # Usage: signoff_all.sh [CORES], the cores each sign-off run may use.
+# With SIGNOFF_RECORD=1 the runs write their figures to runs/signoff.csv.
 # Fails unless every level ends SIGNOFF PASS or SIGNOFF OPEN and every own
 # script passes. The logs are build/signoff/LEVEL.log and build/own_checks.log.
 set -u
@@ -9,7 +10,7 @@ levels="vd_lane vd_staging naos_vd"
 mkdir -p build/signoff
 
 for level in $levels; do
-  signoff run "signoff/$level.toml" -j "$cores" --out "build/signoff/$level" \
+  signoff run "signoff/$level.toml" -j "$cores" --out "build/signoff/$level" ${SIGNOFF_RECORD:+--record} \
     > "build/signoff/$level.log" 2>&1 &
 done
 wait
