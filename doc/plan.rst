@@ -417,3 +417,18 @@ uncertainty to 10 ps and data slew to 100 ps by an ECO on each routed
 database, with at most 4% of instances added or resized and 1% moved, so the
 early SRAM clocks and 4 to 6 ps of hold margin for flat timing are built into
 A0.
+
+RTL freeze
+==========
+
+The RTL is frozen as of commit d72fc3b, the last change to rtl/. The first
+full pass (clock trees, routing, post-route repair and sign-off of every
+level) called for no further change to it. Two faults that it found were
+mended in the flow instead. Synthesis had merged the reset's two edge
+registers, because the front end drops ``(* keep *)`` inside instances, and
+the one register missed by 44 ps at the top's global route (``merge_rst_n``
+to ``u_lane3/rst_n``): the copies are now kept by name in synthesis. Flops
+named after an output bit made 27 of the lane's port nets partial in
+sign-off's parasitics: they now take the ``_reg`` suffix. A later change to
+rtl/ needs a reason from a report, a review or a failing test, named in its
+commit.

@@ -29,7 +29,9 @@ foreach net [$block getNets] {
   }
 }
 
+# The database goes out before extraction, which drops the router's patches
+# (min-area and corner fixes: thousands of markers at the top once lost).
+save_stage $build/5_3_eco.odb
 define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 report_stage 5_3_eco
-save_stage $build/5_3_eco.odb
