@@ -50,6 +50,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after placement"
 
+# scan_in in func
+# func drops the setup of scan_in (the plan's Clocking section gives why),
+# so sign-off takes it for an asynchronous input into the partitions' chains.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_lane*.scan_in", "u_staging.scan_in"]
+modes = ["func"]
+reason = "scan_in is read only by the SI pins of chain heads, which func never selects with scan_en held at 0; shift times it at the scan clock"
+
 # Feed points, written by scripts/power_sources.tcl
 [power]
 sources.VDD = [
