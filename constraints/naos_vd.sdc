@@ -7,7 +7,6 @@ set output_max 555
 set port_min 0
 set setup_uncertainty 35
 set hold_uncertainty 5
-set data_transition 160
 set clock_transition 80
 set port_load 5
 

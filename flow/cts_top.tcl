@@ -81,64 +81,79 @@ foreach iterm $partition_pins {
   }
 }
 set corridor_top [to_um [$die yMax]]
-set trunk_y [expr {$north_edge + 0.65 * ($corridor_top - $north_edge)}]
-set branch_y [expr {$north_edge + 0.35 * ($corridor_top - $north_edge)}]
+set south_edge [to_um [$die yMax]]
+foreach iterm $partition_pins {
+  set south_edge [expr {min($south_edge, [to_um [[[$iterm getInst] getBBox] yMin]])}]
+}
+set trunk_y(north) [expr {$north_edge + 0.65 * ($corridor_top - $north_edge)}]
+set branch_y(north) [expr {$north_edge + 0.35 * ($corridor_top - $north_edge)}]
+set trunk_y(south) [expr {0.35 * $south_edge}]
+set branch_y(south) [expr {0.65 * $south_edge}]
 set pin_box [[$block findBTerm clk] getBBox]
 set pin_y [to_um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
 set column_x 7.5
 set stage_length 50.0
 set trunk_stage_length 75.0
 
-# Trunk
+# Trunks
 # From the pin up the input column to the north corridor, then east to the
-# centre of staging, one BUFx16f every 75 um or less. The trunk, branches
-# and drops are SLVT: every item's registers sit behind them, and the 5%
-# derate on either side of a path grows with the insertion delay. In LVT
-# at 50 um the goal was 736 ps at SS.
+# centre of staging, one BUFx16f every 75 um or less. A second trunk takes
+# the same way through the south corridor for the registers there. The
+# trunks, branches and carrying buffers are SLVT: every item's registers
+# sit behind them, and the 5% derate on either side of a path grows with the
+# insertion delay. In LVT at 50 um the goal was 736 ps at SS. Between the
+# corridors there are no rows, and a clock crossing there in the channels
+# between lanes reached 100 ps of slew at TT.
 set trunk_master BUFx16f_ASAP7_75t_SL
-set previous_net $clock_net
 set buffer [new_buffer clock_trunk_0 $trunk_master 2.0 $pin_y]
-[$buffer findITerm A] connect $previous_net
-set previous_net [new_clock_net clock_trunk_net_0]
-drive $buffer $previous_net
+[$buffer findITerm A] connect $clock_net
+set root_net [new_clock_net clock_trunk_net_0]
+drive $buffer $root_net
 set trunk_stages [expr {int(ceil(($split_x - $column_x) / $trunk_stage_length))}]
 set trunk_step [expr {($split_x - $column_x) / $trunk_stages}]
-for {set index 0} {$index <= $trunk_stages} {incr index} {
-  set x [expr {$column_x + $index * $trunk_step}]
-  set buffer [new_buffer clock_trunk_[expr {$index + 1}] $trunk_master $x $trunk_y]
-  [$buffer findITerm A] connect $previous_net
-  set previous_net [new_clock_net clock_trunk_net_[expr {$index + 1}]]
-  drive $buffer $previous_net
+foreach corridor {north south} {
+  set previous_net $root_net
+  for {set index 0} {$index <= $trunk_stages} {incr index} {
+    set x [expr {$column_x + $index * $trunk_step}]
+    set buffer [new_buffer clock_${corridor}_trunk_[expr {$index + 1}] $trunk_master $x $trunk_y($corridor)]
+    [$buffer findITerm A] connect $previous_net
+    set previous_net [new_clock_net clock_${corridor}_trunk_net_[expr {$index + 1}]]
+    drive $buffer $previous_net
+  }
+  set split_nets($corridor) $previous_net
 }
-set split_net $previous_net
-puts [format "trunk: %d buffers to the split at x = %.1f um" [expr {$trunk_stages + 2}] $split_x]
+set split_net $split_nets(north)
+puts [format "trunks: %d buffers each to the split at x = %.1f um" [expr {$trunk_stages + 1}] $split_x]
 
 # Branches
-# Equal east and west branches from the split to the two end columns. Every
-# branch net is a tap, listed with the x of its driver.
-set taps [list [list $split_net $split_x]]
+# Equal east and west branches from each split to the two end columns.
+# Every branch net is a tap, listed with the x of its driver.
+set taps {}
 set branch_stages [expr {int(ceil(($split_x - $column_x) / $stage_length))}]
 set branch_step [expr {($split_x - $column_x) / $branch_stages}]
-foreach side {west east} sign {-1 1} {
-  set previous_net $split_net
-  for {set index 1} {$index <= $branch_stages} {incr index} {
-    set x [expr {$split_x + $sign * $index * $branch_step}]
-    set buffer [new_buffer clock_${side}_$index $trunk_master $x $branch_y]
-    [$buffer findITerm A] connect $previous_net
-    set previous_net [new_clock_net clock_${side}_net_$index]
-    drive $buffer $previous_net
-    lappend taps [list $previous_net $x]
+foreach corridor {north south} {
+  lappend taps [list $split_nets($corridor) $split_x $corridor]
+  foreach side {west east} sign {-1 1} {
+    set previous_net $split_nets($corridor)
+    for {set index 1} {$index <= $branch_stages} {incr index} {
+      set x [expr {$split_x + $sign * $index * $branch_step}]
+      set buffer [new_buffer clock_${corridor}_${side}_$index $trunk_master $x $branch_y($corridor)]
+      [$buffer findITerm A] connect $previous_net
+      set previous_net [new_clock_net clock_${corridor}_${side}_net_$index]
+      drive $buffer $previous_net
+      lappend taps [list $previous_net $x $corridor]
+    }
   }
 }
 
-proc nearest_tap {x} {
+proc nearest_tap {x corridor} {
   global taps split_x
   set best ""
   set best_distance 1e9
   foreach tap $taps {
-    lassign $tap net tap_x
-    # A tap serves its own side of the split
-    if {($tap_x - $split_x) * ($x - $split_x) < 0} continue
+    lassign $tap net tap_x tap_corridor
+    # A tap serves its own corridor and side of the split
+    if {$tap_corridor ne $corridor || ($tap_x - $split_x) * ($x - $split_x) < 0} continue
     set distance [expr {abs($tap_x - $x)}]
     if {$distance < $best_distance} {
       set best_distance $distance
@@ -191,7 +206,8 @@ foreach key [lsort [dict keys $groups]] {
   }
   lappend group_nets [$net getName]
   set sinks [lmap member $members {pin_name [lindex $member 0]}]
-  dict set items $key [dict create input [$root findITerm A] x $x sinks $sinks kind group]
+  dict set items $key [dict create input [$root findITerm A] x $x sinks $sinks kind group \
+    corridor [expr {$y > $middle_y ? "north" : "south"}]]
   puts [format "group %-14s %4d registers at (%.1f, %.1f)" $key [llength $members] $x $y]
 }
 
@@ -200,91 +216,47 @@ foreach iterm $partition_pins {
   set box [$iterm getBBox]
   set x [to_um [expr {([$box xMin] + [$box xMax]) / 2}]]
   dict set items [$inst getName] [dict create input $iterm x $x \
-    sinks {} kind [[$inst getMaster] getName]]
+    sinks {} kind [[$inst getMaster] getName] corridor north]
 }
 
 # Delay chains
-# Every group root hangs from its nearest branch tap, and every partition
-# clock pin from the split, so that no partition waits for the branch
-# buffers. From the tap a chain of delay stages sets the item's arrival, and
-# buffers then carry the clock along the corridor, at most 45 um apart and
-# at each corner of the way. A south group's way crosses to the south
-# corridor in the nearest end column or channel between lanes, where there
-# are no rows, so that crossing is one wire between buffers at both ends.
-# Left to itself, the router took such drops over M2 and M3 legs and the
-# gaps, at 200 to 255 ps of slew.
+# Every group root hangs from its corridor's nearest branch tap, and every
+# partition clock pin from the north split, so that no partition waits for
+# the branch buffers. From the tap a chain of delay stages sets the item's
+# arrival, and buffers then carry the clock along the corridor, at most
+# 45 um apart, to above the load.
 set chain_master BUFx2_ASAP7_75t_L
 set carry_master BUFx12f_ASAP7_75t_SL
 set drop_master BUFx16f_ASAP7_75t_SL
 set carry_length 45.0
-set south_y [expr {[to_um [$die yMin]] + 5.4}]
-
-# Ways across: the end columns and the channels between partitions
-set crossings [list $column_x [expr {$die_width - $column_x}]]
-set partition_spans {}
-foreach iterm $partition_pins {
-  set box [[$iterm getInst] getBBox]
-  lappend partition_spans [list [to_um [$box xMin]] [to_um [$box xMax]]]
-}
-set partition_spans [lsort -real -index 0 $partition_spans]
-foreach left [lrange $partition_spans 0 end-1] right [lrange $partition_spans 1 end] {
-  set gap [expr {[lindex $right 0] - [lindex $left 1]}]
-  if {$gap > 4.0} {
-    lappend crossings [expr {([lindex $right 0] + [lindex $left 1]) / 2.0}]
-  }
-}
-puts "south crossings at x = [lmap x $crossings {format %.1f $x}] um"
 
 proc item_tap {key} {
   global items split_net split_x
   if {[dict get $items $key kind] ne "group"} {
     return [list $split_net $split_x]
   }
-  return [nearest_tap [dict get $items $key x]]
+  return [nearest_tap [dict get $items $key x] [dict get $items $key corridor]]
 }
 
 # Corners of an item's way from its tap
 proc item_way {key} {
-  global items branch_y south_y north_edge crossings
+  global items branch_y
   lassign [item_tap $key] source tap_x
   set box [[dict get $items $key input] getBBox]
   set load_x [to_um [expr {([$box xMin] + [$box xMax]) / 2}]]
-  set load_y [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]
-  if {$load_y > $north_edge - 1.0} {
-    return [list [list $tap_x $branch_y] [list $load_x $branch_y]]
-  }
-  set best ""
-  foreach x $crossings {
-    set cost [expr {abs($x - $tap_x) + abs($x - $load_x)}]
-    if {$best eq "" || $cost < $best_cost} {
-      set best $x
-      set best_cost $cost
-    }
-  }
-  return [list [list $tap_x $branch_y] [list $best $branch_y] [list $best $south_y] [list $load_x $south_y]]
+  set y $branch_y([dict get $items $key corridor])
+  return [list [list $tap_x $y] [list $load_x $y]]
 }
 
-# Carrying buffers along the way: at its corners, and at most carry_length
-# apart on the corridor legs. The crossing leg has none.
+# Carrying buffers along the way, at most carry_length apart
 proc carry_points {way} {
-  global carry_length south_y branch_y
+  global carry_length
+  lassign [lindex $way 0] x0 y
+  lassign [lindex $way end] x1
+  set count [expr {max(1, int(ceil(abs($x1 - $x0) / $carry_length)))}]
   set points {}
-  foreach from [lrange $way 0 end-1] to [lrange $way 1 end] {
-    lassign $from x0 y0
-    lassign $to x1 y1
-    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    if {$length < 0.5} continue
-    if {$x0 == $x1} {
-      lappend points [list $x1 $y1]
-      continue
-    }
-    set count [expr {max(1, int(ceil($length / $carry_length)))}]
-    for {set index 1} {$index <= $count} {incr index} {
-      lappend points [list [expr {$x0 + ($x1 - $x0) * $index / double($count)}] $y1]
-    }
-  }
-  if {![llength $points]} {
-    set points [list [lindex $way end]]
+  for {set index 1} {$index <= $count} {incr index} {
+    lappend points [list [expr {$x0 + ($x1 - $x0) * $index / double($count)}] $y]
   }
   return $points
 }
