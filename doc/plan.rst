@@ -362,9 +362,10 @@ arrival at the registers behind every partition pin (its pin arrival plus
 the insertion delay that its views report) and behind every group is the
 same at SS. The trunk, branches and carrying buffers are SLVT, which keeps
 the common insertion short: the 5% derate on either side of a path grows
-with it. A group in the south corridor is reached through the nearest end
-column or channel between lanes, where there are no rows, with one wire
-between buffers at both ends of the crossing.
+with it. The south corridor's groups hang from a second trunk, which leaves
+the pin's first buffer along the south corridor to a split and branches of
+its own, because there are no rows between the corridors and a clock wire
+crossing there reached 100 ps of slew.
 
 The port registers are balanced with every other register, like the
 partitions. The port budgets count from the mean clock arrival, so their

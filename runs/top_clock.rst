@@ -25,9 +25,12 @@ SLVT BUFx16f every 75 um          573        -29 ps      -11 ps      drops to th
                                              (grt)       (grt)       routed over M2 and M3 in the
                                                                      gaps (215 to 255 ps of slew);
                                                                      reset register at the west pin
-SLVT, carrying buffers through    604        -3.1 ps     +7.8 ps     the merge's path to the output
-the columns and channels, reset              (grt)       (grt)       registers, 360 um
-copies kept
+SLVT, carrying buffers through    604        -3.1 ps     +7.8 ps     the crossings between corridors
+the columns and channels, reset              (grt)       (grt)       reached 100 ps of slew at TT
+copies kept                                                          after routing
+SLVT, a second trunk along the    610        +9.3 ps     +15.4 ps    none at the clock; after
+south corridor                               (grt)       (grt)       routing every tree pin 55.7 ps
+                                                                     at TT
 ================================  =========  ==========  ==========  ==============================
 
 The goal is the mean clock arrival at the registers behind every item at
@@ -46,18 +49,19 @@ Fixes that came out of the trials
 - Long top wires are buffered at 80 um at every repair. The resizer judges
   slew near the driver and left far ends at 190 to 310 ps.
 - Partition clock pins are fed from the split, not from branch taps.
-- A south group is reached through the nearest end column or channel
-  between lanes, with buffers at both ends of the crossing. The router had
-  ignored the clock layer range and taken the drops down the 2 um gaps on
-  M3 with M2 legs, so M2 and M3 are also closed along the gaps.
+- The router ignored the clock layer range and took the drops to the south
+  corridor down the 2 um gaps on M3 with M2 legs, so M2 and M3 are closed
+  along the gaps. Crossings through the channels, with buffers at both
+  ends, still reached 100 ps of slew at TT, because there are no rows
+  between the corridors. The south corridor now has a trunk of its own.
 - The reset's west and east edge registers had been merged by synthesis,
   because the front end drops ``(* keep *)`` inside instances. The one
   register sat at the west pin, and its paths to lane 3 and the merge missed
   by 44 ps at global route. Synthesis now keeps the copies by name, and the
   east copy is fixed in the middle of the north corridor before placement.
 
-Balance of the last trial at the clock stage (flow/cts_top.tcl writes it
-to build/naos_vd/4_clock_balance.rpt):
+Balance of the fourth trial at the clock stage (flow/cts_top.tcl writes
+it to build/naos_vd/4_clock_balance.rpt):
 
 ::
 
@@ -74,5 +78,5 @@ At SS every item is within 13 ps of the goal, one delay stage being about
 30 ps. At FF the spread is 37 ps, because the chains of BUFx2 stages speed
 up less than the partitions' trees; hold repair takes that up.
 
-Global route of the last trial had no overflow: 12.4% of the resources used,
-M2 27%, M4 21% and M7 0.1%.
+Global route of the fourth trial had no overflow: 12.4% of the resources
+used, M2 27%, M4 21% and M7 0.1%.
