@@ -29,11 +29,8 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Transitions
-# The flow repairs data slew to 110 ps, under the 160 ps limit. Nets that
-# cross between the corridors have no rows on the way, and the resizer
-# judged their far ends short: the first routed top had 7 pins at 183 ps.
-set flow_transition 110
-set_max_transition $flow_transition [current_design]
+set data_transition 160
+set_max_transition $data_transition [current_design]
 set_max_transition -clock_path $clock_transition [all_clocks]
 
 # Port budgets, from the mean clock arrival at the registers
