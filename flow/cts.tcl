@@ -118,14 +118,16 @@ foreach pass {1 2 3 4} {
   set taps [clock_taps $block]
   foreach buffer $tap_buffers iterm $sram_clock_pins {
     lassign [$buffer getLocation] buffer_x buffer_y
-    # Score: arrival error plus 0.1 ps a micron
+    # Score: arrival error plus 1 ps a micron. At 0.1 ps a micron two of
+    # staging's taps hung from a level-2 net far away, at 85 ps of slew on
+    # their inputs at SS.
     set best ""
     set best_score 1e9
     foreach tap $taps {
       lassign $tap net arrival x y
       set distance [ord::dbu_to_microns [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]]
       set predicted [expr {$arrival + $tap_delay($buffer) + $wire_delay * $distance}]
-      set score [expr {abs($predicted - $goal) + 0.1 * $distance}]
+      set score [expr {abs($predicted - $goal) + 1.0 * $distance}]
       if {$score < $best_score} {
         set best_score $score
         set best $tap
