@@ -93,7 +93,7 @@ final-top: views
 signoff-top: final-top
 	signoff run signoff/$(TOP_LEVEL).toml --out $(BUILD)/signoff/$(TOP_LEVEL)
 route-image-top: final-top
-	LEVEL=$(TOP_LEVEL) IMAGE_STAGE=final IMAGE_WIDTH=1200 IMAGE_FILE=runs/$(TOP_LEVEL)_route.png \
+	LEVEL=$(TOP_LEVEL) IMAGE_STAGE=final IMAGE_WIDTH=1200 IMAGE_NETS=1 IMAGE_FILE=runs/$(TOP_LEVEL)_route.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/image.tcl
 	convert runs/$(TOP_LEVEL)_route.png -colors 8 runs/$(TOP_LEVEL)_route.png
 
