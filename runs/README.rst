@@ -4,8 +4,11 @@ Runs
 
 One row for each run that decided something, newest last. WNS and TNS are
 setup at SS (0.63 V, 100 C) with the flow constraints of the level, hold at
-FF where a clock tree exists. Area is standard-cell area. A record (.rst)
-beside this file gives the cause and fix of each.
+FF where a clock tree exists. Rows marked (so) give the sign-off run's
+figures, with its own extraction and one corner a session. Area is
+standard-cell area, DRC the sign-off deck's markers. A record (.rst) beside
+this file gives the cause and fix of each. "Release 3b399f4" is the
+``make signoff`` run from a clean checkout of that commit.
 
 ==========  ===========  ==========  =========  ========  =======  ========  =====  =========  =========================
 Level       Stage        BM_W        WNS (ps)   TNS (ps)  Hold     Overflow  DRC    Area um2   Record, commit
@@ -26,4 +29,13 @@ vd_staging  placement    6           -36        -49       n/a      n/a       n/a
 naos_vd     placement    6           +83        0         n/a      n/a       n/a    533        clean clone of 030e03a (RTL fix d72fc3b)
 vd_lane     GDS          6           -37        -54       +3.1     0         10     3086       partitions_route.rst, f2ec445
 vd_staging  GDS          6           -5         -5        +2.0     0         18     3011       partitions_route.rst, f2ec445
+vd_lane     tree         6           -19        -42       +4.4     n/a       n/a    3107       first_pass.rst, release 3b399f4
+vd_lane     global rt.   6           -3         -3        +1.6     0         n/a    3117       first_pass.rst, release 3b399f4
+vd_lane     ECO (GDS)    6           +7.1 (so)  0         +7.4     0         0      3117       first_pass.rst, release 3b399f4
+vd_staging  tree         6           -6         -54       +9.9     n/a       n/a    3019       first_pass.rst, release 3b399f4
+vd_staging  global rt.   6           +6         0         -5.5     0         n/a    3033       first_pass.rst, release 3b399f4
+vd_staging  ECO (GDS)    6           -17.1 (so) -98       -18.8    0         0      3033       first_pass.rst, release 3b399f4
+naos_vd     tree         6           +122       0         +12.7    n/a       n/a    646        top_clock.rst, release 3b399f4
+naos_vd     global rt.   6           -6         -8        +9.9     0         n/a    700        top_clock.rst, release 3b399f4
+naos_vd     ECO (GDS)    6           +4.4 (so)  0         +9.2     0         0      700        first_pass.rst, release 3b399f4
 ==========  ===========  ==========  =========  ========  =======  ========  =====  =========  =========================

@@ -64,3 +64,65 @@ Own checks on the rebuilt partitions: SLVT share 15.3% (lane) and 5.1%
 clock tap inputs (``sram_clock_tap_14/A`` and ``_15/A``, limit 80 ps): the
 tap choice weighs wire at only 0.1 ps a micron, so these taps hang from a
 level-2 tree net far away.
+
+Top
+===
+
+The top was placed against the partitions' routed views and built with
+the scripted clock of runs/top_clock.rst (two trunks, goal about 580 ps at
+SS, items spread over 17 ps). Its flow stages:
+
+=============  =========  ========  =========  ==========  ==========
+Stage          WNS (ps)   TNS (ps)  Hold (ps)  Hold cells  Area (um2)
+=============  =========  ========  =========  ==========  ==========
+placed         +73        0         n/a        n/a         661
+tree           +122       0         +12.7      178         646
+global route   -6.0       -7.9      +9.9       207         700
+routed, ECO    no swap    0         -10.1      207         700
+=============  =========  ========  =========  ==========  ==========
+
+Global route had no overflow: 12.8% of the M1 to M7 resources, M4 21.3%,
+M6 12.1%, M7 0.5%. Detailed route took 30 minutes to no marker. A trial
+that repaired the top's data slew to 110 ps in the flow, to cure the slew
+of the nets that cross between the corridors, strung BUFx2 repeaters along
+the corridor nets and took global route from +9 to -65 ps (TNS -1,547 ps),
+so it was undone.
+
+Sign-off
+========
+
+===========  ============  =========  =========  ===========================
+Level        Verdict       Setup SS   Hold FF    Open
+===========  ============  =========  =========  ===========================
+vd_lane      OPEN          +7.1 ps    +7.4 ps    power, ir
+vd_staging   OPEN          -17.1 ps   -18.8 ps   power, ir, slack, electrical
+naos_vd      see README    +4.4 ps    +9.2 ps    power, ir, electrical
+===========  ============  =========  =========  ===========================
+
+Worst paths at SS (setup) and FF (hold), mode func, from the sign-off runs'
+timing/func/CORNER reports:
+
+::
+
+  vd_lane     setup  rec_slot to u_bm_acs.g_survivor[0].in_bank0           +7.1 ps
+  vd_lane     hold   scan_in[2] to u_bm_acs.in_valid                       +7.4 ps
+  vd_staging  setup  rec0_data_reg[37]/QN to rec0_data[37] (output)       -17.1 ps
+  vd_staging  hold   cfg_alpha[22] to u_write.beat_alpha[22]/D            -18.8 ps
+  naos_vd     setup  u_ingress.beat_cfg to cfg_clip[5]                     +4.4 ps
+  naos_vd     hold   cfg_alpha[5] to u_staging                             +9.2 ps
+
+Staging's output path, as sign-off times it::
+
+     0.2181 ^ rec0_data_reg[37]/CLK (SDFHx1_ASAP7_75t_R)
+     0.3431 v rec0_data_reg[37]/QN (SDFHx1_ASAP7_75t_R)
+     0.3793 ^ _29619_/Y (INVx1_ASAP7_75t_R)
+     0.4361 ^ output7266/Y (BUFx2_ASAP7_75t_R)
+     0.4385 ^ rec0_data[37] (out)
+    -0.8610    0.4213   output external delay, from the mean arrival 0.206
+    -0.0171   slack (VIOLATED)
+
+The register is clocked 12 ps after the mean and its output path is RVT. The
+flow read this path at +47 ps, so the ECO swapped nothing; a Vt swap of the
+inverter and output buffer would cover it. Why the flow's two-corner
+session reads port paths so differently from sign-off's one-corner
+sessions is not yet known.

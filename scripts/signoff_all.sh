@@ -1,5 +1,5 @@
 #!/bin/sh
-# Sign-off runs of every level side by side, then the project's own scripts
+# Sign-off runs of every level, then the project's own scripts
 # Usage: signoff_all.sh [CORES], the cores each sign-off run may use.
 # With SIGNOFF_RECORD=1 the runs write their figures to runs/signoff.csv.
 # Fails unless every level ends SIGNOFF PASS or SIGNOFF OPEN and every own
@@ -9,11 +9,17 @@ cores=${1:-5}
 levels="vd_lane vd_staging naos_vd"
 mkdir -p build/signoff
 
-for level in $levels; do
-  signoff run "signoff/$level.toml" -j "$cores" --out "build/signoff/$level" ${SIGNOFF_RECORD:+--record} \
-    > "build/signoff/$level.log" 2>&1 &
-done
+# The partitions first, side by side: the top's check of its hardened
+# blocks reads their finished runs, and found none when all three ran at
+# once.
+run_level() {
+  signoff run "signoff/$1.toml" -j "$cores" --out "build/signoff/$1" ${SIGNOFF_RECORD:+--record} \
+    > "build/signoff/$1.log" 2>&1
+}
+run_level vd_lane &
+run_level vd_staging &
 wait
+run_level naos_vd
 
 failed=0
 for level in $levels; do
