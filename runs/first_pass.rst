@@ -96,8 +96,12 @@ Level        Verdict       Setup SS   Hold FF    Open
 ===========  ============  =========  =========  ===========================
 vd_lane      OPEN          +7.1 ps    +7.4 ps    power, ir
 vd_staging   OPEN          -17.1 ps   -18.8 ps   power, ir, slack, electrical
-naos_vd      see README    +4.4 ps    +9.2 ps    power, ir, electrical
+naos_vd      OPEN          +4.4 ps    +9.2 ps    power, ir, electrical, levels
 ===========  ============  =========  =========  ===========================
+
+Staging's and the top's verdicts are from their runs made again after the
+partitions' had ended (README, Status). DRC found no marker at any level in
+the windows that the deck sampled (36 of 110, 36 of 120 and 144 of 720).
 
 Worst paths at SS (setup) and FF (hold), mode func, from the sign-off runs'
 timing/func/CORNER reports:
