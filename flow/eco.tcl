@@ -12,13 +12,8 @@ set ::clock_tree_built 1
 open_corners $build/5_route.odb
 bar_hold_cells
 
-proc extract_routed {} {
-  global platform_dir
-  define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-}
-
-extract_routed
+define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 report_stage 5_3_before_eco
 
 # The flow's extraction read setup 25 ps better than sign-off's on the lane
