@@ -41,9 +41,6 @@ top_supply_layer = "M7"
 [limits]
 ir_drop_pct = 1.0              # the top's share of 3%
 
-[power]
-macro_mw = { fakeram_256x64 = 2.5, fakeregfile_128x64 = 2.5, fakeram7_256x32 = 1.5, fakeregfile_64x64 = 1.5 }
-
 [[goal]]
 figure = "bench_decisions_per_kcycle"
 min = 3000
@@ -51,3 +48,7 @@ min = 3000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 520
+
+[[goal]]
+figure = "die_area_um2"         # 5.3:1 strip, 591.84 x 112.32 um, set by the partitions' utilization at RTL freeze
+max = 66480

@@ -26,4 +26,8 @@ top_supply_layer = "M6"
 ir_drop_pct = 2.0              # the partition's share of 3%
 
 [power]
-macro_mw = { fakeram_256x64 = 2.5, fakeregfile_128x64 = 2.5, fakeram7_256x32 = 1.5, fakeregfile_64x64 = 1.5 }
+macro_mw = { fakeregfile_128x64 = 2.5 }   # staging's eight sample buffers
+
+[[goal]]
+figure = "die_area_um2"         # outline at 50% utilization, frozen at RTL freeze: 115.67 x 90.72 um
+max = 10500
