@@ -8,16 +8,17 @@ set stage $::env(ABSTRACT_STAGE)
 read_timing_views $corner
 read_db $build/$stage.odb
 
-# Clocks and wires as far as the stage has them. An early abstract from
-# the floorplan has ideal wires and clocks.
-set ::clock_tree_built [expr {![string match {[23]_*} $stage]}]
-read_constraints constraints/$level.abstract.sdc
+# Wires and clocks as far as the stage has them, the SDC after the
+# parasitics. An early abstract from the floorplan has ideal wires and
+# clocks.
 source $platform_dir/setRC.tcl
 if {[file exists $build/$stage.spef]} {
   read_spef $build/$stage.spef
 } elseif {![string match 2_* $stage]} {
   estimate_parasitics -placement
 }
+set ::clock_tree_built [expr {![string match {[23]_*} $stage]}]
+read_constraints constraints/$level.abstract.sdc
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $build/${level}_$corner.lib

@@ -17,16 +17,20 @@ proc open_corners {odb} {
     }
   }
   read_db $odb
-  read_constraints $flow_sdc
   source $platform_dir/setRC.tcl
+  read_constraints $flow_sdc
 
   # The platform's clock wire estimate (51 ohm/um) is M3's class; the tree
   # runs on M5 (19 ohm/um).
   set_wire_rc -clock -layer M5
 }
 
-# Port budgets count from the mean clock arrival, so the constraints are
-# read again once the tree stands.
+# Port budgets count from the mean clock arrival, and the SDC picks the
+# register nearest that mean when it is read. So the constraints are read
+# again once the tree stands and after every change of parasitics that the
+# timing is judged on. Read before the extracted parasitics, the reference
+# is another register: on staging's routed database one output path read
+# -5.7 ps so, and -17.2 ps, as in sign-off, with the SDC read after them.
 proc read_constraints_after_tree {} {
   global flow_sdc
   set ::clock_tree_built 1

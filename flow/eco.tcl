@@ -8,17 +8,24 @@
 # nets (through the router's incremental mode), so this session only writes
 # the list, and flow/eco_apply.tcl swaps the cells on the routed database.
 source flow/corners.tcl
-set ::clock_tree_built 1
-open_corners $build/5_route.odb
+
+# Setup at SS only, in a session of its own as sign-off times it
+read_timing_views SS
+read_db $build/5_route.odb
+source $platform_dir/setRC.tcl
 bar_hold_cells
 
 define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-report_stage 5_3_before_eco
+read_constraints_after_tree
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  > $build/5_3_before_eco_timing.rpt
+puts [format "setup WNS before the ECO %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 
-# The flow's extraction read setup 25 ps better than sign-off's on the lane
-# (+19 against -6 ps), hence the margin. Buffer removal also crashes on
-# extracted parasitics.
+# The margin stands for what the fill and the router's patches, which
+# extraction drops, may change between this session and sign-off. With the
+# SDC read after the parasitics, both read the same slack on the same
+# routing (-17.2 ps on staging's worst output path).
 set block [ord::get_db_block]
 set footprints {}
 foreach inst [$block getInsts] {
@@ -31,9 +38,10 @@ foreach inst [hold_buffers] {
 }
 
 # The router must be set up for the resizer's cell swaps, which otherwise
-# crash in its callback. Nothing is routed again.
+# crash in its callback. Nothing is routed again. Buffer removal crashes
+# on extracted parasitics, so every move but the swap is skipped.
 global_route -start_incremental
-repair_timing -setup -setup_margin 35 -repair_tns 100 -sequence vt_swap -match_cell_footprint \
+repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence vt_swap -match_cell_footprint \
   -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -skip_size_down
 
 # Every change must be a Vt swap in place

@@ -11,34 +11,19 @@ set ::env(MAX_ROUTING_LAYER) $top_layer($level)
 set ::env(MIN_CLK_ROUTING_LAYER) M4
 source $platform_dir/fastroute.tcl
 
-# Gaps and channels between the top's partitions
-# The router took the clock drops to the south corridor down a 2 um gap on
-# M3 (215 ps of slew at SS), though M7 over the partitions was free. M2 and
-# M3 are closed along the gaps, so that long vertical wires there go to M5
-# or over the partitions on M7.
+# Slew margin of the repair
+# On staging's first routed database, scan and data nets that the global
+# route put at 112 to 118 ps came out at 170 to 178 ps once routed, so the
+# partitions repair to 112 ps. The top sets its own.
+set slew_margin 30
 if {$level eq "naos_vd"} {
-  set spans {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      lappend spans [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]] \
-        [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
-    }
-  }
-  set spans [lsort -real -index 0 $spans]
-  foreach left [lrange $spans 0 end-1] right [lrange $spans 1 end] {
-    lassign $left -> x0 y0 y1
-    set x1 [lindex $right 0]
-    if {$x1 - $x0 > 10.0} continue
-    foreach layer {M2 M3} {
-      set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer $layer -adjustment 1.0
-    }
-  }
+  source flow/global_route_top.tcl
 }
 
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $build/congestion.rpt -verbose
 estimate_parasitics -global_routing
+read_constraints_after_tree
 report_stage 5_0_grt
 
 # Repair: slew and load, then setup at SS and hold at FF as after the tree
@@ -46,14 +31,14 @@ report_stage 5_0_grt
 # sign-off, 5 ps of setup margin left a -4.6 ps path, slew at the limit came
 # out at 177 ps, and 6 ps of hold margin left +2 to +3 ps, under the 4 to 6 ps
 # that flat timing takes from a block's hold.
-repair_design -slew_margin 15 -cap_margin 10 {*}$repair_args($level)
+repair_design -slew_margin $slew_margin -cap_margin 10 {*}$repair_args($level)
 repair_timing -setup -setup_margin 15 -repair_tns 100
 free_hold_cells
 repair_timing -hold -hold_margin 12
 bar_hold_cells
 
 # Setup repair can take buffers out of long nets again
-repair_design -slew_margin 15 -cap_margin 10 {*}$repair_args($level)
+repair_design -slew_margin $slew_margin -cap_margin 10 {*}$repair_args($level)
 
 # The repaired cells are legalized and their nets routed again, with the
 # delay cells for hold endpoints that the repair left.

@@ -34,9 +34,15 @@ $(BUILD)/%/5_3_eco.odb: $(BUILD)/%/5_route.odb flow/eco.tcl flow/eco_apply.tcl
 	@head -n 6 $(BUILD)/$*/5_3_eco_timing.rpt
 
 # Fill, final database, parasitics and GDS
-$(BUILD)/%/final.odb: $(BUILD)/%/5_3_eco.odb flow/finish.tcl flow/stream_gds.py
+$(BUILD)/%/final.odb: $(BUILD)/%/5_3_eco.odb flow/finish.tcl flow/stream_gds.py flow/final_timing.tcl
 	$(call run_stage,6_finish,flow/finish.tcl)
 	@cat $(BUILD)/$*/final_clock_slew.rpt
+	@for corner in SS FF; do \
+	  log=$(BUILD)/$*/logs/6_final_timing_$$corner.log; \
+	  LEVEL=$* CORNER=$$corner openroad -no_init -no_splash -exit flow/final_timing.tcl > $$log 2>&1 \
+	    || { tail -n 30 $$log; exit 1; }; \
+	  head -n 1 $(BUILD)/$*/final_timing_$$corner.rpt; \
+	done
 
 $(BUILD)/%/final.gds $(BUILD)/%/final.spef: $(BUILD)/%/final.odb ;
 
@@ -110,3 +116,6 @@ signoff:
 
 .PRECIOUS: $(BUILD)/%/4_cts.odb $(BUILD)/%/5_1_grt.odb $(BUILD)/%/5_route.odb $(BUILD)/%/5_3_eco.odb \
   $(BUILD)/%/final.odb $(BUILD)/%/final.gds
+
+# Top-only settings of the shared stage scripts
+$(BUILD)/$(TOP_LEVEL)/5_1_grt.odb: flow/global_route_top.tcl
