@@ -2,7 +2,7 @@
 source flow/pnr_common.tcl
 read_db $build/5_1_grt.odb
 
-set_routing_layers -signal M1-$top_layer($level) -clock M4-$top_layer($level)
+set_routing_layers -signal M2-$top_layer($level) -clock M4-$top_layer($level)
 set route_args [list -output_drc $build/5_route_drc.rpt \
   -drc_report_iter_step 10 -verbose 1]
 detailed_route {*}$route_args

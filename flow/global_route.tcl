@@ -1,4 +1,5 @@
-# Global route on M1 to M6, repair against the routed estimates
+# Global route on M2 to M6 (M7 at the top), repair against the routed
+# estimates
 source flow/corners.tcl
 set ::clock_tree_built 1
 open_corners $build/4_cts.odb
@@ -6,7 +7,11 @@ bar_hold_cells
 
 # Layers and the platform's adjustments
 # The partition keeps M7 and above for the top.
-set ::env(MIN_ROUTING_LAYER) M1
+# Signals start at M2, as the platform's own flow has it. Its M1 has no
+# capacitance in setRC.tcl, so the estimates saw no load on M1 runs: the
+# top's corridor crossings went 92 um down the gaps on M1 and came out at
+# 189 ps of slew where the repair had seen none.
+set ::env(MIN_ROUTING_LAYER) M2
 set ::env(MAX_ROUTING_LAYER) $top_layer($level)
 set ::env(MIN_CLK_ROUTING_LAYER) M4
 source $platform_dir/fastroute.tcl
