@@ -15,6 +15,11 @@ read_db $build/5_route.odb
 source $platform_dir/setRC.tcl
 bar_hold_cells
 
+# The flow's repair never sizes scan flops, but a Vt swap keeps their
+# footprint and pins. Staging's record registers took 114 to 121 ps from
+# clock to QN at SS on the output paths, which no other swap could cover.
+unset_dont_use [get_lib_cells */SDFH*]
+
 define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 read_constraints_after_tree
