@@ -45,6 +45,12 @@ bar_hold_cells
 # Setup repair can take buffers out of long nets again
 repair_design -slew_margin $slew_margin -cap_margin 10 {*}$repair_args($level)
 
+# The top's slew repair strings small buffers along its corridor nets, and
+# setup is repaired once more after it.
+if {$level eq "naos_vd"} {
+  repair_timing -setup -setup_margin 15 -repair_tns 100
+}
+
 # The repaired cells are legalized and their nets routed again, with the
 # delay cells for hold endpoints that the repair left.
 global_route -start_incremental

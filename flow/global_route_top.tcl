@@ -23,5 +23,5 @@ foreach left [lrange $spans 0 end-1] right [lrange $spans 1 end] {
   }
 }
 
-# Repair slew margin, as the partitions' before B0 readiness was measured
-set slew_margin 15
+# Repair slew margin
+set slew_margin 40
