@@ -42,6 +42,7 @@ $(BUILD)/%/1_synth.stat: $(BUILD)/%/1_synth.v ;
 -include flow/pnr.mk
 -include flow/signoff.mk
 -include flow/own_checks.mk
+-include flow/views.mk
 
 # Landing checks: every step runs, and the last line counts them
 .PHONY: ci

@@ -314,6 +314,58 @@ edge next to the record pins, and the traceback, subset table and reorder
 buffer lie between. Staging puts each lane's two buffers and pre-slicer on
 the side of that lane's records.
 
+Level sizes
+-----------
+
+The specification estimated about 22,000 cells for a lane, 19,000 for
+staging and 10,000 for the top's own logic, or 117,000 for the slice with
+its four lanes. The release run (build scripts of 3b399f4, ``BM_W = 6``)
+gives the counts below. Synthesis counts the mapped netlist, and the routed
+count is the final netlist less taps and fill, which is sign-off's
+``placed_cells`` figure. Neither counts SRAMs or partitions. The columns
+between them are what the physical flow adds: clock tree buffers, hold
+cells, buffers beyond those of synthesis (port, repair and long-wire
+buffers) and tie cells beyond synthesis's shared ones.
+
+==========  ========  =========  =====  =====  =======  =====  =======
+Level       Estimate  Synthesis  Clock  Hold   Buffers  Ties   Routed
+==========  ========  =========  =====  =====  =======  =====  =======
+vd_lane     22,000    20,027     306    647    458      86     21,524
+vd_staging  19,000    20,356     345    264    1,619    510    23,094
+naos_vd     10,000    1,771      315    207    3,408    -1     5,700
+slice       117,000   102,235    1,884  3,059  6,859    853    114,890
+==========  ========  =========  =====  =====  =======  =====  =======
+
+The lane holds 2,235 flops. About 1,100 of them belong to the
+add-compare-select with its path metrics and survivor words, 438 to the
+traceback, 413 to the subset table's port, 213 to the reorder buffer and its
+packer, and the rest to the decision outputs and window control. Its logic
+is mostly the add-compare-select, which picks each survivor's record
+entries, sums the coset metrics and compares four candidates for each of
+eight states in each slot. Synthesis comes 9% under the estimate, and the
+flow adds 7%, most of it hold cells and the clock tree.
+
+Staging holds 2,822 flops: 1,604 in the four stage readers and pre-slicers,
+296 in the write side, 920 in the record outputs (224 data and 6 control
+bits for each lane) and two for the reset. Synthesis comes 7% over the
+estimate, mostly because ``BM_W = 6`` widens every record to 224 bits. The
+trial synthesis at ``BM_W = 5`` gave 19,256 cells (runs/synth_bm_w.rst).
+The flow adds 13%, mostly the 924 output buffers at the record pins and
+512 tie cells that hold the register files' write masks at one.
+
+The top holds 508 flops: the input and sample registers and the
+configuration decoder (about 270), the merge with its output registers
+(238) and the two reset registers. That function takes 1,771 cells, and
+the estimate of 10,000 was far above it. Nothing was added to reach a size.
+The flow then adds 3,929 cells, nearly all of them repair buffers on the
+corridor nets, which it cuts every 80 um, and the clock trunks with their
+balancing chains.
+
+The corrected sizes are therefore about 21,500 cells for a lane, 23,100 for
+staging and 5,700 for the top, 114,900 for the slice, which is 2% under the
+specification's 117,000. Staging is about 4,100 cells over its estimate,
+and the top, even with its repeaters, about 4,300 under.
+
 Main sizes
 ----------
 

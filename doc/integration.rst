@@ -1,0 +1,348 @@
+==========================
+Naos-VD chip integration
+==========================
+
+Naos-VD goes to the chip as one hard macro, ``naos_vd``, a strip of 591.84
+by 112.32 um that abuts its sibling slices on both long edges. Inside it are
+four copies of the lane partition and one staging partition, hardened on
+their own and merged into the slice's layout, and the 24 SRAMs sit inside
+those partitions. The chip sees one clock pin, one synchronous reset, the
+input stream on the west edge, the decisions on the east edge, a supply grid
+on M7 and 22 scan chains. Ports and their behaviour are specified in Naos-VD
+interface, and the function in Naos-VD detector slice plan.
+
+Figures below name the run that made them. "Release run" is the ``make
+signoff`` build from a clean checkout with the build scripts of 3b399f4.
+"Hand-off trial" is ``make handoff-a0`` run on the release run's routed
+databases.
+
+Hand-off views
+==============
+
+``make handoff-a0`` and ``make handoff-b0`` (or both, ``make handoff``) write
+the views of every level to ``build/handoff/A0/LEVEL/`` and
+``build/handoff/B0/LEVEL/``. They are taken from the routed databases as
+they stand (A0 from ``build/LEVEL/final.*``, B0 from
+``build/LEVEL/b0/final.*``), and make never rebuilds a level for them. The
+chip needs the ``naos_vd`` set. The partitions' sets serve timing across
+the hierarchy, and their layouts are already merged into the slice's GDS.
+
+========================================  ==========================================
+File                                      Content
+========================================  ==========================================
+``LEVEL.gds``                             layout, the top's with its partitions
+                                          merged
+``LEVEL.lef``                             abstract: outline, pins, supply pins, and
+                                          every routing layer of the level
+                                          obstructed
+``LEVEL_SS.lib``, TT, FF                  timing model at one corner, one session
+                                          each
+``LEVEL_SS.insertion``, TT, FF            mean clock arrival at the level's own
+                                          registers, ps from its clock pin
+``LEVEL.v``                               netlist, with taps and fill cells
+``LEVEL.spef``                            parasitics of the routed level
+``LEVEL.func.sdc``, ``LEVEL.shift.sdc``   constraints of the two modes
+========================================  ==========================================
+
+The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
+Each model is written from the routed database with its extracted
+parasitics and with no derate and no driving cell, because the chip derates
+the model as a cell and a driving cell on the clock port would be counted
+into every arc. The platform's extraction rules hold one process corner,
+so one SPEF serves all three corners. The mode SDCs stand alone. Where a
+B0 mode file sources its A0 file, that file is written out in its place. They
+still source the sign-off tool's SDC helper for the reference of the port
+budgets (see Port budgets), so a chip flow without that tool sets the
+reference itself.
+
+Some things need care in the chip's own flow:
+
+- The SRAM cells in the GDS are empty. The platform's SRAM views have no
+  layout, so the chip merges the real SRAM layouts under the same cell
+  names (``fakeram_256x64``, ``fakeram7_256x32``, ``fakeregfile_128x64``,
+  ``fakeregfile_64x64``).
+- The netlists hold tap and fill cells, which have no Liberty. OpenSTA
+  links them as black boxes, with a warning for each cell type.
+- The top model's ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
+  on ``clk`` give 315 to 357 ps at SS, well under the mean clock arrival at
+  the slice's registers (500.3 ps, hand-off trial). The chip balances
+  against the insertion delays of the Clock section, not these arcs.
+
+Outline and placement
+=====================
+
+The slice is a 5.3:1 strip, and its height is set by the sibling slices. The
+outline is frozen as a goal of each level's locked limits.
+
+==========  =====================  ===============  ===================
+Level       Outline (um)           Area (um2)       Goal (um2, at most)
+==========  =====================  ===============  ===================
+naos_vd     591.84 x 112.32        66,475           66,480
+vd_lane     106.542 x 90.72        9,665            9,670
+vd_staging  115.668 x 90.72        10,493           10,500
+==========  =====================  ===============  ===================
+
+From west to east the strip holds a 15 um input column, lanes 0 and 1
+(mirrored), staging, lanes 2 and 3 and a 14.85 um merge column. The
+partitions are 90.72 um high and stand between two 10.8 um corridors, which
+carry the top's own rows and wiring. The lanes are 8 um apart in each outer
+pair, and staging is 2 um from lanes 1 and 2.
+
+The slice routes signals and supply on M1 to M7, and its LEF obstructs M1 to
+M7 over the whole outline. M8 and above are the chip's. The partitions use
+M1 to M6 only.
+
+Pins
+====
+
+Every signal pin is on M4 on a short edge, so the long edges carry none.
+Pins are 0.084 by 0.024 um, the clock pin 0.24 by 0.024 um. Spans are
+pin centres, y from the south edge.
+
+=================  ===  =====  ====  =====  ==================
+Port               Dir  Width  Edge  Layer  y span (um)
+=================  ===  =====  ====  =====  ==================
+clk                in   1      west  M4     56.172
+rst_n              in   1      west  M4     63.372
+in_valid           in   1      west  M4     63.276
+in_cfg             in   1      west  M4     63.468
+in_data            in   96     west  M4     53.964 to 63.180
+scan_en            in   1      west  M4     53.868
+scan_in[19:0]      in   20     west  M4     9.900 to 11.724
+scan_in[21:20]     in   2      west  M4     111.372 to 111.468
+out_valid          out  1      east  M4     56.652
+out_data           out  21     east  M4     55.020 to 57.228
+scan_out[19:0]     out  20     east  M4     9.900 to 11.724
+scan_out[21:20]    out  2      east  M4     55.116 to 55.308
+VDD, VSS           io          top   M7     full height
+=================  ===  =====  ====  =====  ==================
+
+The LEF's supply pins also carry the grid's shapes on M1, M2 and M6, but
+the chip connects to the M7 straps only.
+
+Clock
+=====
+
+``clk`` is the only clock. In mode ``func`` it runs at 900 MHz, and in mode
+``shift`` the scan clock runs at 100 MHz on the same pin. The slice was
+built and timed with a BUFx4_ASAP7_75t_R driving every input pin, the clock
+included, and with at most 80 ps of slew at every pin of its clock tree, so
+the chip's clock at the pin should be no slower than that.
+
+Inside, a scripted trunk runs from the pin along the north corridor to the
+centre of staging, and a second one along the south corridor. Each
+partition has its own tree from its clock pin, and the top balances the
+partitions' insertion delays with its own register groups. The port budgets
+count from the mean clock arrival at the registers, so that mean is the
+slice's insertion delay, and the chip balances the slice's clock pin
+against it.
+
+=========================================  ==============  ==============  ==============  ==============
+Figure                                     SS (ps)         TT (ps)         FF (ps)         Run
+=========================================  ==============  ==============  ==============  ==============
+lane registers from the lane's clock pin   215.0           161.2           130.7           release run
+staging registers from its clock pin       165.6           128.0           107.0           release run
+top clock stage, goal                      581.7           n/a             n/a             release run
+top clock stage, every item                570.6 to 585.7  n/a             309.9 to 351.5  release run
+top's own registers from ``clk``           500.3           390.1           329.7           hand-off trial
+partitions' registers from ``clk``         509.0 to 529.9  396.3 to 421.3  334.0 to 362.7  hand-off trial
+=========================================  ==============  ==============  ==============  ==============
+
+The partitions' figures are the mean arrivals that their views report
+(``LEVEL_CORNER.insertion``), and the top's clock stage writes its goal and
+the arrival behind every partition and register group to its balance
+report. That stage works on the flow's estimated clock wires with its 5%
+late derate, and its goal lies about 80 ps above the routed figures, which
+are extracted and carry no derate, as the models do. In the hand-off trial
+the top's Liberty sessions log each partition's clock pin arrival plus its
+insertion delay. At SS the partitions' registers sit 9 to 30 ps after the
+top's own mean, and at FF 4 to 33 ps after it. The chip takes the slice's
+mean of 500 ps at SS and 330 ps at FF.
+
+Port budgets
+============
+
+Every port is registered next to its pin. The budgets are those of the
+specification, and sign-off times them in both modes with a
+BUFx4_ASAP7_75t_R driving each input and 5 fF on each output.
+
+==================================  =====  ================  =================  ===========
+Ports                               Mode   Input delay (ps)  Output delay (ps)  Checks
+==================================  =====  ================  =================  ===========
+rst_n, in_valid, in_cfg, in_data    func   0 to 445                             setup, hold
+out_valid, out_data                 func                     0 to 555           setup, hold
+scan_en                             func                                        held at 0
+scan_in                             func   0 to 445                             hold only
+scan_out                            func                     0 to 555           hold only
+every input                         shift  0 to 4,000                           setup, hold
+every output                        shift                    0 to 5,000         setup, hold
+==================================  =====  ================  =================  ===========
+
+The delays count from the clock arrival at the slice's register nearest the
+mean (the SDCs name it with ``at_mean_arrival`` when they are read). For
+example, at SS the mean lies about 500 ps after an edge at ``clk``. An
+input launched on that edge must not change at its pin before 500 ps and
+must be settled by 945 ps after it, and an output launched on that edge
+changes at its pin between 500 ps and 1,056 ps after it. If carrier
+recovery's launching registers and the FEC's capturing registers are
+balanced to the slice's mean, carrier recovery has 445 ps for its clock to
+output and its wire, and the FEC has 555 ps from the pin to its register's
+setup.
+
+``scan_in`` and ``scan_out`` cross the whole strip for the far lanes' chains,
+so mode ``func`` drops their setup and keeps their hold. Mode ``shift``
+times them at the scan clock. The reason is given in Naos-VD detector slice
+plan, Clocking.
+
+Reset
+=====
+
+``rst_n`` is active low and synchronous to ``clk``. It is sampled by one
+register at the west edge, and each partition registers it twice more. The
+slice has no synchronizer, so the chip drives ``rst_n`` from a register on
+``clk``, within the input budget above. It must be held low for at least 8
+cycles of ``clk``. The first beat sampled in the cycle after ``rst_n`` returns high is
+taken, and no beat is taken while it is low. Reset clears the windows, α,
+the clip level and the merge, but not the subset table, which the chip must
+write before the first data beat (Naos-VD detector slice plan, Reset and
+Configuration).
+
+Test
+====
+
+Every register is a scan flop (SDFHx1) on one of 22 chains, 12,270 flops in
+all. ``scan_en`` drives every flop's scan enable and every clock gate's test
+enable, so each register shifts while it is high. To shift, the chip holds
+``scan_en`` high and clocks ``clk`` at up to 100 MHz. Capture runs in mode
+``func`` with ``scan_en`` low. ``scan_en`` is timed only at the scan clock,
+so it must change at least one scan period (10 ns) before the first capture
+edge, and again before the first shift edge after capture. The reset is
+synchronous and passes through the flops' D path, so its level does not
+disturb a shift. The scan shift
+simulation held ``rst_n`` and every other input low.
+
+The lengths below were counted by tracing each chain from ``scan_in`` to
+``scan_out`` in the release run's netlists, through the repeaters and hold
+cells on the way, and agree with the release run's scan shift simulation,
+which passed on all 22 chains. SDFHx1 has an inverting output only, so a
+chain of odd length hands ``scan_in`` inverted to ``scan_out``.
+
+========  ==========================  ======  ===============
+Chain     Through                     Length  ``scan_out``
+========  ==========================  ======  ===============
+0         staging, its chain 0        701     inverted
+1 to 3    staging, its chains 1 to 3  707     inverted
+4         lane 0, its chain 0         555     inverted
+5 to 7    lane 0, its chains 1 to 3   560     not inverted
+8         lane 1, its chain 0         555     inverted
+9 to 11   lane 1, its chains 1 to 3   560     not inverted
+12        lane 2, its chain 0         555     inverted
+13 to 15  lane 2, its chains 1 to 3   560     not inverted
+16        lane 3, its chain 0         555     inverted
+17 to 19  lane 3, its chains 1 to 3   560     not inverted
+20        top registers               255     inverted
+21        top registers               253     inverted
+========  ==========================  ======  ===============
+
+The longest chain takes 707 shift cycles, 7.07 us at 100 MHz.
+
+Power
+=====
+
+The slice has one supply, VDD, and its ground, VSS. The partitions have
+their rails on M1 and M2 and straps on M5 and M6, and join the top's grid
+through their M6 straps. The top lays M7 straps 0.544 um wide over the whole
+height, a VDD and a VSS strap in every 10.8 um (55 of each, and one shorter
+VSS piece beside staging).
+
+We assume that the chip's M8 grid crosses the slice with one VDD and one VSS
+strap every 21.6 um, VDD at y = 5.4 um and VSS at y = 16.2 um from the south
+edge and every 21.6 um up from there. The slice is fed where those straps
+cross its M7 straps of the same net, at 275 VDD and 280 VSS points, and the
+sign-off IR check uses those points alone. If the chip's M8 straps lie
+elsewhere, the feed points move and the drop must be computed again.
+
+The specification allows 3% of static drop on each rail, shared as 2%
+inside each partition and 1% in the top's own grid. The measured drops
+come from the closure run and are not entered yet.
+
+==========  =========  ====================  ====================  ==============
+Level       Share      Static drop VDD       Static drop VSS       Run
+==========  =========  ====================  ====================  ==============
+vd_lane     2%         not entered yet       not entered yet       closure run
+vd_staging  2%         not entered yet       not entered yet       closure run
+naos_vd     1%         not entered yet       not entered yet       closure run
+==========  =========  ====================  ====================  ==============
+
+SRAMs
+=====
+
+The SRAMs use the platform's abstract views (LEF, and Liberty at the
+typical corner only) and the project's own behavioural models with the
+same pins. The typical Liberty is read at every corner with a 10% derate
+either way. Every figure that rests on the SRAM views is therefore an
+estimate: SRAM path timing at SS and FF, the SRAMs' power, which is the
+specification's assumption per macro, and the IR drop built on it.
+
+==================  =========  ===================  ============
+Macro               Per slice  Where                Power (mW)
+==================  =========  ===================  ============
+fakeram_256x64      8          two in each lane     2.5
+fakeram7_256x32     4          one in each lane     1.5
+fakeregfile_64x64   4          one in each lane     1.5
+fakeregfile_128x64  8          staging              2.5
+==================  =========  ===================  ============
+
+A0 and B0
+=========
+
+B0 is a timing ECO on each routed A0 database. It tightens two limits and
+changes nothing that the chip places or connects.
+
+===========================================  ==================  ==================
+Item                                         A0                  B0
+===========================================  ==================  ==================
+hold uncertainty                             5 ps                10 ps
+data-net slew                                160 ps              100 ps
+instances added or resized, per level        none                at most 4%
+instances moved, per level                   none                at most 1%
+outline, pins, supply grid, SRAMs            same                same
+clock tree, RTL                              same                same
+setup uncertainty, clock slew, port budgets  same                same
+views                                        ``handoff/A0``      ``handoff/B0``
+===========================================  ==================  ==================
+
+The B0 views come from the B0 databases once they exist. The hand-off rules
+for B0 were exercised with the A0 databases standing in, which tries the
+rules and not B0 itself.
+
+Open items
+==========
+
+No level is signed off. In the release run every level's sign-off ended
+SIGNOFF OPEN, and every miss stands in the pending list with its figure.
+
+================================  ==========================================
+Class                             Item
+================================  ==========================================
+port timing (staging)             output setup -17.1 ps on 16 outputs
+                                  (worst ``rec0_data[37]``) and input hold
+                                  -18.8 ps at FF on 18 endpoints (worst from
+                                  ``cfg_alpha[22]``) against staging's own
+                                  budgets, while the flat timing of the
+                                  slice passes (+4.4 ps setup, +6.4 ps hold)
+data-net slew                     staging 8 pins up to 178.5 ps, the top 7
+                                  pins up to 189.1 ps on nets that cross
+                                  between the corridors (limit 160 ps)
+clock slew (own check)            staging 85.2 ps at SS on two SRAM clock
+                                  tap inputs (limit 80 ps), with a fix
+                                  committed and not yet run
+flat timing (own check)           passes, but 591 drivers had no parasitics
+                                  in the flat run
+power and IR drop                 no figures yet (Power)
+subset table writes               writes can be dropped while two
+                                  tracebacks overlap, so a table change must
+                                  use the clean sequence of Naos-VD
+                                  detector slice plan, Configuration
+B0                                the ECO and its views are not done
+================================  ==========================================
