@@ -55,4 +55,4 @@ $(foreach level,$(LEVELS),$(eval $(call clock_slew_rule,$(level))))
 flat-timing: $(FLAT_RUNS)
 
 $(foreach mode,func shift,$(foreach corner,SS FF,$(eval flat-timing-$(mode)-$(corner): ; \
-  scripts/flat_timing.sh $(corner) $(mode))))
+  OUT=$(BUILD)/naos_vd/flat_timing scripts/flat_timing.sh $(corner) $(mode))))

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# Landing checks: sign-off groups that need no layout, the lane's flow
-# through placement with its floorplan check, and early sign-off of every
-# level. Every step runs, and the last line counts them.
+# Landing checks: sign-off groups that need no layout, coverage, the lane's
+# flow through placement with its floorplan check, and early sign-off of
+# every level. Every step runs, and the last line counts them.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -38,6 +38,12 @@ step "naos_vd lock, design, bench, mutants" \
 for level in vd_staging vd_lane; do
   step "$level lock, design, bench" \
     signoff_step "$level" run "signoff/$level.toml" --only lock,design,bench --out "build/signoff/$level"
+done
+
+# RTL coverage of every level
+for level in naos_vd vd_staging vd_lane; do
+  step "$level coverage" \
+    signoff_step "$level.coverage" run "signoff/$level.toml" --only coverage -j "${THREADS:-4}" --out "build/signoff/${level}_cov"
 done
 
 step "vd_lane flow through placement" make place-vd_lane
