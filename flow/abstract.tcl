@@ -4,6 +4,7 @@
 source flow/pnr_common.tcl
 set corner $::env(CORNER)
 set stage $::env(ABSTRACT_STAGE)
+set views [expr {[info exists ::env(ABSTRACT_DIR)] ? $::env(ABSTRACT_DIR) : $build}]
 
 read_timing_views $corner
 read_db $build/$stage.odb
@@ -21,7 +22,7 @@ set ::clock_tree_built [expr {![string match {[23]_*} $stage]}]
 read_constraints constraints/$level.abstract.sdc
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -library_name ${level}_$corner -cell_name $level $build/${level}_$corner.lib
+write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
 
 # Insertion delay for the top's clock balancing
 # The mean clock arrival at the registers (SRAMs left out, since they are
@@ -32,9 +33,9 @@ foreach pin [sta::all_registers -clock_pins] {
   lappend arrivals [get_property $pin arrival_max_rise]
 }
 set insertion [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-set file [open $build/${level}_$corner.insertion w]
+set file [open $views/${level}_$corner.insertion w]
 puts $file [format %.1f $insertion]
 close $file
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $build/$level.lef
+  write_abstract_lef -bloat_occupied_layers $views/$level.lef
 }
