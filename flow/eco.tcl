@@ -22,6 +22,12 @@ unset_dont_use [get_lib_cells */SDFH*]
 
 define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+
+# The timer does not take the extraction from the session: every wire read
+# 0 ps, and staging's worst output path +66.6 ps against -28.2 ps from the
+# same extraction written out and read back.
+write_spef $build/5_3_before_eco.spef
+read_spef $build/5_3_before_eco.spef
 read_constraints_after_tree
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
   > $build/5_3_before_eco_timing.rpt

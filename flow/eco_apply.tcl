@@ -34,5 +34,7 @@ foreach net [$block getNets] {
 save_stage $build/5_3_eco.odb
 define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/5_3_eco.spef
+read_spef $build/5_3_eco.spef
 read_constraints_after_tree
 report_stage 5_3_eco

@@ -16,7 +16,7 @@ puts $file [format "%s WNS at %s  %.1f ps" [expr {$path_delay eq "max" ? "setup"
   [sta::time_sta_ui [sta::worst_slack_cmd $path_delay]]]
 puts $file "worst endpoints"
 foreach end [find_timing_paths -path_delay $path_delay -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] {
-  puts $file [format "  %8.1f ps  %s" [sta::time_sta_ui [get_property $end slack]] \
+  puts $file [format "  %8.1f ps  %s" [get_property $end slack] \
     [get_full_name [get_property $end endpoint]]]
 }
 close $file

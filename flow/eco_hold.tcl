@@ -1,0 +1,105 @@
+# Post-route hold repair: a delay cell in front of each endpoint still short
+# of hold at FF, legalized with every other cell locked and routed on the
+# two nets it splits
+source flow/corners.tcl
+set ::clock_tree_built 1
+open_corners $build/5_3_eco.odb
+read_spef -corner SS $build/5_3_eco.spef
+read_spef -corner FF $build/5_3_eco.spef
+read_constraints_after_tree
+set block [ord::get_db_block]
+
+# The global router follows every net that changes from here on
+set ::env(MIN_ROUTING_LAYER) M2
+set ::env(MAX_ROUTING_LAYER) $top_layer($level)
+set ::env(MIN_CLK_ROUTING_LAYER) M4
+source $platform_dir/fastroute.tcl
+if {$level eq "naos_vd"} {
+  source flow/global_route_top.tcl
+}
+global_route -start_incremental
+
+# Endpoints short of the margin
+# The margin keeps flat timing's 4 to 6 ps of hold that a partition loses
+# inside the hierarchy. A delay cell goes in only where setup at SS has
+# room for about twice its FF delay.
+set hold_margin 6.0
+set ends [find_timing_paths -path_delay min -corner FF -group_path_count 2000 -endpoint_path_count 1 \
+  -slack_max $hold_margin -sort_by_slack]
+set endpoints {}
+foreach end $ends {
+  set pin [get_property $end endpoint]
+  if {[$pin is_top_level_port]} continue
+  lappend endpoints [list [get_full_name $pin] [expr {$hold_margin - [get_property $end slack]}]]
+}
+puts "ECO hold: [llength $endpoints] endpoints under $hold_margin ps at FF"
+
+set added {}
+set touched {}
+foreach endpoint $endpoints {
+  lassign $endpoint name need
+  set pin [get_pins $name]
+  set setup_slack [get_property $pin slack_max]
+  if {$need > 12.0 && $setup_slack > 120.0} {
+    set cell HB4xp67_ASAP7_75t_R
+  } elseif {$need > 6.0 && $setup_slack > 70.0} {
+    set cell HB2xp67_ASAP7_75t_R
+  } elseif {$setup_slack > 40.0} {
+    set cell HB1xp67_ASAP7_75t_R
+  } else {
+    puts [format "ECO hold: %s needs %.1f ps, setup has %.1f ps, left" $name $need $setup_slack]
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set inst [$iterm getInst]
+  set net [$iterm getNet]
+  set index [llength $added]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] hold_eco_$index]
+  set new_net [odb::dbNet_create $block hold_eco_net_$index]
+  $iterm disconnect
+  $iterm connect $new_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $new_net
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  lappend added $buffer
+  dict set touched [$net getName] $net
+  dict set touched [$new_net getName] $new_net
+  puts [format "ECO hold: %s needs %.1f ps, %s" $name $need $cell]
+}
+global_connect
+
+# Legalize the delay cells only
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Route the split nets again
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO hold: [llength $added] delay cells, [dict size $touched] nets routed again"
+global_route -end_incremental -congestion_report_file $build/congestion_hold.rpt
+set_routing_layers -signal M2-$top_layer($level) -clock M4-$top_layer($level)
+detailed_route -output_drc $build/5_4_hold_drc.rpt -drc_report_iter_step 10 -verbose 1
+
+# The database goes out before extraction, which drops the router's patches
+save_stage $build/5_4_hold.odb
+define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/5_4_hold.spef
+read_spef -corner SS $build/5_4_hold.spef
+read_spef -corner FF $build/5_4_hold.spef
+read_constraints_after_tree
+report_stage 5_4_hold
