@@ -44,6 +44,11 @@ $(BUILD)/%/1_synth.stat: $(BUILD)/%/1_synth.v ;
 -include flow/own_checks.mk
 -include flow/views.mk
 
+# Formal proofs of the lane's survivor memory reads
+.PHONY: proofs
+proofs:
+	$(MAKE) -C proofs OUT=$(abspath $(BUILD))/proofs
+
 # Landing checks: every step runs, and the last line counts them
 .PHONY: ci
 ci:

@@ -130,6 +130,59 @@ queues 8 writes. A write that finds the queue full is dropped. Queued writes
 go to the table in cycles in which the traceback does not read it, oldest
 first.
 
+Table-beat spacing
+------------------
+
+The traceback reads the subset table once for every decided symbol, in the
+cycles of its own slot only, so one traceback leaves every other cycle free
+and a queued write goes to the table within two cycles. The queue can only
+fill while both slots trace back decided steps, because then the table is
+read in every cycle. A write that arrives while 8 are queued is dropped, also
+in a cycle that frees an entry. With table beats ``S`` cycles apart at the
+lane's port, a run of ``L`` cycles with a table read in every cycle drops no
+write when ``8 S >= L + 2``. With ``8 S <= L + 1`` a beat is dropped if it
+falls at the wrong place in the run. Two runs with only a few free cycles
+between them act nearly as one, because the queue frees one entry per free
+cycle.
+
+Without a close, every window ends with its 16 tail steps, so a slot reads
+the table for at most 96 decisions in a row. The add-compare-select of the
+lane's next window, in the other slot, ends at least 128 cycles after that of
+the previous one, because its data comes 128 beats later and its 128 steps
+take 256 cycles. Their reads then overlap by 64 cycles on the grid. A close
+changes this in two ways. A window closed before its tail starts its
+traceback at once, and a slot that is still tracing back starts the next
+window from its pending job in the cycle in which the first one ends, so one
+slot can read for two or more windows in a row while the other slot does the
+same.
+
+=====================================  ==========  =========================
+Traffic                                Longest     Spacing that drops no
+                                       run         write in it
+=====================================  ==========  =========================
+full rate, and after a drop in the     66 cycles   9 cycles
+input rate without a close
+after closes, longest run found        366 cycles  46 cycles
+=====================================  ==========  =========================
+
+So table beats at least 9 cycles apart are never dropped in traffic without a
+close, and beats 8 apart can lose a write there. The 66 cycles are measured
+in every lane before the close of the workload run
+(``tests/table_reads/search.py stim tests/cases/workload.stim --before
+4407``). After closes no spacing is guaranteed. The 366 cycles come from a
+search of legal traffic, which ``search.py close`` replays, and no bound has
+been derived. A dropped beat leaves the old entry in that lane
+only, because every lane has its own queue and its own reads, so the lanes
+can then disagree on an entry until it is written again. A write that must
+land is therefore made by the clean sequence of the plan (flush, wait for
+the last output beat, write, resume).
+
+The bench's ``table`` run checks both rows: beats 9 apart across lane 0's
+overlaps of 64 and 66 cycles after a drop to one beat in two cycles, and
+beats 46 apart across the closes of the 366-cycle run (258 and 106 cycles
+with the beats in the traffic). With beats 8 and 36 apart, the same run
+drops a write in lane 0 and fails.
+
 Top units
 =========
 

@@ -224,15 +224,11 @@ the first data beat.
 
 Table writes go to all four lanes. The traceback keeps priority on the
 table port. Each lane queues up to 8 writes and issues them in cycles with
-no table read. While any decision is pending, table beats must be at least 8
-cycles apart. A table beat that finds a full queue is dropped. In steady
-full-rate traffic the two slots' tracebacks read the table together for 64
-cycles at most. The queue refuses a write in a cycle that pops one when it
-holds 8, so an overlap of exactly 64 cycles leaves no margin, and a drop in
-the input rate stretched one overlap to 66 cycles in a probe, with writes
-dropped. After a close a window with no tail starts its traceback at once,
-the two tracebacks can overlap for about 128 cycles, and writes at that rate
-are dropped as well. A write that must land is therefore made by the clean
+no table read. A table beat that finds a full queue is dropped. In traffic
+without a close, table beats at least 9 cycles apart are never dropped, and
+at 8 one can be (Naos-VD interface, Table-beat spacing, derives both). After
+a close one slot can read the table for several windows in a row, and no
+spacing is safe. A write that must land is therefore made by the clean
 sequence below. A decision of
 a window in traceback at the time of a write may use the old or the new
 entry, so a clean change of the table is a flush, a wait for the last output
@@ -437,7 +433,12 @@ scan flop loads D. ``scan_in`` drives only SI pins of chain heads, directly
 at the top and through the partitions' ``scan_in`` pins inside them (the scan
 stitch connects nothing else, and the scan shift simulation passes the
 chains pin to pin), so no register captures anything from ``scan_in`` in
-func. ``scan_out`` is read only in shift. Mode ``shift`` times both at the
+func. ``scan_out`` is read only in shift, and nothing inside the slice reads it.
+Every run of the top-level testbench drives ``scan_in`` with a new random
+value in every cycle, with ``scan_en`` at 0, and checks the decisions bit for
+bit. In RTL ``scan_in`` reaches nothing, but in sign-off's gate-level runs on
+the netlists of every level it reaches the chain heads, so those runs are
+the testbench check of this false path. Mode ``shift`` times both at the
 10 ns scan clock, and both keep their hold check in func. The partitions
 time their scan ports in func at the crossing budget, which they meet.
 

@@ -22,6 +22,19 @@ DEFAULT_OUT = os.path.join(HERE, "..", "tests", "cases")
 END_IDLE = 700
 ALPHA_MAIN = (18, 27, 9, 30)
 
+# alpha and clip sweep over the window entries
+SWEEP_SEED = 0x5EED
+SWEEP_ENTRIES = 16
+SWEEP_SIGMA = 16.0
+SWEEP_CLIP_LOW = 20     # the clip and its inverse stay between 20 and 43
+SWEEP_TRIES = 40
+# the lowest bits of alpha and clip first, because they most often show no change
+SWEEP_BITS = [24, 0, 6, 12, 18, 25] + [bit for bit in range(24 + vd.BM_W) if bit not in (24, 0, 6, 12, 18, 25)]
+
+# a stream at the pace of the add-compare-select
+PACED_PERIOD = 6
+PACED_BEATS = 32 * 16 + 10
+
 # table changes in traffic
 QUIET_TABLE = 100       # idle cycles after the queue groups
 CHANGE_START = 270      # first write, in cycles after the first beat of the traced block
@@ -36,6 +49,22 @@ QUEUE_STREAM = 246      # beats
 QUEUE_OFFSET = 140      # beats of a stream ahead of its first write
 QUEUE_FLIP = 0x4C       # label change of a queued write
 CHECK_BEATS = 32 * 12 + 10   # stream after the changes, long enough for lane 0 to decide them all
+
+# table beats at the spacings of the interface
+SPACED_RATE = 9
+RATE_FULL = 100
+RATE_SLOW = 40
+RATE_BEATS = 900
+RATE_FIRST = 696
+RATE_WRITES = 26
+SPACED_CLOSE = 46
+CLOSE_FIRST = 1407
+CLOSE_WRITES = 14
+CLOSE_TAIL = 300        # idle cycles after the streams, which may take table beats
+# streams of the close stretch: beats, (beat, idle cycles) gaps, end, extra idle cycles
+CLOSE_STREAMS = [(302, (), "timeout", 0), (44, ((8, 1),), "timeout", 0), (181, (), "flush", 3),
+                 (254, (), "timeout", 0), (416, (), "flush", 10), (93, (), "flush", 0),
+                 (82, (), "flush", 0), (253, ((135, 7),), "timeout", 5)]
 
 # shaped window endings
 SHAPED_PAIRS = [(state, 0) for state in range(1, 8)] + [(7, state) for state in range(1, 7)]
@@ -145,6 +174,14 @@ def run_sparse():
     for _ in range(60):
         schedule.data(1)
         schedule.idle(7)
+    schedule.idle(vd.FLUSH_GAP)
+
+    # One beat in six cycles is the pace of the add-compare-select, so the
+    # reader of every window waits for its next symbol in mid-window. The
+    # credit neither grows nor falls, and 17 windows use every entry G mod 16.
+    for _ in range(PACED_BEATS):
+        schedule.data(1)
+        schedule.idle(PACED_PERIOD - 1)
     schedule.idle(END_IDLE)
     return schedule, lambda cycle: ALPHA_MAIN, 2.0
 
@@ -216,8 +253,70 @@ def run_config():
     schedule.clip(24)
     schedule.idle(vd.RESTART_GAP - 13)
     schedule.data(130)
+    schedule.flush()
+    schedule.idle(vd.RESTART_GAP - 1)
+
+    # Sweep: 32 windows, so every entry G mod 16 holds two of them, the
+    # second with every bit of alpha and clip inverted. The values are drawn
+    # after a first decode, until each of the 30 bits, inverted alone in
+    # either window, changes a decision.
+    sweep = schedule.now
+    beats = []
+    for number in range(2 * SWEEP_ENTRIES):
+        beats.append(schedule.now)
+        schedule.alpha(ALPHA_MAIN)
+        schedule.clip(SWEEP_CLIP_LOW)
+        schedule.data(26 if number == 0 else 32)
     schedule.idle(END_IDLE)
-    return schedule, lambda cycle: ALPHA_MAIN, 3.0
+
+    def settle(cycles, decoded):
+        windows = [w for w in decoded.layout.windows if w.open_cycle >= sweep]
+        streams = {(s.segment, s.index): s for s in decoded.layout.streams}
+        if len(windows) != 2 * SWEEP_ENTRIES:
+            raise vd.ModelError("run config: the sweep opens %d windows" % len(windows))
+        values = vd.Random64(SWEEP_SEED)
+        settled = list(cycles)
+        for first, second in zip(windows[:SWEEP_ENTRIES], windows[SWEEP_ENTRIES:]):
+            for _ in range(SWEEP_TRIES):
+                alpha = tuple(values.bits(6) for _ in range(4))
+                clip = SWEEP_CLIP_LOW + values.below(64 - 2 * SWEEP_CLIP_LOW)
+                inverse = (tuple(a ^ 63 for a in alpha), clip ^ 63)
+                if (every_bit_shows(first, streams[first.segment, first.stream], alpha, clip)
+                        and every_bit_shows(second, streams[second.segment, second.stream], *inverse)):
+                    break
+            else:
+                raise vd.ModelError("run config: no alpha and clip of entry %d show every bit" % (first.g % 16))
+            for window, (a, c) in ((first, (alpha, clip)), (second, inverse)):
+                beat = beats[window.g - windows[0].g]
+                settled[beat] = vd.config_cycle(vd.OP_ALPHA, alpha=a)
+                settled[beat + 1] = vd.config_cycle(vd.OP_CLIP, clip=c)
+        return settled
+
+    sigma = piecewise([(0, 3.0), (sweep, SWEEP_SIGMA)])
+    return Case(schedule, lambda cycle: ALPHA_MAIN, sigma, settle=settle)
+
+
+def window_decisions(window, stream, alpha, clip):
+    records = []
+    for j in range(window.first_symbol, window.first_symbol + window.k):
+        samples = vd.unpack_samples(stream.data[j // vd.SYMBOLS_PER_BEAT])[j % vd.SYMBOLS_PER_BEAT]
+        records.append(vd.preslice_entries(samples, alpha, clip))
+    return vd.acs_window(records, window.warm, window.decided, window.table).decisions
+
+
+def every_bit_shows(window, stream, alpha, clip):
+    """Each of the 30 bits of alpha and clip, inverted alone, changes a decision of the window."""
+    decisions = window_decisions(window, stream, alpha, clip)
+    for bit in SWEEP_BITS:
+        changed = list(alpha)
+        changed_clip = clip
+        if bit < 24:
+            changed[bit // 6] ^= 1 << (bit % 6)
+        else:
+            changed_clip ^= 1 << (bit - 24)
+        if window_decisions(window, stream, tuple(changed), changed_clip) == decisions:
+            return False
+    return True
 
 
 def relabeled(address, flip):
@@ -299,10 +398,49 @@ def run_table(rng):
     schedule.idle(CHANGE_MARGIN)
     checked = schedule.now
     schedule.data(CHECK_BEATS)
+    schedule.flush()
+    checks = [(checked, schedule.now)]
+    schedule.idle(vd.PENDING_CYCLES)
+
+    # Table beats at the spacings of the interface (Table-beat spacing).
+    # Both stretches send no point with i[4] set and end with a check stream,
+    # in which lane 0 decides every point that they change.
+    masks = [(masked, unmasked)]
+
+    # After a drop in the input rate: one beat in two cycles, then full rate
+    # with a table beat every SPACED_RATE cycles across two of lane 0's
+    # overlaps of its two tracebacks.
+    while next_window(schedule) % 4:
+        schedule.data(1)
+        schedule.flush()
+        schedule.idle(vd.RESTART_GAP - 1)
+    dropped = schedule.now
+    ops = "d" * RATE_FULL + "di" * RATE_SLOW + "d" * RATE_BEATS + "f"
+    rate_writes = spaced(schedule, ops, RATE_FIRST, RATE_WRITES, SPACED_RATE)
+    masks.append((dropped, schedule.now))
+    schedule.idle(vd.PENDING_CYCLES)
+    checks.append(check_stream(schedule))
+    schedule.idle(vd.PENDING_CYCLES)
+
+    # After closes: the traffic with the longest stretch of table reads found
+    # in lane 0 (366 cycles), in which both slots trace back two windows in a
+    # row, with a table beat every SPACED_CLOSE cycles across it.
+    while next_window(schedule) % 4 != 1:
+        schedule.data(1)
+        schedule.flush()
+        schedule.idle(vd.RESTART_GAP - 1)
+    closed = schedule.now
+    ops = ""
+    for beats, gaps, end, extra in CLOSE_STREAMS:
+        idle_after = dict(gaps)
+        ops += "".join("d" + "i" * idle_after.get(beat, 0) for beat in range(beats))
+        ops += "f" + "i" * (vd.RESTART_GAP - 1 + extra) if end == "flush" else "i" * (vd.FLUSH_GAP + extra)
+    close_writes = spaced(schedule, ops + "i" * CLOSE_TAIL, CLOSE_FIRST, CLOSE_WRITES, SPACED_CLOSE)
+    masks.append((closed, schedule.now))
+    schedule.idle(vd.PENDING_CYCLES)
+    checks.append(check_stream(schedule))
 
     # a clean change: flush, drain, write, resume
-    schedule.flush()
-    rewritten = schedule.now
     schedule.idle(vd.PENDING_CYCLES + 80)
     schedule.load_table(changed_table(rng))
     schedule.idle(4)
@@ -310,25 +448,57 @@ def run_table(rng):
     schedule.idle(END_IDLE)
 
     def mask(cycle):
-        return 0x6F if masked <= cycle < unmasked else 0x7F
+        return 0x6F if any(first <= cycle < last for first, last in masks) else 0x7F
 
     def settle(cycles, decoded):
-        # Every write changes a point that lane 0 decides in the check stream.
-        decided = []
-        for window in decoded.layout.windows:
-            if window.lane == 0 and window.closed and window.decided and checked <= window.open_cycle < rewritten:
-                decided += [address for address in sorted(decided_points(window))
-                            if address & 16 and address not in decided]
-        writes = [(cycle, QUEUE_FLIP) for cycle in queued] + [(cycle, 0x2A) for cycle in traced_writes]
-        if len(decided) < len(writes):
-            raise vd.ModelError("run table: lane 0 decides %d points for %d changes" % (len(decided), len(writes)))
+        # Every write changes a point that lane 0 decides in the check stream after it.
+        groups = [[(cycle, QUEUE_FLIP) for cycle in queued] + [(cycle, 0x2A) for cycle in traced_writes],
+                  [(cycle, 0x15) for cycle in rate_writes],
+                  [(cycle, 0x33) for cycle in close_writes]]
         settled = list(cycles)
-        for (cycle, flip), address in zip(writes, rng_sample(rng, decided, len(writes))):
-            settled[cycle] = vd.config_cycle(vd.OP_TABLE, address=address, entry=relabeled(address, flip))
+        for writes, (first, last) in zip(groups, checks):
+            decided = []
+            for window in decoded.layout.windows:
+                if window.lane == 0 and window.closed and window.decided and first <= window.open_cycle < last:
+                    decided += [address for address in sorted(decided_points(window))
+                                if address & 16 and address not in decided]
+            if len(decided) < len(writes):
+                raise vd.ModelError("run table: lane 0 decides %d points for %d changes" % (len(decided), len(writes)))
+            for (cycle, flip), address in zip(writes, rng_sample(rng, decided, len(writes))):
+                settled[cycle] = vd.config_cycle(vd.OP_TABLE, address=address, entry=relabeled(address, flip))
         return settled
 
-    sigma = piecewise([(0, 3.0), (masked, 0.0), (unmasked, 3.0)])
+    quiet = [(first, 0.0) for first, _ in masks] + [(last, 3.0) for _, last in masks]
+    sigma = piecewise([(0, 3.0)] + sorted(quiet))
     return Case(schedule, lambda cycle: ALPHA_MAIN, sigma, mask, changes_in_traffic=True, settle=settle)
+
+
+def spaced(schedule, ops, first, count, spacing):
+    """Cycles of ops (d data beat, i idle, f flush), with count table beats in
+    cycles of their own, every spacing cycles from first cycles on."""
+    start = schedule.now
+    writes = []
+    for op in ops:
+        offset = schedule.now - start - first
+        if len(writes) < count and offset >= 0 and offset % spacing == 0:
+            writes.append(schedule.now)
+            schedule.table_write(0, vd.REFERENCE_TABLE[0])
+        if op == "d":
+            schedule.data(1)
+        elif op == "f":
+            schedule.flush()
+        else:
+            schedule.idle(1)
+    if len(writes) < count:
+        raise vd.ModelError("the traffic ends before table beat %d" % len(writes))
+    return writes
+
+
+def check_stream(schedule):
+    first = schedule.now
+    schedule.data(CHECK_BEATS)
+    schedule.flush()
+    return first, schedule.now
 
 
 def rng_sample(rng, values, count):

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# Landing checks: sign-off groups that need no layout, coverage, the lane's
-# flow through placement with its floorplan check, and early sign-off of
-# every level. Every step runs, and the last line counts them.
+# Landing checks: sign-off groups that need no layout, coverage, the proofs,
+# the lane's flow through placement with its floorplan check, and early
+# sign-off of every level. Every step runs, and the last line counts them.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -46,6 +46,7 @@ for level in naos_vd vd_staging vd_lane; do
     signoff_step "$level.coverage" run "signoff/$level.toml" --only coverage -j "${THREADS:-4}" --out "build/signoff/${level}_cov"
 done
 
+step "survivor memory read proofs" make proofs
 step "vd_lane flow through placement" make place-vd_lane
 step "vd_lane floorplan and scan targets" make check-floorplan-vd_lane
 step "vd_lane early sign-off" \

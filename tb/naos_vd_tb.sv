@@ -224,6 +224,10 @@ module naos_vd_tb;
     in_cfg = line[96];
     in_data = line[95:0];
 
+    // Mode func has no setup check from scan_in, so every run drives it at
+    // random in every cycle with scan_en low, and the decisions must not change.
+    scan_in = 22'($urandom);
+
     if (!line[98]) begin
       low_run++;
       close_stream();
