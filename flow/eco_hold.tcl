@@ -83,7 +83,28 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Route the split nets again
+# Route the split nets again, and the signal nets of the cells beside each
+# delay cell. Left routed, a neighbour's pin can lose its access point to
+# the new cell, and the router then stops (DRT-1231 on u_write.alpha_now[22]/D
+# in staging, 30 minutes in).
+set reach_x [ord::microns_to_dbu 1.5]
+set reach_y [ord::microns_to_dbu 0.3]
+foreach buffer $added {
+  set box [$buffer getBBox]
+  set x0 [expr {[$box xMin] - $reach_x}]
+  set x1 [expr {[$box xMax] + $reach_x}]
+  set y0 [expr {[$box yMin] - $reach_y}]
+  set y1 [expr {[$box yMax] + $reach_y}]
+  foreach inst [$block getInsts] {
+    set other [$inst getBBox]
+    if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      dict set touched [$net getName] $net
+    }
+  }
+}
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
