@@ -69,7 +69,13 @@ foreach endpoint $endpoints {
 }
 global_connect
 
-# Legalize the delay cells only
+# Legalize the delay cells only, a site clear of their neighbours
+# Abutted, a delay cell took the only access point of a neighbour's pin,
+# and the router stopped on it (DRT-1231 on u_write.alpha_now[22]/D in
+# staging, 30 minutes in, also with that pin's net routed again).
+if {[llength $added]} {
+  set_placement_padding -instances [get_cells [lmap inst $added {$inst getName}]] -left 1 -right 1
+}
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
@@ -84,9 +90,7 @@ foreach inst $locked {
 check_placement -verbose
 
 # Route the split nets again, and the signal nets of the cells beside each
-# delay cell. Left routed, a neighbour's pin can lose its access point to
-# the new cell, and the router then stops (DRT-1231 on u_write.alpha_now[22]/D
-# in staging, 30 minutes in).
+# delay cell, whose pins may reach their access points another way now
 set reach_x [ord::microns_to_dbu 1.5]
 set reach_y [ord::microns_to_dbu 0.3]
 foreach buffer $added {
@@ -112,8 +116,13 @@ dict for {name net} $touched {
 }
 puts "ECO hold: [llength $added] delay cells, [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $build/congestion_hold.rpt
-set_routing_layers -signal M2-$top_layer($level) -clock M4-$top_layer($level)
-detailed_route -output_drc $build/5_4_hold_drc.rpt -drc_report_iter_step 10 -verbose 1
+
+# The router goes over the whole level even for a few nets (30 minutes in
+# staging), so it runs only when a cell went in.
+if {[llength $added]} {
+  set_routing_layers -signal M2-$top_layer($level) -clock M4-$top_layer($level)
+  detailed_route -output_drc $build/5_4_hold_drc.rpt -drc_report_iter_step 10 -verbose 1
+}
 
 # The database goes out before extraction, which drops the router's patches
 save_stage $build/5_4_hold.odb
