@@ -20,10 +20,11 @@ if {$level eq "naos_vd"} {
 global_route -start_incremental
 
 # Endpoints short of the margin
-# The margin keeps flat timing's 4 to 6 ps of hold that a partition loses
-# inside the hierarchy. A delay cell goes in only where setup at SS has
-# room for about twice its FF delay.
-set hold_margin 6.0
+# Flat timing of the release build found no endpoint inside a partition
+# worse than in the partition alone, so the margin is small. Every delay
+# cell costs a pass of the router over the whole level. A delay cell goes
+# in only where setup at SS has room for about twice its FF delay.
+set hold_margin 2.0
 set ends [find_timing_paths -path_delay min -corner FF -group_path_count 2000 -endpoint_path_count 1 \
   -slack_max $hold_margin -sort_by_slack]
 set endpoints {}
