@@ -110,6 +110,18 @@ foreach buffer $added {
     }
   }
 }
+
+# Pins that the router lost access to on its pass over the routed level
+# (DRT-1231 on staging in three runs, far from any delay cell): their nets
+# are routed again too, which let the router finish
+set lost_access(vd_lane) {}
+set lost_access(vd_staging) {u_write.alpha_now\[22\]/D}
+set lost_access(naos_vd) {}
+foreach name $lost_access($level) {
+  regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name
+  set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+  dict set touched [$net getName] $net
+}
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
