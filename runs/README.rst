@@ -8,7 +8,8 @@ FF where a clock tree exists. Rows marked (so) give the sign-off run's
 figures, with its own extraction and one corner a session. Area is
 standard-cell area, DRC the sign-off deck's markers. A record (.rst) beside
 this file gives the cause and fix of each. "Release 3b399f4" is the
-``make signoff`` run from a clean checkout of that commit.
+``make signoff`` run from a clean checkout of that commit, and "closure
+run" the clean clone of aa3f637 that closure.rst describes.
 
 ==========  ===========  ==========  =========  ========  =======  ========  =====  =========  =========================
 Level       Stage        BM_W        WNS (ps)   TNS (ps)  Hold     Overflow  DRC    Area um2   Record, commit
@@ -38,4 +39,11 @@ vd_staging  ECO (GDS)    6           -17.1 (so) -98       -18.8    0         0  
 naos_vd     tree         6           +122       0         +12.7    n/a       n/a    646        top_clock.rst, release 3b399f4
 naos_vd     global rt.   6           -6         -8        +9.9     0         n/a    700        top_clock.rst, release 3b399f4
 naos_vd     ECO (GDS)    6           +4.4 (so)  0         +9.2     0         0      700        first_pass.rst, release 3b399f4
+vd_lane     tree         6           -10        -51       +6.8     n/a       n/a    3106       closure.rst, closure run
+vd_lane     global rt.   6           -8         -15       +6.8     0         n/a    3140       closure.rst, closure run
+vd_lane     hold ECO     6           +12.3 (so) 0         +6.9     0         0      3139       closure.rst, closure run
+vd_staging  tree         6           -7         -38       +11.7    n/a       n/a    3018       closure.rst, closure run
+vd_staging  global rt.   6           -20        -115      -3.0     0         n/a    3062       closure.rst, closure run
+vd_staging  Vt ECO       6           +4.0       0         -5.8     0         n/a    3062       closure.rst, closure run
+vd_staging  hold ECO     6           +5.0 (so)  0         +1.9     0         0      3062       closure.rst, closure run
 ==========  ===========  ==========  =========  ========  =======  ========  =====  =========  =========================
