@@ -43,6 +43,7 @@ $(BUILD)/%/1_synth.stat: $(BUILD)/%/1_synth.v ;
 -include flow/signoff.mk
 -include flow/own_checks.mk
 -include flow/views.mk
+-include flow/b0.mk
 
 # Formal proofs of the lane's survivor memory reads
 .PHONY: proofs
