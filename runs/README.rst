@@ -46,4 +46,7 @@ vd_staging  tree         6           -7         -38       +11.7    n/a       n/a
 vd_staging  global rt.   6           -20        -115      -3.0     0         n/a    3062       closure.rst, closure run
 vd_staging  Vt ECO       6           +4.0       0         -5.8     0         n/a    3062       closure.rst, closure run
 vd_staging  hold ECO     6           +5.0 (so)  0         +1.9     0         0      3062       closure.rst, closure run
+naos_vd     tree         6           +134       0         +12.6    n/a       n/a    650        closure.rst, closure run
+naos_vd     global rt.   6           +2.4       0         +9.9     0         n/a    762        closure.rst, closure run
+naos_vd     hold ECO     6           +8.5       0         +3.0     0         n/a    762        closure.rst, closure run
 ==========  ===========  ==========  =========  ========  =======  ========  =====  =========  =========================

@@ -95,6 +95,31 @@ spare. The top's M7 over the partitions stays
 almost unused because the crossings now take M5 in the gaps, which the
 repair sees.
 
+The top
+=======
+
+The top was placed and its tree built against the partitions' routed
+views of the closure run. Global route, with the 96 ps slew target and the
+second setup repair, left +2.4 ps of setup and +9.9 ps of hold; the final
+database reads +8.5 ps at SS and +3.0 ps at FF (flow's final report), with
+no Vt swap and no delay cell needed. Sign-off of the top passes timing,
+power, mutants (30 of 30, control 19 of 20) and LVS, and fails two items:
+
+- IR drop: 1.75% on VDD and 1.78% on VSS at u_staging, against 1% at the
+  top. Staging draws 71.3 mW, and its own run reads 1.34% inside it, so the
+  top's figure may count that drop as well. The top's grid was not
+  reworked.
+- Data slew: 6 pins over 160 ps at SS, up to 185.9 ps at wire9639/A, on
+  nets that now cross between the corridors on 95 um of M3 (in the gap
+  beside staging and in the west column) where they took M1 before. The
+  repair buffered them only at the far end.
+
+The project's own scripts pass at the top: scan shift through 22 chains,
+reset, cell shares (9.1% SLVT, 2.42% hold buffer area), clock slew (79.0 ps
+at SS), and flat timing of the whole hierarchy (func setup +8.5 ps at SS,
+hold +4.5 ps at FF; shift +3371.6 and +4.5 ps). Staging's own clock slew
+fails at 81.5 ps at SS on its root buffer's input.
+
 B0 readiness
 ============
 
@@ -121,5 +146,6 @@ Not done
 ========
 
 - B0 itself: the ECO, its sign-off and the hand-off of B0 views.
+- The top's IR drop and slew, and staging's root clock slew, above.
 - The hold ECO's router pass over the whole level costs 30 minutes for one
   delay cell.

@@ -14,27 +14,29 @@ naos_vd,timed_endpoints,5073
 naos_vd,wire_length_um,189762
 vd_lane,bench_decisions_per_kcycle,3000
 vd_lane,bench_latency_cycles,495
-vd_lane,cell_area_um2,3117.44
+vd_lane,cell_area_um2,3139.45
 vd_lane,core_area_um2,9607.96
 vd_lane,die_area_um2,9665.49
 vd_lane,excepted_endpoints,0
 vd_lane,exceptions,1
-vd_lane,hold_slack_ns,0.007429
+vd_lane,hold_slack_ns,0.006927
 vd_lane,period_ns,1.111
-vd_lane,setup_slack_ns,0.007094
+vd_lane,power_mw,31.6356
+vd_lane,setup_slack_ns,0.012303
 vd_lane,synth_cells,20027
 vd_lane,timed_endpoints,11786
-vd_lane,wire_length_um,122394
+vd_lane,wire_length_um,122055
 vd_staging,bench_decisions_per_kcycle,3000
 vd_staging,bench_latency_cycles,495
-vd_staging,cell_area_um2,3032.8
+vd_staging,cell_area_um2,3061.97
 vd_staging,core_area_um2,10430.9
 vd_staging,die_area_um2,10493.4
 vd_staging,excepted_endpoints,0
 vd_staging,exceptions,1
-vd_staging,hold_slack_ns,-0.018827
+vd_staging,hold_slack_ns,0.001944
 vd_staging,period_ns,1.111
-vd_staging,setup_slack_ns,-0.017146
+vd_staging,power_mw,71.3235
+vd_staging,setup_slack_ns,0.005038
 vd_staging,synth_cells,20356
 vd_staging,timed_endpoints,17292
-vd_staging,wire_length_um,143800
+vd_staging,wire_length_um,143510
