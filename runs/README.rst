@@ -35,13 +35,13 @@ vd_lane     global rt.   6           -3         -3        +1.6     0         n/a
 vd_lane     ECO (GDS)    6           +7.1 (so)  0         +7.4     0         0      3117       first_pass.rst, release 3b399f4
 vd_staging  tree         6           -6         -54       +9.9     n/a       n/a    3019       first_pass.rst, release 3b399f4
 vd_staging  global rt.   6           +6         0         -5.5     0         n/a    3033       first_pass.rst, release 3b399f4
-vd_staging  ECO (GDS)    6           -17.1 (so) -98       -18.8    0         0      3033       first_pass.rst, release 3b399f4
+vd_staging  ECO (GDS)    6           -17 (so)   -98       -18.8    0         0      3033       first_pass.rst, release 3b399f4
 naos_vd     tree         6           +122       0         +12.7    n/a       n/a    646        top_clock.rst, release 3b399f4
 naos_vd     global rt.   6           -6         -8        +9.9     0         n/a    700        top_clock.rst, release 3b399f4
 naos_vd     ECO (GDS)    6           +4.4 (so)  0         +9.2     0         0      700        first_pass.rst, release 3b399f4
 vd_lane     tree         6           -10        -51       +6.8     n/a       n/a    3106       closure.rst, closure run
 vd_lane     global rt.   6           -8         -15       +6.8     0         n/a    3140       closure.rst, closure run
-vd_lane     hold ECO     6           +12.3 (so) 0         +6.9     0         0      3139       closure.rst, closure run
+vd_lane     hold ECO     6           +12 (so)   0         +6.9     0         0      3139       closure.rst, closure run
 vd_staging  tree         6           -7         -38       +11.7    n/a       n/a    3018       closure.rst, closure run
 vd_staging  global rt.   6           -20        -115      -3.0     0         n/a    3062       closure.rst, closure run
 vd_staging  Vt ECO       6           +4.0       0         -5.8     0         n/a    3062       closure.rst, closure run

@@ -128,13 +128,13 @@ FF (short of B0's 10 ps uncertainty), against 4% of the standard cells,
 first on the release databases of the first pass and then on the closure
 run's:
 
-==========  ==============  ======  ==================  ==================
-Level       Cells           4%      Nets over 100 ps    Hold endpoints
-==========  ==============  ======  ==================  ==================
-vd_lane     21,524 / 21,804 861     230 / 138           0 / 0
-vd_staging  23,094 / 23,433 924     275 / 151           31 / 11
-naos_vd     5,700           228     339                 0
-==========  ==============  ======  ==================  ==================
+==========  ================  ======  ==================  ==================
+Level       Cells             4%      Nets over 100 ps    Hold endpoints
+==========  ================  ======  ==================  ==================
+vd_lane     21,524 / 21,804   861     230 / 138           0 / 0
+vd_staging  23,094 / 23,433   924     275 / 151           31 / 11
+naos_vd     5,700             228     339                 0
+==========  ================  ======  ==================  ==================
 
 The top would overrun B0's budget, so its A0 repair now aims at 96 ps (a
 40% slew margin). In a trial on the release top's tree (placement and tree
