@@ -234,11 +234,11 @@ if {$limit_failed} {
 
 # Route
 # Every net is routed again on its guides: the global router's for the nets
-# that the repair changed, A0's for the rest. Routing only the changed nets
-# stopped three times on untouched pins that had no access point next to
-# the new cells (DRT-1231), and then left 614 shorts and spacing markers in
-# the lane against A0 wires that the router would not move. Nets without a
-# guide keep their wires.
+# that the repair changed, A0's for the rest, clock nets included. Routing
+# only the changed nets stopped twice on untouched pins that had no access
+# point next to the new cells (DRT-1231), and its third run left 614 shorts
+# and spacing markers in the lane, and 939 in staging, against A0 wires that
+# the router would not move. Nets without a guide keep their wires.
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
 set rerouted 0
 foreach net [$block getNets] {
