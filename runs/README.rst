@@ -48,5 +48,5 @@ vd_staging  Vt ECO       6           +4.0       0         -5.8     0         n/a
 vd_staging  hold ECO     6           +5.0 (so)  0         +1.9     0         0      3062       closure.rst, closure run
 naos_vd     tree         6           +134       0         +12.6    n/a       n/a    650        closure.rst, closure run
 naos_vd     global rt.   6           +2.4       0         +9.9     0         n/a    762        closure.rst, closure run
-naos_vd     hold ECO     6           +8.5       0         +3.0     0         n/a    762        closure.rst, closure run
+naos_vd     hold ECO     6           +8.5 (so)  0         +3.0     0         0      762        closure.rst, closure run
 ==========  ===========  ==========  =========  ========  =======  ========  =====  =========  =========================

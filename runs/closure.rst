@@ -102,8 +102,10 @@ The top was placed and its tree built against the partitions' routed
 views of the closure run. Global route, with the 96 ps slew target and the
 second setup repair, left +2.4 ps of setup and +9.9 ps of hold; the final
 database reads +8.5 ps at SS and +3.0 ps at FF (flow's final report), with
-no Vt swap and no delay cell needed. Sign-off of the top passes timing,
-power, mutants (30 of 30, control 19 of 20) and LVS, and fails two items:
+no Vt swap and no delay cell needed. Sign-off of the top ends SIGNOFF FAIL
+(27 passed): it passes timing (+8.5 ps setup at SS, +3.0 ps hold at FF),
+power (203.4 mW for the slice), DRC, LVS, levels and mutants (30 of 30,
+control 19 of 20), and fails two items:
 
 - IR drop: 1.75% on VDD and 1.78% on VSS at u_staging, against 1% at the
   top. Staging draws 71.3 mW, and its own run reads 1.34% inside it, so the
@@ -141,6 +143,19 @@ The top would overrun B0's budget, so its A0 repair now aims at 96 ps (a
 of the first pass) that cost setup: -11.1 ps after the second slew repair,
 and +4.3 ps once setup was repaired again after it, which the top's global
 route now does. The partitions' 112 ps (30% margin) halved their counts.
+
+Worst paths
+===========
+
+From sign-off's func reports of the closure run:
+
+==========  ======================================  =========  ======================================  ========
+Level       Setup at SS                             Slack      Hold at FF                              Slack
+==========  ======================================  =========  ======================================  ========
+vd_lane     tbl_data[6] to port_data[6]             +12.3 ps   address_q[6] to the survivor SRAM       +6.9 ps
+vd_staging  rec0_data_reg[67] to rec0_data[67]      +5.0 ps    cfg_clip[3] to u_write.beat_clip[3]     +1.9 ps
+naos_vd     cfg_data[0] to tbl_data[0]              +8.5 ps    in_data[61] to cfg_data[61]             +3.0 ps
+==========  ======================================  =========  ======================================  ========
 
 Not done
 ========

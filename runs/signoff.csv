@@ -1,17 +1,18 @@
 name,figure,value
 naos_vd,bench_decisions_per_kcycle,3000
 naos_vd,bench_latency_cycles,495
-naos_vd,cell_area_um2,700.19
+naos_vd,cell_area_um2,762.33
 naos_vd,core_area_um2,66155.9
 naos_vd,die_area_um2,66475.5
 naos_vd,excepted_endpoints,44
 naos_vd,exceptions,3
-naos_vd,hold_slack_ns,0.009213
+naos_vd,hold_slack_ns,0.003044
 naos_vd,period_ns,1.111
-naos_vd,setup_slack_ns,0.004354
+naos_vd,power_mw,203.404
+naos_vd,setup_slack_ns,0.00853
 naos_vd,synth_cells,1771
 naos_vd,timed_endpoints,5073
-naos_vd,wire_length_um,189762
+naos_vd,wire_length_um,190262
 vd_lane,bench_decisions_per_kcycle,3000
 vd_lane,bench_latency_cycles,495
 vd_lane,cell_area_um2,3139.45
