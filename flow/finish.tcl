@@ -1,7 +1,7 @@
 # Fill, final database, parasitics, clock slew at TT and the GDS stream
 source flow/pnr_common.tcl
 read_timing_views TT
-read_db $build/5_4_hold.odb
+read_db $build/5_4_repair.odb
 
 # Fill
 # Filler cells only, since decaps placed after routing can break spacing

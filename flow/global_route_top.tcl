@@ -1,26 +1,47 @@
 # Global route settings of the top
 
-# Gaps and channels between the top's partitions
-# The router took the clock drops to the south corridor down a 2 um gap on
-# M3 (215 ps of slew at SS), though M7 over the partitions was free. M2 and
-# M3 are closed along the gaps, so that long vertical wires there go to M5
-# or over the partitions on M7.
+# Crossings between the corridors
+# Between the corridors the top has no rows, only the columns at the die's
+# edges and the gaps and channels between partitions. Nets that cross from
+# one corridor to the other went down them on M3, bundled on neighbouring
+# tracks: 94 um runs at 0.22 fF and 33 ohm a micron, where the estimates
+# assume 0.154 fF, reached 186 ps of slew that no driver could mend, and
+# repair has no row there for a repeater. M2 and M3 are blocked in that
+# band, so that the crossings take M5 in the gaps or M7 over the partitions.
+set block [ord::get_db_block]
 set spans {}
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    lappend spans [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]] \
-      [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
+    lappend spans [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
   }
 }
-set spans [lsort -real -index 0 $spans]
-foreach left [lrange $spans 0 end-1] right [lrange $spans 1 end] {
-  lassign $left -> x0 y0 y1
-  set x1 [lindex $right 0]
-  if {$x1 - $x0 > 10.0} continue
-  foreach layer {M2 M3} {
-    set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer $layer -adjustment 1.0
+set spans [lsort -integer -index 0 $spans]
+set band_bottom [tcl::mathfunc::min {*}[lmap span $spans {lindex $span 2}]]
+set band_top [tcl::mathfunc::max {*}[lmap span $spans {lindex $span 3}]]
+set core [$block getCoreArea]
+set x [$core xMin]
+set openings {}
+foreach span $spans {
+  lassign $span x0 x1
+  if {$x0 > $x} {
+    lappend openings [list $x $x0]
   }
+  set x [expr {max($x, $x1)}]
+}
+if {[$core xMax] > $x} {
+  lappend openings [list $x [$core xMax]]
+}
+
+# Later stages open a database that has them already.
+if {![llength [$block getObstructions]]} {
+  foreach opening $openings {
+    lassign $opening x0 x1
+    foreach layer {M2 M3} {
+      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x0 $band_bottom $x1 $band_top
+    }
+  }
+  puts "Top: M2 and M3 blocked in [llength $openings] openings between the corridors"
 }
 
 # Repair slew margin

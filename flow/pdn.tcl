@@ -32,14 +32,19 @@ if {$level ne "naos_vd"} {
 } else {
   # Top grid
   # The top's own rows get rails and M5 and M6 straps as in the partitions.
-  # M7 straps run over the whole die, a VDD and VSS pair every 10.8 um, so
-  # that every 21.6 um M8 strap of the chip crosses them.
+  # M7 straps run over the whole die, a VDD and VSS pair every 2.7 um, and
+  # every 21.6 um M8 strap of the chip crosses them. The partitions draw
+  # their current through the V6 vias onto their 0.288 um M6 pins (1.3 ohm
+  # a micron), and the IR analysis puts a partition's current in at the
+  # middle and both ends of each pin. At a 10.8 um pitch those points lay up
+  # to 4.8 um along the pin from the nearest via, and the top read 1.75% over
+  # staging. M7 can be no wider than 0.544 um, so the pitch is what we have.
   define_pdn_grid -name core -voltage_domains CORE -pins M7
   add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 2.7
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 2.7 -offset 1.35
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}

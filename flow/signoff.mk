@@ -35,12 +35,12 @@ $(BUILD)/%/5_3_eco.odb: $(BUILD)/%/5_route.odb flow/eco.tcl flow/eco_apply.tcl
 
 # Delay cells for the hold endpoints that routing left short, routed on
 # their own nets
-$(BUILD)/%/5_4_hold.odb: $(BUILD)/%/5_3_eco.odb flow/eco_hold.tcl
-	$(call run_stage,5_4_hold,flow/eco_hold.tcl)
-	@head -n 6 $(BUILD)/$*/5_4_hold_timing.rpt
+$(BUILD)/%/5_4_repair.odb: $(BUILD)/%/5_3_eco.odb flow/eco_route.tcl
+	$(call run_stage,5_4_repair,flow/eco_route.tcl)
+	@head -n 6 $(BUILD)/$*/5_4_repair_timing.rpt
 
 # Fill, final database, parasitics and GDS
-$(BUILD)/%/final.odb: $(BUILD)/%/5_4_hold.odb flow/finish.tcl flow/stream_gds.py flow/final_timing.tcl
+$(BUILD)/%/final.odb: $(BUILD)/%/5_4_repair.odb flow/finish.tcl flow/stream_gds.py flow/final_timing.tcl
 	$(call run_stage,6_finish,flow/finish.tcl)
 	@cat $(BUILD)/$*/final_clock_slew.rpt
 	@for corner in SS FF; do \
@@ -120,7 +120,7 @@ signoff:
 	$(MAKE) final-top
 	scripts/signoff_all.sh $(SIGNOFF_CORES)
 
-.PRECIOUS: $(BUILD)/%/4_cts.odb $(BUILD)/%/5_1_grt.odb $(BUILD)/%/5_route.odb $(BUILD)/%/5_3_eco.odb $(BUILD)/%/5_4_hold.odb \
+.PRECIOUS: $(BUILD)/%/4_cts.odb $(BUILD)/%/5_1_grt.odb $(BUILD)/%/5_route.odb $(BUILD)/%/5_3_eco.odb $(BUILD)/%/5_4_repair.odb \
   $(BUILD)/%/final.odb $(BUILD)/%/final.gds
 
 # Top-only settings of the shared stage scripts

@@ -1,6 +1,7 @@
-# Post-route hold repair: a delay cell in front of each endpoint still short
-# of hold at FF, legalized with every other cell locked and routed on the
-# two nets it splits
+# Post-route ECO on the extracted database: a buffer at the clock port where
+# its wire is too long, and a delay cell in front of each endpoint still
+# short of hold at FF, each legalized with every other cell locked and
+# routed on the nets it splits
 source flow/corners.tcl
 set ::clock_tree_built 1
 open_corners $build/5_3_eco.odb
@@ -19,6 +20,44 @@ if {$level eq "naos_vd"} {
 }
 global_route -start_incremental
 
+set added {}
+set touched {}
+
+# Clock port buffer
+# The tree builder puts its root buffers at the centre of their sinks and
+# leaves the port to drive the wire to them. In staging that wire carries
+# 19 fF from the north edge, and the root buffer's input reached 81.5 ps at
+# SS behind the SDC's BUFx4 driver. Where a root input is over 75 ps, a
+# buffer beside the pin takes over that wire. It moves the whole tree by
+# one buffer delay and changes no skew.
+set clock_port_slew 75.0
+set port [$block findBTerm clk]
+set clock_net [$port getNet]
+set worst 0.0
+foreach pin [get_pins -of_objects [get_nets [$clock_net getName]] -filter "direction==input"] {
+  set worst [expr {max($worst, [get_property $pin slew_max])}]
+}
+puts [format "ECO clock: root inputs at %.1f ps at SS" $worst]
+if {$worst > $clock_port_slew} {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clock_port_buffer]
+  set port_net [odb::dbNet_create $block clock_port_net]
+  $port_net setSigType CLOCK
+  $port connect $port_net
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $clock_net
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  set height [[$buffer getMaster] getHeight]
+  set die [$block getDieArea]
+  set x [expr {min(max([$pin_box xMin], [$die xMin]), [$die xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max([$pin_box yMin], [$die yMin]), [$die yMax] - $height)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend added $buffer
+  dict set touched [$clock_net getName] $clock_net
+  dict set touched [$port_net getName] $port_net
+  puts "ECO clock: BUFx12f at the clk pin"
+}
+
 # Endpoints short of the margin
 # Flat timing of the release build found no endpoint inside a partition
 # worse than in the partition alone, so the margin is small. Every delay
@@ -35,8 +74,7 @@ foreach end $ends {
 }
 puts "ECO hold: [llength $endpoints] endpoints under $hold_margin ps at FF"
 
-set added {}
-set touched {}
+set delay_cells {}
 foreach endpoint $endpoints {
   lassign $endpoint name need
   set pin [get_pins $name]
@@ -54,7 +92,7 @@ foreach endpoint $endpoints {
   set iterm [sta::sta_to_db_pin $pin]
   set inst [$iterm getInst]
   set net [$iterm getNet]
-  set index [llength $added]
+  set index [llength $delay_cells]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] hold_eco_$index]
   set new_net [odb::dbNet_create $block hold_eco_net_$index]
   $iterm disconnect
@@ -64,13 +102,14 @@ foreach endpoint $endpoints {
   $buffer setLocation {*}[$inst getLocation]
   $buffer setPlacementStatus PLACED
   lappend added $buffer
+  lappend delay_cells $buffer
   dict set touched [$net getName] $net
   dict set touched [$new_net getName] $new_net
   puts [format "ECO hold: %s needs %.1f ps, %s" $name $need $cell]
 }
 global_connect
 
-# Legalize the delay cells only, a site clear of their neighbours
+# Legalize the new cells only, a site clear of their neighbours
 # Abutted, a delay cell took the only access point of a neighbour's pin,
 # and the router stopped on it (DRT-1231 on u_write.alpha_now[22]/D in
 # staging, 30 minutes in, also with that pin's net routed again).
@@ -127,22 +166,22 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "ECO hold: [llength $added] delay cells, [dict size $touched] nets routed again"
-global_route -end_incremental -congestion_report_file $build/congestion_hold.rpt
+puts "ECO: [llength $added] cells added, [dict size $touched] nets routed again"
+global_route -end_incremental -congestion_report_file $build/congestion_eco.rpt
 
 # The router goes over the whole level even for a few nets (30 minutes in
 # staging), so it runs only when a cell went in.
 if {[llength $added]} {
   set_routing_layers -signal M2-$top_layer($level) -clock M4-$top_layer($level)
-  detailed_route -output_drc $build/5_4_hold_drc.rpt -drc_report_iter_step 10 -verbose 1
+  detailed_route -output_drc $build/5_4_repair_drc.rpt -drc_report_iter_step 10 -verbose 1
 }
 
 # The database goes out before extraction, which drops the router's patches
-save_stage $build/5_4_hold.odb
+save_stage $build/5_4_repair.odb
 define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/5_4_hold.spef
-read_spef -corner SS $build/5_4_hold.spef
-read_spef -corner FF $build/5_4_hold.spef
+write_spef $build/5_4_repair.spef
+read_spef -corner SS $build/5_4_repair.spef
+read_spef -corner FF $build/5_4_repair.spef
 read_constraints_after_tree
-report_stage 5_4_hold
+report_stage 5_4_repair
