@@ -114,10 +114,10 @@ report_step a0
 
 # Margins
 # Setup is repaired to 10 ps, for the estimated wires of the new nets, and
-# hold to 3 ps, for the reference register above. Slew is repaired to 97 ps:
+# hold to 3 ps, for the reference register above. Slew is repaired to 90 ps:
 # with no margin, 155 pins of the routed lane came out at 100 to 107 ps,
-# and at 5% the buffers alone took staging past the change budget.
-set slew_margin 3
+# and at 97 ps, 41 pins still came out at up to 109 ps once routed.
+set slew_margin 10
 set setup_margin 10
 set hold_margin 3
 
