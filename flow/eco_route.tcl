@@ -154,11 +154,10 @@ foreach buffer $added {
 # (DRT-1231 on staging in three runs, far from any delay cell): their nets
 # are routed again too, which let the router finish
 set lost_access(vd_lane) {}
-set lost_access(vd_staging) {u_write.alpha_now\[22\]/D}
+set lost_access(vd_staging) [list {u_write.alpha_now\[22\]/D}]
 set lost_access(naos_vd) {}
 foreach name $lost_access($level) {
-  regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name
-  set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+  set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
   dict set touched [$net getName] $net
 }
 dict for {name net} $touched {
