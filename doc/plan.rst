@@ -447,7 +447,14 @@ Power
 
 Partitions route signals and supply on M1 to M6, with rails on M1 and M2 and
 straps on M5 and M6, and have their supply pins on the M6 straps. The top
-adds M7 straps over the whole die that join the partitions' pins. The chip's
+adds M7 straps over the whole die that join the partitions' pins, 0.544 um
+wide (the widest M7 width that the technology allows) with a VDD and a VSS
+strap every 2.7 um. The pitch is set by the partitions' pins. A 0.288 um M6
+pin has 1.3 ohm per micron, and the IR analysis draws a partition's current
+at the middle and both ends of each pin, so the distance from those points
+to the nearest M7 via counts. At a 10.8 um pitch it was up to 4.8 um and
+the top read 1.75% of drop over staging, while a 2.7 um pitch read 0.86%
+on the same placed database. The chip's
 M8 grid feeds the slice where its straps cross ours, one VDD and one VSS strap
 every 21.6 um, and the static drop is computed with feeds at those points
 only. The drop limit of 3% per rail is shared as 2% inside each partition and

@@ -114,10 +114,11 @@ report_step a0
 
 # Margins
 # Setup is repaired to 10 ps, for the estimated wires of the new nets, and
-# hold to 3 ps, for the reference register above. Slew is repaired to 90 ps:
-# with no margin, 155 pins of the routed lane came out at 100 to 107 ps,
-# and at 97 ps, 41 pins still came out at up to 109 ps once routed.
-set slew_margin 10
+# hold to 3 ps, for the reference register above. Slew is repaired to 97 ps
+here, and once more on the routed wires below: with no margin, 155 pins of
+the routed lane came out at 100 to 107 ps, at 97 ps 41 pins still came out
+at up to 109 ps, and a 90 ps repair took 984 cells in the lane (4.5%).
+set slew_margin 3
 set setup_margin 10
 set hold_margin 3
 
@@ -154,15 +155,25 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 report_step hold
 
 # Legalize the new and resized cells only
-# Every other cell is locked, so that the A0 placement stands, and placed
-# again afterwards.
-proc legalize_changes {} {
-  global block start
+# Every other cell is locked, so that the placement of the reference (A0
+# here) stands, and placed again afterwards.
+proc placement_of_cells {} {
+  global block physical_only
+  set cells {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in $physical_only} continue
+    dict set cells [$inst getName] [list [$master getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+proc legalize_changes {reference} {
+  global block
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $start $name]} continue
-    if {[[$inst getMaster] getName] ne [lindex [dict get $start $name] 0]} continue
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $reference $name]} continue
+    if {[[$inst getMaster] getName] ne [lindex [dict get $reference $name] 0]} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -173,64 +184,67 @@ proc legalize_changes {} {
   check_placement -verbose
 }
 bar_hold_cells
-legalize_changes
+legalize_changes $start
 report_step legalized
 
 # Slew again after legalization
 # A resized cell can land far from its old site where the row is full: one
 # in staging went 24 um from its driver, whose net then had 148 ps.
 repair_design -slew_margin $slew_margin -cap_margin 10 {*}$repair_args($level)
-legalize_changes
+legalize_changes $start
 foreach object $clock_tree {
   $object setDoNotTouch 0
 }
 report_step slew_placed
 
-# Changes against A0
-set added {}
-set resized {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] in $physical_only} continue
-  set name [$inst getName]
-  if {![dict exists $start $name]} {
-    lappend added $inst
-  } elseif {[$master getName] ne [lindex [dict get $start $name] 0]} {
-    lappend resized $inst
+# Changes against A0, and their limits
+proc check_changes {} {
+  global block start start_cells physical_only added_limit moved_limit out
+  set added {}
+  set resized {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in $physical_only} continue
+    set name [$inst getName]
+    if {![dict exists $start $name]} {
+      lappend added $inst
+    } elseif {[$master getName] ne [lindex [dict get $start $name] 0]} {
+      lappend resized $inst
+    }
   }
-}
-set moved {}
-set removed 0
-dict for {name placed} $start {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    incr removed
-  } elseif {[$inst getLocation] ne [lindex $placed 1] || [$inst getOrient] ne [lindex $placed 2]} {
-    lappend moved $inst
+  set moved {}
+  set removed 0
+  dict for {name placed} $start {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      incr removed
+    } elseif {[$inst getLocation] ne [lindex $placed 1] || [$inst getOrient] ne [lindex $placed 2]} {
+      lappend moved $inst
+    }
   }
-}
 
-# Limits on the changes
-set summary [open $out/eco_changes.rpt w]
-set limit_failed 0
-foreach {what count limit} [list "added or resized" [expr {[llength $added] + [llength $resized]}] $added_limit \
-    moved [llength $moved] $moved_limit] {
-  set share [expr {100.0 * $count / $start_cells}]
-  set verdict within
-  if {$share > $limit} {
-    set verdict OVER
-    set limit_failed 1
+  set summary [open $out/eco_changes.rpt w]
+  set limit_failed 0
+  foreach {what count limit} [list "added or resized" [expr {[llength $added] + [llength $resized]}] $added_limit \
+      moved [llength $moved] $moved_limit] {
+    set share [expr {100.0 * $count / $start_cells}]
+    set verdict within
+    if {$share > $limit} {
+      set verdict OVER
+      set limit_failed 1
+    }
+    set line [format "%-17s %6d  %5.2f%% of %d A0 cells, limit %.2f%%: %s" $what $count $share $start_cells $limit $verdict]
+    puts $summary $line
+    puts "B0 $line"
   }
-  set line [format "%-17s %6d  %5.2f%% of %d A0 cells, limit %.2f%%: %s" $what $count $share $start_cells $limit $verdict]
-  puts $summary $line
-  puts "B0 $line"
+  puts $summary [format "added %d, resized %d, removed %d" [llength $added] [llength $resized] $removed]
+  close $summary
+  if {$limit_failed} {
+    puts "ERROR B0 ECO: changes over the limit (b0/eco_changes.rpt)"
+    exit 1
+  }
 }
-puts $summary [format "added %d, resized %d, removed %d" [llength $added] [llength $resized] $removed]
-close $summary
-if {$limit_failed} {
-  puts "ERROR B0 ECO: changes over the limit (b0/eco_changes.rpt)"
-  exit 1
-}
+check_changes
 
 # Route
 # Every net is routed again on its guides: the global router's for the nets
@@ -255,6 +269,72 @@ if {![file exists $out/route_drc.rpt] || [file size $out/route_drc.rpt] > 0} {
   exit 1
 }
 
+# Slew on the routed wires
+# The routed level is extracted, and the resizer works once more on the
+# pins that the wires took past 97 ps. The timer reads the extraction back
+# from its file, since it does not take the session's own. The nets of the
+# cells that this round adds, resizes or moves, and the signal nets of the
+# cells beside them, are routed again.
+define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/routed.spef
+read_spef -corner SS $out/routed.spef
+read_spef -corner FF $out/routed.spef
+read_constraints constraints/$level.b0.sdc
+report_step routed
+
+set routed [placement_of_cells]
+global_route -start_incremental
+foreach object $clock_tree {
+  $object setDoNotTouch 1
+}
+repair_design -slew_margin $slew_margin -cap_margin 10 {*}$repair_args($level)
+legalize_changes $routed
+foreach object $clock_tree {
+  $object setDoNotTouch 0
+}
+report_step slew_routed
+check_changes
+
+set reach_x [ord::microns_to_dbu 1.5]
+set reach_y [ord::microns_to_dbu 0.3]
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in $physical_only} continue
+  if {[dict exists $routed $name] && [dict get $routed $name] eq [list [$master getName] [$inst getLocation] [$inst getOrient]]} continue
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach_x}]
+  set x1 [expr {[$box xMax] + $reach_x}]
+  set y0 [expr {[$box yMin] - $reach_y}]
+  set y1 [expr {[$box yMax] + $reach_y}]
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      dict set touched [$net getName] $net
+    }
+  }
+}
+global_route -end_incremental -congestion_report_file $out/congestion_routed.rpt
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "B0 nets routed again after the routed slew repair: [dict size $touched]"
+if {[dict size $touched]} {
+  file delete -force $out/route_drc.rpt
+  detailed_route -output_drc $out/route_drc.rpt -drc_report_iter_step 10 -verbose 1
+  if {![file exists $out/route_drc.rpt] || [file size $out/route_drc.rpt] > 0} {
+    puts "ERROR B0 ECO: the router left markers ($out/route_drc.rpt)"
+    exit 1
+  }
+}
+
 # Fill, as the A0 finish
 set fillers {}
 foreach flavour $vt_list {
@@ -270,7 +350,6 @@ save_stage $out/final.odb
 write_def $out/final.def
 write_verilog $out/final.v
 
-define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/final.spef
 
