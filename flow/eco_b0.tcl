@@ -115,9 +115,9 @@ report_step a0
 # Margins
 # Setup is repaired to 10 ps, for the estimated wires of the new nets, and
 # hold to 3 ps, for the reference register above. Slew is repaired to 97 ps
-here, and once more on the routed wires below: with no margin, 155 pins of
-the routed lane came out at 100 to 107 ps, at 97 ps 41 pins still came out
-at up to 109 ps, and a 90 ps repair took 984 cells in the lane (4.5%).
+# here, and once more on the routed wires below: with no margin, 155 pins of
+# the routed lane came out at 100 to 107 ps, at 97 ps 41 pins still came out
+# at up to 109 ps, and a 90 ps repair took 984 cells in the lane (4.5%).
 set slew_margin 3
 set setup_margin 10
 set hold_margin 3
