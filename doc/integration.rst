@@ -252,13 +252,12 @@ Power
 The slice has one supply, VDD, and its ground, VSS. The partitions have
 their rails on M1 and M2 and straps on M5 and M6, and join the top's grid
 through their M6 straps. The top lays M7 straps 0.544 um wide over the whole
-height, a VDD and a VSS strap in every 10.8 um (55 of each, and one shorter
-VSS piece beside staging).
+height, a VDD and a VSS strap in every 2.7 um (219 of each).
 
 We assume that the chip's M8 grid crosses the slice with one VDD and one VSS
 strap every 21.6 um, VDD at y = 5.4 um and VSS at y = 16.2 um from the south
 edge and every 21.6 um up from there. The slice is fed where those straps
-cross its M7 straps of the same net, at 275 VDD and 280 VSS points, and the
+cross its M7 straps of the same net, at 1095 VDD and 1095 VSS points, and the
 sign-off IR check uses those points alone. If the chip's M8 straps lie
 elsewhere, the feed points move and the drop must be computed again.
 
