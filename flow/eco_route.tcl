@@ -1,7 +1,7 @@
 # Post-route ECO on the extracted database: a buffer at the clock port where
-# its wire is too long, and a delay cell in front of each endpoint still
-# short of hold at FF, each legalized with every other cell locked and
-# routed on the nets it splits
+# its wire is too long, stronger drivers for the top's crossings, and a delay
+# cell in front of each endpoint still short of hold at FF, each legalized
+# with every other cell locked and routed on the nets it changes
 source flow/corners.tcl
 set ::clock_tree_built 1
 open_corners $build/5_3_eco.odb
@@ -56,6 +56,63 @@ if {$worst > $clock_port_slew} {
   dict set touched [$clock_net getName] $clock_net
   dict set touched [$port_net getName] $port_net
   puts "ECO clock: BUFx12f at the clk pin"
+}
+
+# Drivers of the top's crossings
+# Between the corridors the top has no rows, so a net that crosses from one
+# to the other runs about 97 um with no place for a repeater, and its
+# extracted slew can pass what the global-route estimate gave: 160.6 ps at
+# wire9678/A behind a BUFx3, in a trial run of the top. A buffer or inverter
+# that drives a pin over 150 ps at SS is sized up, one drive strength at a
+# time, until its pins read 150 ps or less.
+if {$level eq "naos_vd"} {
+  set slew_target 150.0
+  set sizes(BUF) {x2 x3 x4 x4f x5 x6f x8 x10 x12 x12f x16f}
+  set sizes(INV) {x1 x2 x3 x4 x5 x6 x8 x11 x13}
+  set drivers {}
+  foreach net [get_nets *] {
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      if {[get_property $pin slew_max] > $slew_target} {
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {[llength $driver] == 1} {
+          dict set drivers [get_full_name [get_cells -of_objects $driver]] [get_full_name $net]
+        }
+        break
+      }
+    }
+  }
+  proc net_slew {net_name} {
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction==input"] {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+  }
+  dict for {inst_name net_name} $drivers {
+    set inst [$block findInst $inst_name]
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV)(x[0-9a-z]+)_ASAP7_75t_([A-Z]+)$} $master_name -> kind size flavour]} {
+      puts [format "ECO slew: %s drives %s at %.1f ps, not a buffer or inverter, left" $inst_name $net_name [net_slew $net_name]]
+      continue
+    }
+    set before [net_slew $net_name]
+    set index [lsearch -exact $sizes($kind) $size]
+    foreach larger [lrange $sizes($kind) [expr {$index + 1}] end] {
+      set master [[ord::get_db] findMaster ${kind}${larger}_ASAP7_75t_$flavour]
+      if {$master eq "NULL"} continue
+      $inst swapMaster $master
+      if {[net_slew $net_name] <= $slew_target} break
+    }
+    puts [format "ECO slew: %s %.1f ps, %s -> %s, %.1f ps" $net_name $before $master_name \
+      [[$inst getMaster] getName] [net_slew $net_name]]
+    lappend added $inst
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
 }
 
 # Endpoints short of the margin
@@ -165,11 +222,11 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "ECO: [llength $added] cells added, [dict size $touched] nets routed again"
+puts "ECO: [llength $added] cells added or resized, [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $build/congestion_eco.rpt
 
 # The router goes over the whole level even for a few nets (30 minutes in
-# staging), so it runs only when a cell went in.
+# staging), so it runs only when a cell went in or changed.
 if {[llength $added]} {
   set_routing_layers -signal M2-$top_layer($level) -clock M4-$top_layer($level)
   detailed_route -output_drc $build/5_4_repair_drc.rpt -drc_report_iter_step 10 -verbose 1
