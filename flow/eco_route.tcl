@@ -39,12 +39,17 @@ foreach pin [get_pins -of_objects [get_nets [$clock_net getName]] -filter "direc
 }
 puts [format "ECO clock: root inputs at %.1f ps at SS" $worst]
 if {$worst > $clock_port_slew} {
+  # The port keeps its net, whose name the netlist gives the port, and the
+  # root buffers move to the new buffer's output.
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clock_port_buffer]
-  set port_net [odb::dbNet_create $block clock_port_net]
-  $port_net setSigType CLOCK
-  $port connect $port_net
-  [$buffer findITerm A] connect $port_net
-  [$buffer findITerm Y] connect $clock_net
+  set root_net [odb::dbNet_create $block clock_root_net]
+  $root_net setSigType CLOCK
+  foreach iterm [$clock_net getITerms] {
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+  [$buffer findITerm A] connect $clock_net
+  [$buffer findITerm Y] connect $root_net
   set pin_box [[lindex [$port getBPins] 0] getBBox]
   set height [[$buffer getMaster] getHeight]
   set die [$block getDieArea]
@@ -54,7 +59,7 @@ if {$worst > $clock_port_slew} {
   $buffer setPlacementStatus PLACED
   lappend added $buffer
   dict set touched [$clock_net getName] $clock_net
-  dict set touched [$port_net getName] $port_net
+  dict set touched [$root_net getName] $root_net
   puts "ECO clock: BUFx12f at the clk pin"
 }
 
