@@ -270,11 +270,13 @@ if {![file exists $out/route_drc.rpt] || [file size $out/route_drc.rpt] > 0} {
 }
 
 # Slew on the routed wires
-# The routed level is extracted, and the resizer works once more on the
-# pins that the wires took past 97 ps. The timer reads the extraction back
-# from its file, since it does not take the session's own. The nets of the
-# cells that this round adds, resizes or moves, and the signal nets of the
-# cells beside them, are routed again.
+# The routed level is extracted, and the buffers and inverters that drive a
+# pin past 97 ps on those wires are sized up. The timer reads the extraction
+# back from its file, since it does not take the session's own. The resizer
+# cannot work here: it estimates the nets it changes from global routes that
+# no longer match the routed pins (RSZ-0074 in the lane). The nets of the
+# cells that this round resizes or moves, and the signal nets of the cells
+# beside them, are routed again.
 define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/routed.spef
@@ -288,7 +290,7 @@ global_route -start_incremental
 foreach object $clock_tree {
   $object setDoNotTouch 1
 }
-repair_design -slew_margin $slew_margin -cap_margin 10 {*}$repair_args($level)
+size_up_drivers 97.0
 legalize_changes $routed
 foreach object $clock_tree {
   $object setDoNotTouch 0

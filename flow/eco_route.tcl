@@ -71,45 +71,7 @@ if {$worst > $clock_port_slew} {
 # that drives a pin over 150 ps at SS is sized up, one drive strength at a
 # time, until its pins read 150 ps or less.
 if {$level eq "naos_vd"} {
-  set slew_target 150.0
-  set sizes(BUF) {x2 x3 x4 x4f x5 x6f x8 x10 x12 x12f x16f}
-  set sizes(INV) {x1 x2 x3 x4 x5 x6 x8 x11 x13}
-  set drivers {}
-  foreach net [get_nets *] {
-    foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
-      if {[get_property $pin slew_max] > $slew_target} {
-        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
-        if {[llength $driver] == 1} {
-          dict set drivers [get_full_name [get_cells -of_objects $driver]] [get_full_name $net]
-        }
-        break
-      }
-    }
-  }
-  proc net_slew {net_name} {
-    set worst 0.0
-    foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction==input"] {
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
-    }
-    return $worst
-  }
-  dict for {inst_name net_name} $drivers {
-    set inst [$block findInst $inst_name]
-    set master_name [[$inst getMaster] getName]
-    if {![regexp {^(BUF|INV)(x[0-9a-z]+)_ASAP7_75t_([A-Z]+)$} $master_name -> kind size flavour]} {
-      puts [format "ECO slew: %s drives %s at %.1f ps, not a buffer or inverter, left" $inst_name $net_name [net_slew $net_name]]
-      continue
-    }
-    set before [net_slew $net_name]
-    set index [lsearch -exact $sizes($kind) $size]
-    foreach larger [lrange $sizes($kind) [expr {$index + 1}] end] {
-      set master [[ord::get_db] findMaster ${kind}${larger}_ASAP7_75t_$flavour]
-      if {$master eq "NULL"} continue
-      $inst swapMaster $master
-      if {[net_slew $net_name] <= $slew_target} break
-    }
-    puts [format "ECO slew: %s %.1f ps, %s -> %s, %.1f ps" $net_name $before $master_name \
-      [[$inst getMaster] getName] [net_slew $net_name]]
+  foreach inst [size_up_drivers 150.0] {
     lappend added $inst
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
