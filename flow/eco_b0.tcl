@@ -154,6 +154,53 @@ free_hold_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 report_step hold
 
+# Hold endpoints that the resizer left
+# In staging it left u_write.beat_clip[3]/D at -3.8 ps with 36.4 ps of
+# setup. A cell goes in front of each such endpoint, the fastest of the list
+# that brings hold at FF to its margin and keeps setup at SS above its own;
+# an endpoint that none serves is listed and left.
+set mend_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
+set ends [find_timing_paths -path_delay min -corner FF -group_path_count 200 -endpoint_path_count 1 \
+  -slack_max $hold_margin -sort_by_slack]
+set short [lmap end $ends {get_property $end endpoint}]
+set mended 0
+foreach pin $short {
+  if {[$pin is_top_level_port]} continue
+  set name [get_full_name $pin]
+  set iterm [sta::sta_to_db_pin $pin]
+  set inst [$iterm getInst]
+  set net [$iterm getNet]
+  set kept ""
+  foreach cell $mend_cells {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] hold_b0_$mended]
+    set new_net [odb::dbNet_create $block hold_b0_net_$mended]
+    $iterm disconnect
+    $iterm connect $new_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $new_net
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    set pin_hold [get_property $pin slack_min]
+    set pin_setup [get_property $pin slack_max]
+    if {$pin_hold >= $hold_margin && $pin_setup >= $setup_margin} {
+      set kept $cell
+      break
+    }
+    $iterm disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $new_net
+    $iterm connect $net
+  }
+  if {$kept eq ""} {
+    puts "B0 hold: $name left, no cell of the list serves it"
+    continue
+  }
+  puts [format "B0 hold: %s, %s, hold %.1f ps, setup %.1f ps" $name $kept $pin_hold $pin_setup]
+  incr mended
+}
+global_connect
+report_step hold_mended
+
 # Legalize the new and resized cells only
 # Every other cell is locked, so that the placement of the reference (A0
 # here) stands, and placed again afterwards.
