@@ -140,24 +140,22 @@ against it.
 =========================================  ==============  ==============  ==============  ==============
 Figure                                     SS (ps)         TT (ps)         FF (ps)         Run
 =========================================  ==============  ==============  ==============  ==============
-lane registers from the lane's clock pin   215.0           161.2           130.7           release run
-staging registers from its clock pin       165.6           128.0           107.0           release run
-top clock stage, goal                      581.7           n/a             n/a             release run
-top clock stage, every item                570.6 to 585.7  n/a             309.9 to 351.5  release run
-top's own registers from ``clk``           500.3           390.1           329.7           hand-off trial
-partitions' registers from ``clk``         509.0 to 529.9  396.3 to 421.3  334.0 to 362.7  hand-off trial
+lane registers from the lane's clock pin   214.1           160.5           130.2           grid run
+staging registers from its clock pin       189.5           146.0           122.2           grid run
+top clock stage, every item                571.1 to 587.3  n/a             316.8 to 350.9  grid run
 =========================================  ==============  ==============  ==============  ==============
 
 The partitions' figures are the mean arrivals that their views report
-(``LEVEL_CORNER.insertion``), and the top's clock stage writes its goal and
-the arrival behind every partition and register group to its balance
-report. That stage works on the flow's estimated clock wires with its 5%
-late derate, and its goal lies about 80 ps above the routed figures, which
-are extracted and carry no derate, as the models do. In the hand-off trial
-the top's Liberty sessions log each partition's clock pin arrival plus its
-insertion delay. At SS the partitions' registers sit 9 to 30 ps after the
-top's own mean, and at FF 4 to 33 ps after it. The chip takes the slice's
-mean of 500 ps at SS and 330 ps at FF.
+(``LEVEL_CORNER.insertion``), and the top's clock stage writes the arrival
+behind every partition and register group to its balance report
+(``4_clock_balance.rpt``). That stage works on the flow's estimated clock
+wires with its 5% late derate, so its figures lie above the routed,
+extracted ones. Staging's clock pin drives a BUFx12f placed beside it,
+which takes the wire to the tree's root buffers, so its insertion delay is
+one buffer longer than in the first runs. The slice's mean arrival at SS
+and FF, which the chip balances against, was last read in the hand-off
+trial of the first pass (500 ps at SS and 330 ps at FF) and has not been
+read on the grid run's layout.
 
 Port budgets
 ============

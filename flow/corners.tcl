@@ -145,10 +145,11 @@ proc mend_hold {margin prefix} {
   return $mended
 }
 
-# Worst slew at the loads of a net, at whichever corner reads slower
-proc net_slew {net_name} {
+# Worst slew at the loads of a net (an object of the timer), at whichever
+# corner reads slower
+proc net_slew {net} {
   set worst 0.0
-  foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction==input"] {
+  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
     set worst [expr {max($worst, [get_property $pin slew_max])}]
   }
   return $worst
@@ -157,9 +158,9 @@ proc net_slew {net_name} {
 # Buffers and inverters that drive a pin over TARGET ps on the parasitics
 # read are sized up, one drive strength at a time, until their nets read
 # TARGET or less. Returns the resized instances. Other drivers are listed
-# and left.
+# and left. Objects are passed by handle, since escaped names of bus bits
+# do not find their instances again.
 proc size_up_drivers {target} {
-  set block [ord::get_db_block]
   set sizes(BUF) {x2 x3 x4 x4f x5 x6f x8 x10 x12 x12f x16f}
   set sizes(INV) {x1 x2 x3 x4 x5 x6 x8 x11 x13}
   set drivers {}
@@ -168,34 +169,36 @@ proc size_up_drivers {target} {
       if {[get_property $pin slew_max] > $target} {
         set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
         if {[llength $driver] == 1} {
-          dict set drivers [get_full_name [get_cells -of_objects $driver]] [get_full_name $net]
+          set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+          dict set drivers [$inst getName] [list $inst $net]
         } else {
-          puts [format "Slew: %s at %.1f ps has no single driver, left" [get_full_name $net] [net_slew [get_full_name $net]]]
+          puts [format "Slew: %s at %.1f ps has no single driver, left" [get_full_name $net] [net_slew $net]]
         }
         break
       }
     }
   }
   set resized {}
-  dict for {inst_name net_name} $drivers {
-    set inst [$block findInst $inst_name]
+  dict for {inst_name driven} $drivers {
+    lassign $driven inst net
+    set net_name [get_full_name $net]
     set master_name [[$inst getMaster] getName]
     if {![regexp {^(BUF|INV)(x[0-9a-z]+)_ASAP7_75t_([A-Z]+)$} $master_name -> kind size flavour]
         || [$inst isDoNotTouch]} {
       puts [format "Slew: %s drives %s at %.1f ps, not a free buffer or inverter, left" \
-        $inst_name $net_name [net_slew $net_name]]
+        $inst_name $net_name [net_slew $net]]
       continue
     }
-    set before [net_slew $net_name]
+    set before [net_slew $net]
     set index [lsearch -exact $sizes($kind) $size]
     foreach larger [lrange $sizes($kind) [expr {$index + 1}] end] {
       set master [[ord::get_db] findMaster ${kind}${larger}_ASAP7_75t_$flavour]
       if {$master eq "NULL"} continue
       $inst swapMaster $master
-      if {[net_slew $net_name] <= $target} break
+      if {[net_slew $net] <= $target} break
     }
     puts [format "Slew: %s %.1f ps, %s -> %s, %.1f ps" $net_name $before $master_name \
-      [[$inst getMaster] getName] [net_slew $net_name]]
+      [[$inst getMaster] getName] [net_slew $net]]
     lappend resized $inst
   }
   return $resized
