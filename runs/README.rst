@@ -9,7 +9,9 @@ figures, with its own extraction and one corner a session. Area is
 standard-cell area, DRC the sign-off deck's markers. A record (.rst) beside
 this file gives the cause and fix of each. "Release 3b399f4" is the
 ``make signoff`` run from a clean checkout of that commit, and "closure
-run" the clean clone of aa3f637 that closure.rst describes.
+run" the clean clone of aa3f637 that closure.rst describes. The "grid run"
+is that clone brought forward to 1aaa228, with staging's post-route ECO and
+the top's stages from the floorplan on run again (top_grid_and_crossings.rst).
 
 ==========  ===========  ==========  =========  ========  =======  ========  =====  =========  =========================
 Level       Stage        BM_W        WNS (ps)   TNS (ps)  Hold     Overflow  DRC    Area um2   Record, commit
@@ -49,4 +51,7 @@ vd_staging  hold ECO     6           +5.0 (so)  0         +1.9     0         0  
 naos_vd     tree         6           +134       0         +12.6    n/a       n/a    650        closure.rst, closure run
 naos_vd     global rt.   6           +2.4       0         +9.9     0         n/a    762        closure.rst, closure run
 naos_vd     hold ECO     6           +8.5 (so)  0         +3.0     0         0      762        closure.rst, closure run
+vd_staging  clock ECO    6           +4.5 (so)  0         +0.9     0         0      3062       top_grid_and_crossings.rst, grid run
+naos_vd     global rt.   6           +10.8      0         +6.3     0         n/a    764        top_grid_and_crossings.rst, grid run
+naos_vd     Vt ECO       6           +17.8      0         +11.6    0         n/a    764        top_grid_and_crossings.rst, grid run
 ==========  ===========  ==========  =========  ========  =======  ========  =====  =========  =========================

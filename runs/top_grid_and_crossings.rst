@@ -105,3 +105,28 @@ ps at SS (clkbuf_leaf_133_clk_regs/A), 68.4 ps at TT and 69.4 ps at FF, in
 both modes. The first version moved the port to the new net, and sign-off's
 structure check failed it (fighting drivers on clk, an undriven buffer
 input), since the netlist names the port's net after the port.
+
+Grid run
+========
+
+Staging's post-route ECO and finish ran again on the closure run's routed
+database, and the top was built again from its floorplan against the new
+staging views. The lane is the closure run's.
+
+Staging signed off with SIGNOFF PASS (29 passed): setup +4.5 ps at SS,
+hold +0.9 ps at FF (cfg_clip[3] to u_write.beat_clip[3]/D), IR drop 1.34%
+on VDD and 1.01% on VSS, worst data slew 159.7 ps, 71.3 mW. Its own scripts
+pass: scan shift, four-state reset, cell shares (7.8% SLVT, 0.83% hold
+area) and clock slew (70.9 ps at SS).
+
+The top's global route read setup +10.8 ps and hold +6.3 ps after repair,
+with no overflow, and the post-route Vt ECO +17.8 ps and +11.6 ps. On the
+extracted routing, the post-route ECO sized up three crossing drivers:
+
+============  ===============  ==============  =========  ========
+Net           Before           After           Slew       Now
+============  ===============  ==============  =========  ========
+net7492       BUFx6f           BUFx12          163.3 ps   147.7 ps
+net8229       BUFx6f           BUFx8           155.0 ps   148.1 ps
+net8300       BUFx3 (SLVT)     BUFx4 (SLVT)    161.9 ps   147.8 ps
+============  ===============  ==============  =========  ========
