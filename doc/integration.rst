@@ -316,30 +316,26 @@ rules and not B0 itself.
 Open items
 ==========
 
-No level is signed off. In the release run every level's sign-off ended
-SIGNOFF OPEN, and every miss stands in the pending list with its figure.
+In the grid run (the closure run's clone, brought forward and run again
+from staging's post-route ECO and the top's floorplan) the lane and staging
+end SIGNOFF PASS, and the top's figures are in the README. It was not one
+``make signoff`` from a clean checkout.
 
 ================================  ==========================================
 Class                             Item
 ================================  ==========================================
-port timing (staging)             output setup -17.1 ps on 16 outputs
-                                  (worst ``rec0_data[37]``) and input hold
-                                  -18.8 ps at FF on 18 endpoints (worst from
-                                  ``cfg_alpha[22]``) against staging's own
-                                  budgets, while the flat timing of the
-                                  slice passes (+4.4 ps setup, +6.4 ps hold)
-data-net slew                     staging 8 pins up to 178.5 ps, the top 7
-                                  pins up to 189.1 ps on nets that cross
-                                  between the corridors (limit 160 ps)
-clock slew (own check)            staging 85.2 ps at SS on two SRAM clock
-                                  tap inputs (limit 80 ps), with a fix
-                                  committed and not yet run
-flat timing (own check)           passes, but 591 drivers had no parasitics
-                                  in the flat run
-power and IR drop                 no figures yet (Power)
+hold at staging's cfg inputs      +0.9 ps at FF in A0 on cfg_clip[3], whose
+                                  register is clocked about 23 ps after the
+                                  mean; B0's 10 ps of uncertainty makes it
+                                  -3.8 ps, and B0's repair did not close it
+B0                                the lane's and staging's ECO ran, the
+                                  top's did not; no B0 views, no release
+IR figures at the top             they rest on the analysis drawing each
+                                  partition's current at the middle and
+                                  ends of its pin straps, for which the M7
+                                  pitch was chosen
 subset table writes               writes can be dropped while two
                                   tracebacks overlap, so a table change must
                                   use the clean sequence of Naos-VD
                                   detector slice plan, Configuration
-B0                                the ECO and its views are not done
 ================================  ==========================================
