@@ -130,3 +130,12 @@ net7492       BUFx6f           BUFx12          163.3 ps   147.7 ps
 net8229       BUFx6f           BUFx8           155.0 ps   148.1 ps
 net8300       BUFx3 (SLVT)     BUFx4 (SLVT)    161.9 ps   147.8 ps
 ============  ===============  ==============  =========  ========
+
+The top then ran to GDS (setup +16.8 ps at SS and hold +6.7 ps at FF in
+the flow's final report) and its sign-off ended SIGNOFF PASS with 30 checks
+passed: setup +16.8 ps, hold +6.7 ps, IR drop 0.86% on VDD and 0.81% on VSS
+at u_staging (limit 1%), worst data slew 149.3 ps at wire9618/A, 203.5 mW,
+no DRC marker, mutants 100% (control 95%). Its own scripts pass: scan
+shift, reset, cell shares (9.2% SLVT, 2.40% hold area), clock slew (74.4 ps
+at SS at clock_south_trunk_1/A) and flat timing (func +16.8 ps setup at SS
+and +4.5 ps hold at FF; shift +3384.4 and +4.5 ps).
