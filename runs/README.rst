@@ -54,4 +54,7 @@ naos_vd     hold ECO     6           +8.5 (so)  0         +3.0     0         0  
 vd_staging  clock ECO    6           +4.5 (so)  0         +0.9     0         0      3062       top_grid_and_crossings.rst, grid run
 naos_vd     global rt.   6           +10.8      0         +6.3     0         n/a    764        top_grid_and_crossings.rst, grid run
 naos_vd     Vt ECO       6           +17.8      0         +11.6    0         n/a    764        top_grid_and_crossings.rst, grid run
+naos_vd     slew ECO     6           +17 (so)   0         +6.7     0         0      764        top_grid_and_crossings.rst, grid run
+vd_lane     B0 ECO       6           +13 (so)   0         +1.9     0         0      3182       b0_partitions.rst, grid run
+vd_staging  B0 ECO       6           -30 (so)   -41       -3.6     0         n/a    n/a        b0_partitions.rst, grid run
 ==========  ===========  ==========  =========  ========  =======  ========  =====  =========  =========================
