@@ -101,6 +101,23 @@ proc cell_area {} {
 # Hold endpoints that repair_timing leaves (RSZ-0064)
 # Each still under the margin at FF gets one delay cell in front of its
 # pin, the largest that its setup slack at SS takes with room.
+# A cell in front of a pin: the pin moves to a new net that the cell
+# drives from the pin's old net, and the cell stands at the pin's instance
+# until legalized. Returns the cell and its output net.
+proc insert_in_front {iterm master_name name net_name} {
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set new_net [odb::dbNet_create $block $net_name]
+  $iterm disconnect
+  $iterm connect $new_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $new_net
+  $buffer setLocation {*}[[$iterm getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  return [list $buffer $new_net]
+}
+
 proc mend_hold {margin prefix} {
   set block [ord::get_db_block]
   set ends [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
@@ -126,17 +143,8 @@ proc mend_hold {margin prefix} {
     } else {
       continue
     }
-    set net [$iterm getNet]
-    set inst [$iterm getInst]
     set index [incr ::mended_hold_cells]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] hold_${prefix}_$index]
-    set new_net [odb::dbNet_create $block hold_${prefix}_net_$index]
-    $iterm disconnect
-    $iterm connect $new_net
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $new_net
-    $buffer setLocation {*}[$inst getLocation]
-    $buffer setPlacementStatus PLACED
+    insert_in_front $iterm $cell hold_${prefix}_$index hold_${prefix}_net_$index
     incr mended
   }
   puts "Hold endpoints mended with a delay cell: $mended"

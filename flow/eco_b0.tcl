@@ -168,18 +168,10 @@ foreach pin $short {
   if {[$pin is_top_level_port]} continue
   set name [get_full_name $pin]
   set iterm [sta::sta_to_db_pin $pin]
-  set inst [$iterm getInst]
   set net [$iterm getNet]
   set kept ""
   foreach cell $mend_cells {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] hold_b0_$mended]
-    set new_net [odb::dbNet_create $block hold_b0_net_$mended]
-    $iterm disconnect
-    $iterm connect $new_net
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $new_net
-    $buffer setLocation {*}[$inst getLocation]
-    $buffer setPlacementStatus PLACED
+    lassign [insert_in_front $iterm $cell hold_b0_$mended hold_b0_net_$mended] buffer new_net
     set pin_hold [get_property $pin slack_min]
     set pin_setup [get_property $pin slack_max]
     if {$pin_hold >= $hold_margin && $pin_setup >= $setup_margin} {

@@ -114,17 +114,9 @@ foreach endpoint $endpoints {
     continue
   }
   set iterm [sta::sta_to_db_pin $pin]
-  set inst [$iterm getInst]
   set net [$iterm getNet]
   set index [llength $delay_cells]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] hold_eco_$index]
-  set new_net [odb::dbNet_create $block hold_eco_net_$index]
-  $iterm disconnect
-  $iterm connect $new_net
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $new_net
-  $buffer setLocation {*}[$inst getLocation]
-  $buffer setPlacementStatus PLACED
+  lassign [insert_in_front $iterm $cell hold_eco_$index hold_eco_net_$index] buffer new_net
   lappend added $buffer
   lappend delay_cells $buffer
   dict set touched [$net getName] $net
