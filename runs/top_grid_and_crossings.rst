@@ -139,3 +139,18 @@ no DRC marker, mutants 100% (control 95%). Its own scripts pass: scan
 shift, reset, cell shares (9.2% SLVT, 2.40% hold area), clock slew (74.4 ps
 at SS at clock_south_trunk_1/A) and flat timing (func +16.8 ps setup at SS
 and +4.5 ps hold at FF; shift +3384.4 and +4.5 ps).
+
+Worst endpoints of the grid run's final databases (final_timing_SS.rpt and
+final_timing_FF.rpt, one corner a session, equal to sign-off's figures):
+
+==========  =========  ==========================  =========================
+Level       Check      Worst endpoint              Next
+==========  =========  ==========================  =========================
+vd_staging  setup SS   +4.5 ps beat_data[62]/D     +4.8 ps beat_data[14]/D
+vd_staging  hold FF    +0.9 ps beat_clip[3]/D      +1.5 ps beat_clip[4]/D
+naos_vd     setup SS   +16.8 ps cfg_clip[4]/D      +26.0 ps cfg_alpha[1]/D
+naos_vd     hold FF    +6.7 ps cfg_data[85]/D      +12.2 ps cfg_data[56]/D
+==========  =========  ==========================  =========================
+
+Staging's endpoints are under u_write. The picture in the README is the
+top's routed layout from this run.
