@@ -110,15 +110,15 @@ route-image-top: final-top
 	convert runs/$(TOP_LEVEL)_route.png -colors 8 runs/$(TOP_LEVEL)_route.png
 
 # Sign-off of every level from the committed files
-# The partitions are routed side by side and the top after their views.
-# The three sign-off runs then go side by side at SIGNOFF_CORES cores each,
-# and the project's own scripts follow.
+# The partitions are routed side by side. Their sign-off runs (SIGNOFF_CORES
+# cores each) then go side by side with the top's flow, the top's run
+# follows alone at SIGNOFF_TOP_CORES, and the project's own scripts last.
 SIGNOFF_CORES ?= 5
+SIGNOFF_TOP_CORES ?= 12
 .PHONY: signoff
 signoff:
 	$(MAKE) -j2 $(addprefix final-,$(PARTITIONS))
-	$(MAKE) final-top
-	scripts/signoff_all.sh $(SIGNOFF_CORES)
+	MAKE="$(MAKE)" scripts/signoff_all.sh $(SIGNOFF_CORES) $(SIGNOFF_TOP_CORES)
 
 .PRECIOUS: $(BUILD)/%/4_cts.odb $(BUILD)/%/5_1_grt.odb $(BUILD)/%/5_route.odb $(BUILD)/%/5_3_eco.odb $(BUILD)/%/5_4_repair.odb \
   $(BUILD)/%/final.odb $(BUILD)/%/final.gds
