@@ -112,6 +112,269 @@ proc report_step {name} {
 }
 report_step a0
 
+# Drive variants: masters of the same function, Vt flavour and pins as the
+# given one and stronger, weakest first. A size reads as a number (xp33
+# 0.33, x1p5 1.5, x12f 12).
+proc drive_size {text} {
+  regsub {^p} $text {0.} text
+  regsub {p} $text {.} text
+  regsub {[a-z]+$} $text {} text
+  return [expr {double($text)}]
+}
+proc drive_variants {master_name} {
+  global drive_family
+  set pattern {^(.+)x(p?[0-9]+(?:p[0-9]+)?[a-z]*)_ASAP7_75t_([A-Z]+)$}
+  if {![regexp $pattern $master_name -> base size flavour]} {
+    return {}
+  }
+  if {![info exists drive_family]} {
+    set drive_family {}
+    foreach lib [[ord::get_db] getLibs] {
+      foreach master [$lib getMasters] {
+        if {![regexp $pattern [$master getName] -> b s f]} continue
+        set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+        dict lappend drive_family "$b $f $pins" [list [drive_size $s] [$master getName]]
+      }
+    }
+  }
+  set master [[ord::get_db] findMaster $master_name]
+  set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+  set own [drive_size $size]
+  set stronger {}
+  foreach variant [lsort -real -index 0 [dict get $drive_family "$base $flavour $pins"]] {
+    if {[lindex $variant 0] > $own} {
+      lappend stronger [lindex $variant 1]
+    }
+  }
+  return $stronger
+}
+
+# Drivers of pins over TARGET ps on the parasitics read are sized up, one
+# drive strength at a time, until their nets read TARGET or less: any cell
+# with a stronger variant of its own function and flavour, registers
+# included (a size is a change that the logic comparison allows). A driver
+# without one gets a buffer that takes its loads. The clock tree is marked
+# don't touch by the caller. Returns the resized and added instances.
+# Objects are passed by handle, since escaped names of bus bits do not find
+# their instances again.
+proc size_up_slew_drivers {target} {
+  set drivers {}
+  foreach net [get_nets *] {
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      if {[get_property $pin slew_max] > $target} {
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {[llength $driver] == 1} {
+          set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+          dict set drivers [$inst getName] [list $inst $net]
+        } else {
+          puts [format "Slew: %s at %.1f ps has no single driver, left" [get_full_name $net] [net_slew $net]]
+        }
+        break
+      }
+    }
+  }
+  set resized {}
+  dict for {inst_name driven} $drivers {
+    lassign $driven inst net
+    set master_name [[$inst getMaster] getName]
+    set variants [drive_variants $master_name]
+    if {[$inst isDoNotTouch]} {
+      puts [format "Slew: %s (%s) drives %s at %.1f ps, don't touch, left" \
+        $inst_name $master_name [get_full_name $net] [net_slew $net]]
+      continue
+    }
+    if {![llength $variants] && [llength [[sta::sta_to_db_net $net] getBTerms]]} {
+      puts [format "Slew: %s (%s) drives port net %s at %.1f ps, no stronger variant, left" \
+        $inst_name $master_name [get_full_name $net] [net_slew $net]]
+      continue
+    }
+    if {![llength $variants]} {
+      # No stronger variant (AOI21x1, say): a buffer beside the driver
+      # takes its loads.
+      set before [net_slew $net]
+      set buffer [buffer_loads $inst [sta::sta_to_db_net $net] slew_b0_[incr ::slew_buffers]]
+      puts [format "Slew: %s %.1f ps, %s buffered by %s, %.1f ps at the buffer's loads" [get_full_name $net] \
+        $before $master_name [[$buffer getMaster] getName] \
+        [net_slew [get_nets -of_objects [get_pins [$buffer getName]/Y]]]]
+      lappend resized $buffer
+      continue
+    }
+    set before [net_slew $net]
+    foreach variant $variants {
+      $inst swapMaster [[ord::get_db] findMaster $variant]
+      if {[net_slew $net] <= $target} break
+    }
+    puts [format "Slew: %s %.1f ps, %s -> %s, %.1f ps" [get_full_name $net] $before $master_name \
+      [[$inst getMaster] getName] [net_slew $net]]
+    lappend resized $inst
+  }
+  return $resized
+}
+
+# A buffer of the driver's flavour beside DRIVER takes every load of NET
+# (a net without ports), which keeps only the buffer. Returns the buffer.
+proc buffer_loads {driver net name} {
+  set block [ord::get_db_block]
+  regexp {_ASAP7_75t_([A-Z]+)$} [[$driver getMaster] getName] -> flavour
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_$flavour] $name]
+  set new_net [odb::dbNet_create $block ${name}_net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $new_net
+  $buffer setLocation {*}[$driver getLocation]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+set slew_buffers 0
+
+# Vt swaps in place
+# The flavours of a footprint share its pins and outline, so a swap keeps
+# every wire and the extraction read stays valid: the timer's figures after
+# a swap are exact, and the routing stands.
+# vt_neighbour gives the next flavour (STEP 1 faster, -1 slower) or NULL.
+proc vt_neighbour {master_name step} {
+  set order {R L SL}
+  if {![regexp {^(.+)_ASAP7_75t_([A-Z]+)$} $master_name -> base flavour]
+      || [lsearch -exact $order $flavour] < 0} {
+    return NULL
+  }
+  set index [expr {[lsearch -exact $order $flavour] + $step}]
+  if {$index < 0 || $index >= [llength $order]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster ${base}_ASAP7_75t_[lindex $order $index]]
+}
+
+# The instances (objects of the timer) on a path, from its endpoint back to
+# its start, without ports and cells marked don't touch
+proc path_cells {path_end} {
+  set cells {}
+  set seen {}
+  foreach point [lreverse [get_property $path_end points]] {
+    set pin [get_property $point pin]
+    if {[$pin is_top_level_port]} continue
+    set inst [$pin instance]
+    set name [get_full_name $inst]
+    if {[dict exists $seen $name] || [[sta::sta_to_db_inst $inst] isDoNotTouch]} continue
+    dict set seen $name 1
+    lappend cells $inst
+  }
+  return $cells
+}
+
+# Worst slack of KIND (slack_max or slack_min) at any pin of an instance,
+# which covers every path through it
+proc cell_slack {inst kind} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $inst] {
+    set slack [get_property $pin $kind]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Worst slew at the loads of an instance's outputs
+proc cell_output_slew {inst} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects $inst -filter "direction==output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      set worst [expr {max($worst, [net_slew $net])}]
+    }
+  }
+  return $worst
+}
+
+# Drivers of pins over TARGET ps get faster flavours, a step at a time, as
+# long as the net gains and every path through the driver keeps FLOOR ps
+# of hold at FF (or what it had, if less). Returns the swapped instances.
+proc vt_swap_slew_drivers {target floor} {
+  set swapped {}
+  foreach net [get_nets *] {
+    if {[net_slew $net] <= $target} continue
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} continue
+    set inst [get_cells -of_objects $driver]
+    set db_inst [sta::sta_to_db_inst $inst]
+    if {[$db_inst isDoNotTouch]} continue
+    set before [net_slew $net]
+    foreach step {1 2} {
+      set master [$db_inst getMaster]
+      set next [vt_neighbour [$master getName] 1]
+      if {$next eq "NULL" || [net_slew $net] <= $target} break
+      set slew_before [net_slew $net]
+      set hold_before [cell_slack $inst slack_min]
+      $db_inst swapMaster $next
+      set hold_after [cell_slack $inst slack_min]
+      if {[net_slew $net] >= $slew_before || ($hold_after < $floor && $hold_after < $hold_before)} {
+        $db_inst swapMaster $master
+        break
+      }
+      lappend swapped $db_inst
+    }
+    puts [format "B0 slew swaps: %s %.1f ps -> %.1f ps, %s" [get_full_name $net] $before [net_slew $net] \
+      [[$db_inst getMaster] getName]]
+  }
+  return [lsort -unique $swapped]
+}
+
+# Endpoints under MARGIN ps of setup at SS (KIND max) or of hold at FF (KIND
+# min) get Vt swaps on their worst paths, from the endpoint back: faster
+# flavours for setup, slower ones for hold. A swap stays if the endpoint
+# gains, every path through the cell keeps the other kind's FLOOR (or what
+# it had, if less) and, for a slower cell, its loads keep SLEW ps.
+# Two passes allow two steps of flavour. Returns the swapped instances.
+proc vt_swap_endpoints {kind margin floor slew} {
+  if {$kind eq "max"} {
+    set corner SS
+    set other slack_min
+    set step 1
+  } else {
+    set corner FF
+    set other slack_max
+    set step -1
+  }
+  set swapped {}
+  foreach pass {1 2} {
+    set ends [find_timing_paths -path_delay $kind -corner $corner -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max $margin -sort_by_slack]
+    # Path ends go stale once a cell changes, so the endpoints are listed first.
+    set endpoints [lmap end $ends {get_property $end endpoint}]
+    foreach pin $endpoints {
+      set end [find_timing_paths -path_delay $kind -corner $corner -to $pin]
+      if {[get_property $end slack] >= $margin} continue
+      foreach inst [path_cells $end] {
+        set db_inst [sta::sta_to_db_inst $inst]
+        set master [$db_inst getMaster]
+        set next [vt_neighbour [$master getName] $step]
+        if {$next eq "NULL"} continue
+        set before [get_property $pin slack_$kind]
+        set other_before [cell_slack $inst $other]
+        $db_inst swapMaster $next
+        set other_after [cell_slack $inst $other]
+        if {[get_property $pin slack_$kind] <= $before
+            || ($other_after < $floor && $other_after < $other_before)
+            || ($step < 0 && [cell_output_slew $inst] > $slew)} {
+          $db_inst swapMaster $master
+          continue
+        }
+        lappend swapped $db_inst
+        if {[get_property $pin slack_$kind] >= $margin} break
+      }
+      puts [format "B0 %s swaps: %s at %.1f ps" [expr {$kind eq "max" ? "setup" : "hold"}] \
+        [get_full_name $pin] [get_property $pin slack_$kind]]
+    }
+  }
+  return [lsort -unique $swapped]
+}
+
 # Margins
 # Setup is repaired to 10 ps, for the estimated wires of the new nets, and
 # hold to 3 ps, for the reference register above. Slew is repaired to 97 ps
@@ -158,7 +421,11 @@ report_step hold
 # In staging it left u_write.beat_clip[3]/D at -3.8 ps with 36.4 ps of
 # setup. A cell goes in front of each such endpoint, the fastest of the list
 # that brings hold at FF to its margin and keeps setup at SS above its own;
-# an endpoint that none serves is listed and left.
+# an endpoint that none serves is listed and left. Splitting the net drops
+# its extraction, so these figures lack its wire: in the grid run a BUFx2
+# estimated at 12.7 ps of setup read -30.2 ps at sign-off, behind an HB2
+# that drove the wire. The Vt swaps on the final wires below correct both
+# kinds on the extraction of the routed level.
 set mend_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
 set ends [find_timing_paths -path_delay min -corner FF -group_path_count 200 -endpoint_path_count 1 \
   -slack_max $hold_margin -sort_by_slack]
@@ -285,6 +552,17 @@ proc check_changes {} {
 }
 check_changes
 
+# Detailed routing that must end without markers
+proc route_clean {} {
+  global out
+  file delete -force $out/route_drc.rpt
+  detailed_route -output_drc $out/route_drc.rpt -drc_report_iter_step 10 -verbose 1
+  if {![file exists $out/route_drc.rpt] || [file size $out/route_drc.rpt] > 0} {
+    puts "ERROR B0 ECO: the router left markers ($out/route_drc.rpt)"
+    exit 1
+  }
+}
+
 # Route
 # Every net is routed again on its guides: the global router's for the nets
 # that the repair changed, A0's for the rest, clock nets included. Routing
@@ -301,35 +579,35 @@ foreach net [$block getNets] {
 }
 puts "B0 nets routed again: $rerouted"
 set_routing_layers -signal M2-$top_layer($level) -clock M4-$top_layer($level)
-file delete -force $out/route_drc.rpt
-detailed_route -output_drc $out/route_drc.rpt -drc_report_iter_step 10 -verbose 1
-if {![file exists $out/route_drc.rpt] || [file size $out/route_drc.rpt] > 0} {
-  puts "ERROR B0 ECO: the router left markers ($out/route_drc.rpt)"
-  exit 1
-}
+route_clean
 
 # Slew on the routed wires
-# The routed level is extracted, and the buffers and inverters that drive a
-# pin past 97 ps on those wires are sized up. The timer reads the extraction
-# back from its file, since it does not take the session's own. The resizer
+# The routed level is extracted, and the cells that drive a pin past 97 ps
+# on those wires are sized up (size_up_slew_drivers). The resizer
 # cannot work here: it estimates the nets it changes from global routes that
 # no longer match the routed pins (RSZ-0074 in the lane). The nets of the
 # cells that this round resizes or moves, and the signal nets of the cells
 # beside them, are routed again.
+# The timer reads an extraction back from its file at both corners, since it
+# does not take the session's own, and the SDC after it.
+proc read_extraction {name} {
+  global out platform_dir level
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $out/$name.spef
+  read_spef -corner SS $out/$name.spef
+  read_spef -corner FF $out/$name.spef
+  read_constraints constraints/$level.b0.sdc
+  report_step $name
+}
 define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/routed.spef
-read_spef -corner SS $out/routed.spef
-read_spef -corner FF $out/routed.spef
-read_constraints constraints/$level.b0.sdc
-report_step routed
+read_extraction routed
 
 set routed [placement_of_cells]
 global_route -start_incremental
 foreach object $clock_tree {
   $object setDoNotTouch 1
 }
-size_up_drivers 97.0
+size_up_slew_drivers 97.0
 legalize_changes $routed
 foreach object $clock_tree {
   $object setDoNotTouch 0
@@ -368,13 +646,36 @@ dict for {name net} $touched {
 }
 puts "B0 nets routed again after the routed slew repair: [dict size $touched]"
 if {[dict size $touched]} {
-  file delete -force $out/route_drc.rpt
-  detailed_route -output_drc $out/route_drc.rpt -drc_report_iter_step 10 -verbose 1
-  if {![file exists $out/route_drc.rpt] || [file size $out/route_drc.rpt] > 0} {
-    puts "ERROR B0 ECO: the router left markers ($out/route_drc.rpt)"
-    exit 1
-  }
+  route_clean
 }
+
+# Timing on the final wires: Vt swaps in place
+# The routed level is extracted again. Drivers of pins still over 97 ps get
+# faster flavours (the second routing took 9 lane pins from under 97 ps to
+# up to 100.9 ps), and the endpoints still short of setup at SS or of hold
+# at FF get Vt swaps on their paths; all of these leave
+# every wire and the extraction as they are (vt_swap_endpoints). The
+# margins stand for the gap to sign-off's timing of the same layout, read
+# at the routed step of the grid run: setup 1.8 ps better here than at
+# sign-off in the lane and 0.6 ps in staging, hold 0.4 ps in staging.
+read_extraction rerouted
+set swap_setup_margin 3.0
+set swap_hold_margin 2.0
+foreach object $clock_tree {
+  $object setDoNotTouch 1
+}
+set slew_swaps [vt_swap_slew_drivers 97.0 $swap_hold_margin]
+report_step slew_swapped
+set setup_swaps [vt_swap_endpoints max $swap_setup_margin $swap_hold_margin 97.0]
+report_step setup_swapped
+set hold_swaps [vt_swap_endpoints min $swap_hold_margin $swap_setup_margin 97.0]
+report_step hold_swapped
+foreach object $clock_tree {
+  $object setDoNotTouch 0
+}
+puts "B0 Vt swaps on the final wires: [llength $slew_swaps] for slew, [llength $setup_swaps] for setup,\
+  [llength $hold_swaps] for hold"
+check_changes
 
 # Fill, as the A0 finish
 set fillers {}
