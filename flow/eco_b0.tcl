@@ -22,96 +22,6 @@ if {[info exists ::env(B0_MOVED_PCT)]} {
   set moved_limit $::env(B0_MOVED_PCT)
 }
 
-# Views
-# SS and FF are loaded together, so that hold repair at FF sees setup at
-# SS. The top times its partitions by their B0 views.
-define_corners SS FF
-foreach corner {SS FF} {
-  foreach lib [concat [corner_libs $corner] $macro_libs] {
-    read_liberty -corner $corner $lib
-  }
-  if {$level eq "naos_vd"} {
-    foreach block $block_names {
-      read_liberty -corner $corner $root/$block/b0/${block}_$corner.lib
-    }
-  }
-}
-read_db $source/final.odb
-set block [ord::get_db_block]
-remove_fillers
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
-
-# Routing layers and the global router, set up before any change so that
-# it follows every net that the repair touches
-set ::env(MIN_ROUTING_LAYER) M2
-set ::env(MAX_ROUTING_LAYER) $top_layer($level)
-set ::env(MIN_CLK_ROUTING_LAYER) M4
-source $platform_dir/fastroute.tcl
-if {$level eq "naos_vd"} {
-  source flow/global_route_top.tcl
-}
-global_route -start_incremental
-
-# Parasitics, then constraints
-# The global-route estimates come first only to make them the resizer's
-# source: every net it changes is estimated again from its new global
-# route, and every other net keeps the A0 extraction read over them. The
-# guides miss the pins of many nets, which the extraction covers (EST-0026).
-# The SDC follows the parasitics, because the port budgets pick their
-# reference register when it is read. With both corners loaded, that
-# register is the one nearest the mean at both, so port paths read a few ps
-# off the one-corner figures of sign-off, which the hold margin covers.
-suppress_message EST 26
-estimate_parasitics -global_routing
-read_spef -corner SS $source/final.spef
-read_spef -corner FF $source/final.spef
-set ::clock_tree_built 1
-read_constraints constraints/$level.b0.sdc
-
-# A0 placement
-set physical_only {CORE_WELLTAP CORE_SPACER ENDCAP}
-set start {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] in $physical_only} continue
-  dict set start [$inst getName] [list [$master getName] [$inst getLocation] [$inst getOrient]]
-}
-set start_cells [dict size $start]
-
-# Clock tree untouched
-# Its nets and buffers are kept from the repair. Clock gates are not, since
-# their enables are data pins, and the dont-use list bars resizing them and
-# the registers.
-set clock_tree {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  lappend clock_tree $net
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] && ![[$inst getMaster] isSequential]
-        && ![string match ICG* [[$inst getMaster] getName]]} {
-      lappend clock_tree $inst
-    }
-  }
-}
-foreach object $clock_tree {
-  $object setDoNotTouch 1
-}
-
-# Step figures, on the console and in b0/eco_steps.rpt
-set steps [open $out/eco_steps.rpt w]
-puts $steps [format "%-14s %10s %10s %10s %8s" step "setup SS" "hold FF" "slew pins" "cells"]
-proc report_step {name} {
-  global steps block
-  set line [format "%-14s %10.1f %10.1f %10d %8d" $name [sta::worst_slack -max -corner SS] \
-    [sta::worst_slack -min -corner FF] [sta::max_slew_violation_count] [llength [$block getInsts]]]
-  puts $steps $line
-  flush $steps
-  puts "B0 $line"
-}
-report_step a0
-
 # Drive variants: masters of the same function, Vt flavour and pins as the
 # given one and stronger, weakest first. A size reads as a number (xp33
 # 0.33, x1p5 1.5, x12f 12).
@@ -153,11 +63,42 @@ proc drive_variants {master_name} {
 # drive strength at a time, until their nets read TARGET or less: any cell
 # with a stronger variant of its own function and flavour, registers
 # included (a size is a change that the logic comparison allows). A driver
-# without one gets a buffer that takes its loads. The clock tree is marked
+# without one gets a buffer that takes its loads, unless BUFFERS is 0 or
+# the net has a port. With IN_PLACE (outlines_by_row), a cell takes only
+# variants that fit where it stands. The clock tree is marked
 # don't touch by the caller. Returns the resized and added instances.
 # Objects are passed by handle, since escaped names of bus bits do not find
 # their instances again.
-proc size_up_slew_drivers {target} {
+# Whether an instance's outline overlaps no other instance and stays in the
+# core, by the outlines in ROWS (lists of xmin xmax inst by yMin)
+proc fits_in_place {inst rows} {
+  set box [$inst getBBox]
+  set core [[ord::get_db_block] getCoreArea]
+  if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax]} {
+    return 0
+  }
+  if {![dict exists $rows [$box yMin]]} {
+    return 1
+  }
+  foreach other [dict get $rows [$box yMin]] {
+    lassign $other x0 x1 other_inst
+    if {$other_inst ne $inst && $x0 < [$box xMax] && $x1 > [$box xMin]} {
+      return 0
+    }
+  }
+  return 1
+}
+proc outlines_by_row {} {
+  set rows {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  return $rows
+}
+
+proc size_up_slew_drivers {target {buffers 1} {in_place 0}} {
   set drivers {}
   foreach net [get_nets *] {
     foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
@@ -178,13 +119,13 @@ proc size_up_slew_drivers {target} {
     lassign $driven inst net
     set master_name [[$inst getMaster] getName]
     set variants [drive_variants $master_name]
-    if {[$inst isDoNotTouch]} {
-      puts [format "Slew: %s (%s) drives %s at %.1f ps, don't touch, left" \
+    if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
+      puts [format "Slew: %s (%s) drives %s at %.1f ps, don't touch or a partition, left" \
         $inst_name $master_name [get_full_name $net] [net_slew $net]]
       continue
     }
-    if {![llength $variants] && [llength [[sta::sta_to_db_net $net] getBTerms]]} {
-      puts [format "Slew: %s (%s) drives port net %s at %.1f ps, no stronger variant, left" \
+    if {![llength $variants] && (!$buffers || [llength [[sta::sta_to_db_net $net] getBTerms]])} {
+      puts [format "Slew: %s (%s) drives %s at %.1f ps, no stronger variant, left" \
         $inst_name $master_name [get_full_name $net] [net_slew $net]]
       continue
     }
@@ -200,9 +141,28 @@ proc size_up_slew_drivers {target} {
       continue
     }
     set before [net_slew $net]
-    foreach variant $variants {
-      $inst swapMaster [[ord::get_db] findMaster $variant]
-      if {[net_slew $net] <= $target} break
+    if {[llength $in_place] > 1} {
+      # The strongest variant that fits where the cell stands, or the first
+      # that meets the target
+      set own [$inst getMaster]
+      set kept $own
+      foreach variant $variants {
+        $inst swapMaster [[ord::get_db] findMaster $variant]
+        if {![fits_in_place $inst $in_place]} break
+        set kept [$inst getMaster]
+        if {[net_slew $net] <= $target} break
+      }
+      $inst swapMaster $kept
+      if {$kept eq $own} {
+        puts [format "Slew: %s (%s) drives %s at %.1f ps, no stronger variant fits in place, left" \
+          $inst_name $master_name [get_full_name $net] $before]
+        continue
+      }
+    } else {
+      foreach variant $variants {
+        $inst swapMaster [[ord::get_db] findMaster $variant]
+        if {[net_slew $net] <= $target} break
+      }
     }
     puts [format "Slew: %s %.1f ps, %s -> %s, %.1f ps" [get_full_name $net] $before $master_name \
       [[$inst getMaster] getName] [net_slew $net]]
@@ -375,6 +335,119 @@ proc vt_swap_endpoints {kind margin floor slew} {
   return [lsort -unique $swapped]
 }
 
+# Views
+# SS and FF are loaded together, so that hold repair at FF sees setup at
+# SS. The top times its partitions by their B0 views.
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach lib [concat [corner_libs $corner] $macro_libs] {
+    read_liberty -corner $corner $lib
+  }
+  if {$level eq "naos_vd"} {
+    foreach block $block_names {
+      read_liberty -corner $corner $root/$block/b0/${block}_$corner.lib
+    }
+  }
+}
+read_db $source/final.odb
+set block [ord::get_db_block]
+remove_fillers
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+
+# A0 placement
+set physical_only {CORE_WELLTAP CORE_SPACER ENDCAP}
+set start {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in $physical_only} continue
+  dict set start [$inst getName] [list [$master getName] [$inst getLocation] [$inst getOrient]]
+}
+set start_cells [dict size $start]
+
+# Clock tree untouched
+# Its nets and buffers are kept from the repair. Clock gates are not, since
+# their enables are data pins, and the dont-use list bars resizing them and
+# the registers.
+set clock_tree {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  lappend clock_tree $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && ![[$inst getMaster] isSequential]
+        && ![string match ICG* [[$inst getMaster] getName]]} {
+      lappend clock_tree $inst
+    }
+  }
+}
+foreach object $clock_tree {
+  $object setDoNotTouch 1
+}
+
+# Driver sizing at the top
+# At the top most of the pins over 97 ps hang on long corridor nets behind
+# its own buffers, so their drivers are sized first, a change a net, and
+# the repair below buffers what sizing leaves. In a trial on the grid run's
+# top, sizing alone took 178 nets over 97 ps to 38 with 159 drivers
+# resized, setup unchanged, but legalizing the wider cells moved 70 cells
+# (1.10%, over the 1% limit); so a driver takes only variants that fit
+# where it stands. It runs before the incremental global router
+# starts: cells changed by hand after that left the estimator inconsistent
+# for the resizer's repair (EST-0104). Sizing keeps every net, so the A0
+# extraction read here holds for all of them, and the nets of sized cells
+# that legalization moves are routed again with the rest.
+if {$level eq "naos_vd"} {
+  read_spef -corner SS $source/final.spef
+  read_spef -corner FF $source/final.spef
+  set ::clock_tree_built 1
+  read_constraints constraints/$level.b0.sdc
+  puts [format "B0 A0 before sizing: setup %.1f ps at SS, %d slew pins" [sta::worst_slack -max -corner SS] \
+    [sta::max_slew_violation_count]]
+  set sized_first [size_up_slew_drivers 97.0 0 [outlines_by_row]]
+  puts "B0 drivers sized before the repair: [llength $sized_first]"
+}
+
+# Routing layers and the global router, set up before any change so that
+# it follows every net that the repair touches
+set ::env(MIN_ROUTING_LAYER) M2
+set ::env(MAX_ROUTING_LAYER) $top_layer($level)
+set ::env(MIN_CLK_ROUTING_LAYER) M4
+source $platform_dir/fastroute.tcl
+if {$level eq "naos_vd"} {
+  source flow/global_route_top.tcl
+}
+global_route -start_incremental
+
+# Parasitics, then constraints
+# The global-route estimates come first only to make them the resizer's
+# source: every net it changes is estimated again from its new global
+# route, and every other net keeps the A0 extraction read over them. The
+# guides miss the pins of many nets, which the extraction covers (EST-0026).
+# The SDC follows the parasitics, because the port budgets pick their
+# reference register when it is read. With both corners loaded, that
+# register is the one nearest the mean at both, so port paths read a few ps
+# off the one-corner figures of sign-off, which the hold margin covers.
+suppress_message EST 26
+estimate_parasitics -global_routing
+read_spef -corner SS $source/final.spef
+read_spef -corner FF $source/final.spef
+set ::clock_tree_built 1
+read_constraints constraints/$level.b0.sdc
+
+# Step figures, on the console and in b0/eco_steps.rpt
+set steps [open $out/eco_steps.rpt w]
+puts $steps [format "%-14s %10s %10s %10s %8s" step "setup SS" "hold FF" "slew pins" "cells"]
+proc report_step {name} {
+  global steps block
+  set line [format "%-14s %10.1f %10.1f %10d %8d" $name [sta::worst_slack -max -corner SS] \
+    [sta::worst_slack -min -corner FF] [sta::max_slew_violation_count] [llength [$block getInsts]]]
+  puts $steps $line
+  flush $steps
+  puts "B0 $line"
+}
+report_step a0
+
 # Margins
 # Setup is repaired to 10 ps, for the estimated wires of the new nets, and
 # hold to 3 ps, for the reference register above. Slew is repaired to 97 ps
@@ -386,8 +459,12 @@ set setup_margin 10
 set hold_margin 3
 
 # Slew and load
+# The repair takes no wire length limit: the top's A0 limit of 80 um is a
+# planning rule of its corridors, not a B0 limit, and with it the repair put
+# buffers on 94 long wires in each of three rounds (a trial on the grid
+# run's top, 464 changes in all, 7.3% of its cells).
 bar_hold_cells
-repair_design -slew_margin $slew_margin -cap_margin 10 {*}$repair_args($level)
+repair_design -slew_margin $slew_margin -cap_margin 10
 report_step slew
 
 # Setup at SS
@@ -404,7 +481,7 @@ foreach inst $hold_cells_a0 {
 report_step setup
 
 # Setup repair can take a few slews over the limit again
-repair_design -slew_margin $slew_margin -cap_margin 10 {*}$repair_args($level)
+repair_design -slew_margin $slew_margin -cap_margin 10
 report_step slew_again
 
 # Hold at FF, with the hold cells freed and setup kept
@@ -496,7 +573,7 @@ report_step legalized
 # Slew again after legalization
 # A resized cell can land far from its old site where the row is full: one
 # in staging went 24 um from its driver, whose net then had 148 ps.
-repair_design -slew_margin $slew_margin -cap_margin 10 {*}$repair_args($level)
+repair_design -slew_margin $slew_margin -cap_margin 10
 legalize_changes $start
 foreach object $clock_tree {
   $object setDoNotTouch 0
