@@ -1,5 +1,7 @@
 # B0 timing ECO on a level's routed A0 database: data slew to 100 ps and
-# hold with 10 ps of uncertainty, setup held
+# hold with 10 ps of uncertainty, setup held. This session ends with the
+# routed B0 database and the Vt swaps on its wires (b0/swaps.txt);
+# flow/eco_b0_finish.tcl applies them, fills and writes GDS.
 source flow/corners.tcl
 
 # A0 database in, B0 database out
@@ -726,6 +728,12 @@ if {[dict size $touched]} {
   route_clean
 }
 
+# The routed database goes out before the extraction below, which drops
+# the router's patches (the grid run's clean clone lost them here, and
+# sign-off then found 11,000 minimum-area and corner-spacing markers in
+# staging). flow/eco_b0_finish.tcl applies the swaps to it.
+save_stage $out/rerouted.odb
+
 # Timing on the final wires: Vt swaps in place
 # The routed level is extracted again. Drivers of pins still over 97 ps get
 # faster flavours (the second routing took 9 lane pins from under 97 ps to
@@ -754,40 +762,10 @@ puts "B0 Vt swaps on the final wires: [llength $slew_swaps] for slew, [llength $
   [llength $hold_swaps] for hold"
 check_changes
 
-# Fill, as the A0 finish
-set fillers {}
-foreach flavour $vt_list {
-  lappend fillers FILLERxp5_ASAP7_75t_[vt_suffix $flavour] FILLER_ASAP7_75t_[vt_suffix $flavour]
+# The swaps for flow/eco_b0_finish.tcl, one instance and its new master a
+# line
+set swap_file [open $out/swaps.txt w]
+foreach inst [lsort -unique [concat $slew_swaps $setup_swaps $hold_swaps]] {
+  puts $swap_file [list [$inst getName] [[$inst getMaster] getName]]
 }
-filler_placement $fillers
-global_connect
-check_placement -verbose
-
-# The database goes out before extraction, which drops the router's
-# patches.
-save_stage $out/final.odb
-write_def $out/final.def
-write_verilog $out/final.v
-
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/final.spef
-
-# GDS, as the A0 finish streams it
-set lefs [concat $tech_lef $cell_lefs $macro_lefs]
-set gds_files [lmap flavour $vt_list {
-  file normalize $platform_dir/gds/asap7sc7p5t_28_[vt_suffix $flavour]_220121a.gds
-}]
-if {$level eq "naos_vd"} {
-  foreach name $block_names {
-    lappend lefs $root/$name/b0/$name.lef
-    lappend gds_files [file normalize $root/$name/b0/final.gds]
-  }
-}
-exec klayout -zz -r flow/stream_gds.py \
-  -rd tech_file=$platform_dir/KLayout/asap7.lyt \
-  -rd lef_files=[join [lmap lef $lefs {file normalize $lef}] ,] \
-  -rd gds_files=[join $gds_files ,] \
-  -rd def_file=[file normalize $out/final.def] \
-  -rd design=$level \
-  -rd allow_empty=fake.* \
-  -rd out_file=[file normalize $out/final.gds] >@ stdout 2>@ stderr
+close $swap_file
