@@ -14,7 +14,10 @@ interface, and the function in Naos-VD detector slice plan.
 Figures below name the run that made them. "Release run" is the ``make
 signoff`` build from a clean checkout with the build scripts of 3b399f4.
 "Hand-off trial" is ``make handoff-a0`` run on the release run's routed
-databases.
+databases. The "grid run" brought a clean clone of aa3f637 forward stage
+by stage to 1aaa228, and the "clean run" is one ``make signoff`` from a
+fresh clone of a17dbef; their routed databases are the same, so a figure
+of the grid run holds for the clean run (runs/clean_run.rst).
 
 Hand-off views
 ==============
@@ -315,25 +318,28 @@ views                                        ``handoff/A0``      ``handoff/B0``
 
 The B0 views come from the B0 databases once they exist. The hand-off rules
 for B0 were exercised with the A0 databases standing in, which tries the
-rules and not B0 itself.
+rules and not B0 itself. The partitions' B0 databases and views of the
+clean run meet B0's timing and slew limits at sign-off but fail its routing
+check (runs/b0_clean_run.rst), so no B0 view is to be used yet.
 
 Open items
 ==========
 
-In the grid run (the closure run's clone, brought forward and run again
-from staging's post-route ECO and the top's floorplan) the lane, staging
-and the top end SIGNOFF PASS in A0 (the lane's run is the closure run's).
-It was not one ``make signoff`` from a clean checkout.
+In the clean run, one ``make signoff`` from a fresh clone of a17dbef, the
+lane, staging and the top end SIGNOFF PASS in A0 (runs/clean_run.rst).
 
 ================================  ==========================================
 Class                             Item
 ================================  ==========================================
 hold at staging's cfg inputs      +0.9 ps at FF in A0 on cfg_clip[3], whose
                                   register is clocked about 23 ps after the
-                                  mean; B0's 10 ps of uncertainty makes it
-                                  -3.8 ps, and B0's repair did not close it
-B0                                the lane's and staging's ECO ran, the
-                                  top's did not; no B0 views, no release
+                                  mean; B0's ECO closes it with delay cells
+                                  and Vt swaps (+1.1 ps at FF in B0)
+B0                                the partitions' B0 databases fail
+                                  sign-off's routing check (router patches
+                                  lost before the save; fixed, not run);
+                                  the top's B0 was only tried; no B0 views
+                                  to use, no release
 IR figures at the top             they rest on the analysis drawing each
                                   partition's current at the middle and
                                   ends of its pin straps, for which the M7

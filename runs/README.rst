@@ -12,6 +12,10 @@ this file gives the cause and fix of each. "Release 3b399f4" is the
 run" the clean clone of aa3f637 that closure.rst describes. The "grid run"
 is that clone brought forward to 1aaa228, with staging's post-route ECO and
 the top's stages from the floorplan on run again (top_grid_and_crossings.rst).
+The "clean run" is one ``make signoff`` from a fresh clone of a17dbef
+(clean_run.rst); its routed databases equal the grid run's. Its B0 rows
+come from ``make b0-views-*`` in the same clone at 5d71cb2
+(b0_clean_run.rst).
 
 ==========  ===========  ==========  =========  ========  =======  ========  =====  =========  =========================
 Level       Stage        BM_W        WNS (ps)   TNS (ps)  Hold     Overflow  DRC    Area um2   Record, commit
@@ -57,4 +61,10 @@ naos_vd     Vt ECO       6           +17.8      0         +11.6    0         n/a
 naos_vd     slew ECO     6           +17 (so)   0         +6.7     0         0      764        top_grid_and_crossings.rst, grid run
 vd_lane     B0 ECO       6           +13 (so)   0         +1.9     0         0      3182       b0_partitions.rst, grid run
 vd_staging  B0 ECO       6           -30 (so)   -41       -3.6     0         n/a    n/a        b0_partitions.rst, grid run
+vd_lane     ECO (GDS)    6           +12 (so)   0         +6.9     0         0      3139       clean_run.rst, clean run
+vd_staging  ECO (GDS)    6           +4.5 (so)  0         +0.9     0         0      3062       clean_run.rst, clean run
+naos_vd     ECO (GDS)    6           +17 (so)   0         +6.7     0         0      764        clean_run.rst, clean run
+vd_lane     B0 ECO       6           +15 (so)   0         +1.9     0         10688  3182       b0_clean_run.rst, clean run
+vd_staging  B0 ECO       6           +4.1 (so)  0         +1.1     0         9416   3106       b0_clean_run.rst, clean run
+naos_vd     B0 trial     6           -8.4       n/a       +3.3     0         n/a    n/a        b0_clean_run.rst, grid run's top
 ==========  ===========  ==========  =========  ========  =======  ========  =====  =========  =========================
