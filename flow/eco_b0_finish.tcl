@@ -17,6 +17,7 @@ set block [ord::get_db_block]
 set file [open $out/swaps.txt]
 set swaps [split [string trim [read $file]] \n]
 close $file
+set applied 0
 foreach swap $swaps {
   if {$swap eq ""} continue
   lassign $swap name master_name
@@ -27,8 +28,9 @@ foreach swap $swaps {
     exit 1
   }
   $inst swapMaster $master
+  incr applied
 }
-puts "B0 Vt swaps applied: [llength $swaps]"
+puts "B0 Vt swaps applied: $applied"
 
 # Fill, as the A0 finish
 set fillers {}
