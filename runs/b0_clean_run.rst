@@ -83,6 +83,19 @@ drc (deck)             10,688 markers, 2 wires     9,416 markers, 4 wires
 lvs                    the same 2 wires            the same 4 wires
 =====================  ==========================  ==========================
 
+Worst endpoints at sign-off (func; sta.tsv of each run):
+
+==========  =========  ===============================================  ==========
+Level       Check      Endpoint, from                                   Slack
+==========  =========  ===============================================  ==========
+vd_lane     setup SS   u_bm_acs.g_state[6].cost[37]/D, from             +14.7 ps
+                       u_bm_acs.g_survivor[7].in_bank0
+vd_lane     hold FF    u_reorder.u_ram/wdata_in[18], from reorder_data  +1.9 ps
+                       [18]
+vd_staging  setup SS   rec0_data[17], from rec0_data_reg[17]            +4.1 ps
+vd_staging  hold FF    u_write.beat_alpha[7]/D, from cfg_alpha[7]       +1.1 ps
+==========  =========  ===============================================  ==========
+
 The electrical and slack groups also failed, but only on pending rows of
 the grid run that no longer fail (sign-off asks for their removal; they
 are removed), and the lane's record likewise. The deck's markers are
