@@ -8,6 +8,9 @@
 
 B0_SOURCE = $(abspath $(BUILD))
 B0_MODES := func shift
+# The top's ECO runs alone, after the partitions', so it takes more threads;
+# pinned like THREADS, since the router's result follows the thread count.
+B0_TOP_THREADS ?= 8
 B0_TIMING_CORNERS := SS FF
 
 # One OpenROAD session with its log under build/LEVEL/b0/logs
@@ -33,8 +36,8 @@ define b0_level_rules
 $(BUILD)/$(1)/b0/final.odb: $(B0_SOURCE)/$(1)/final.odb $(B0_SOURCE)/$(1)/final.spef \
     flow/eco_b0.tcl flow/eco_b0_finish.tcl flow/corners.tcl flow/stream_gds.py $(PNR_COMMON) \
     constraints/$(1).b0.sdc constraints/$(1).sdc $(2)
-	$$(call b0_session,$(1),eco,flow/eco_b0.tcl)
-	$$(call b0_session,$(1),eco_finish,flow/eco_b0_finish.tcl)
+	$$(call b0_session,$(1),eco,flow/eco_b0.tcl,$(3))
+	$$(call b0_session,$(1),eco_finish,flow/eco_b0_finish.tcl,$(3))
 	@cat $(BUILD)/$(1)/b0/eco_steps.rpt $(BUILD)/$(1)/b0/eco_changes.rpt
 
 $(BUILD)/$(1)/b0/final.gds $(BUILD)/$(1)/b0/final.spef $(BUILD)/$(1)/b0/final.v: $(BUILD)/$(1)/b0/final.odb ;
@@ -75,7 +78,7 @@ B0_VIEWS := $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/b0/$(block).lef \
   $(foreach corner,$(CORNERS),$(BUILD)/$(block)/b0/$(block)_$(corner).lib) $(BUILD)/$(block)/b0/final.gds)
 
 # The top, against its partitions' B0 views and layouts
-$(eval $(call b0_level_rules,$(TOP_LEVEL),$(B0_VIEWS) flow/global_route_top.tcl))
+$(eval $(call b0_level_rules,$(TOP_LEVEL),$(B0_VIEWS) flow/global_route_top.tcl,THREADS=$(B0_TOP_THREADS)))
 
 # Targets
 .PHONY: b0 $(foreach level,$(LEVELS),b0-$(level) signoff-b0-$(level)) \

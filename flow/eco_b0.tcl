@@ -337,6 +337,91 @@ proc vt_swap_endpoints {kind margin floor slew} {
   return [lsort -unique $swapped]
 }
 
+# Crossings lifted to M7 (the top)
+# Between the corridors the top's vertical runs have M5 in the openings
+# beside the partitions (M2 and M3 are blocked there) or M7 over them. The
+# A0 nets that cross from one corridor to the other on M5 carry about
+# 2.5 kOhm and 26 fF over 94 um, most of it coupling to their neighbours in
+# the bundle, and reached 115 to 149 ps of slew at SS that no driver mends
+# (a BUFx24 in place of a BUFx16f gained 3 ps); there is no routable row
+# between the corridors for a repeater. Their guides are moved to M7 (12.5
+# against 19.3 ohm a micron): the run between the corridors becomes an M7
+# guide three gcells wider on each side, since the M7 supply straps take
+# 1.28 um of every 2.7 um and a gcell can lie under a pair, and the gcell at
+# each end gets M5, M6 as wide as the M7 guide, and the vias up to M7. Only
+# guides change; the router draws the wires. On a copy of the clean run's
+# top, the 63 crossings routed clean this way in 25 minutes (6 threads),
+# and their worst slew went from 149.3 to 141.5 ps, with 9 over 100 ps
+# instead of 41: on M7 they bundle again (23 fF of coupling), and the
+# weakest drivers (BUFx3) now limit them, which the routed round's sizing
+# takes up. A rule of four times M7's spacing on the same nets left 10,513
+# router markers after the first pass, against 2,818, and was dropped.
+# A crossing is a signal net with an M5 guide from below the partitions'
+# band to above it; over a partition M5 is blocked, so it lies in an
+# opening.
+proc crossing_guides {} {
+  set block [ord::get_db_block]
+  set band_bottom {}
+  set band_top {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$band_bottom eq "" || [$box yMin] < $band_bottom} {
+      set band_bottom [$box yMin]
+    }
+    if {$band_top eq "" || [$box yMax] > $band_top} {
+      set band_top [$box yMax]
+    }
+  }
+  set crossings {}
+  if {$band_bottom eq ""} {
+    return $crossings
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getName] ne "M5" || [[$guide getViaLayer] getName] ne "M5"} continue
+      set box [$guide getBox]
+      if {[$box yMin] <= $band_bottom && [$box yMax] >= $band_top} {
+        lappend crossings [list $net $guide]
+      }
+    }
+  }
+  return $crossings
+}
+
+# The nets whose crossing guides were moved, by name
+proc lift_crossings {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set die [$block getDieArea]
+  set m5 [$tech findLayer M5]
+  set m6 [$tech findLayer M6]
+  set m7 [$tech findLayer M7]
+  set lifted {}
+  foreach crossing [crossing_guides] {
+    lassign $crossing net guide
+    set box [$guide getBox]
+    set x0 [$box xMin]
+    set x1 [$box xMax]
+    set y0 [$box yMin]
+    set y1 [$box yMax]
+    set gcell [expr {$x1 - $x0}]
+    set wide0 [expr {max([$die xMin], $x0 - 3 * $gcell)}]
+    set wide1 [expr {min([$die xMax], $x1 + 3 * $gcell)}]
+    odb::dbGuide_destroy $guide
+    odb::dbGuide_create $net $m7 $m7 [odb::new_Rect $wide0 $y0 $wide1 $y1] 0
+    foreach {end0 end1} [list $y0 [expr {$y0 + $gcell}] [expr {$y1 - $gcell}] $y1] {
+      odb::dbGuide_create $net $m5 $m5 [odb::new_Rect $x0 $end0 $x1 $end1] 0
+      odb::dbGuide_create $net $m5 $m6 [odb::new_Rect $x0 $end0 $x1 $end1] 0
+      odb::dbGuide_create $net $m6 $m6 [odb::new_Rect $wide0 $end0 $wide1 $end1] 0
+      odb::dbGuide_create $net $m6 $m7 [odb::new_Rect $wide0 $end0 $wide1 $end1] 0
+    }
+    dict set lifted [$net getName] $net
+  }
+  return $lifted
+}
+
 # Views
 # SS and FF are loaded together, so that hold repair at FF sees setup at
 # SS. The top times its partitions by their B0 views.
@@ -399,6 +484,26 @@ foreach object $clock_tree {
 # for the resizer's repair (EST-0104). Sizing keeps every net, so the A0
 # extraction read here holds for all of them, and the nets of sized cells
 # that legalization moves are routed again with the rest.
+# The crossings keep off the repair until they are on M7: their A0 slews
+# stand for M5 wires that go, and buffers could not be placed between the
+# corridors anyway. Their nets and drivers are marked don't touch until the
+# first routing.
+set crossings {}
+if {$level eq "naos_vd"} {
+  foreach crossing [crossing_guides] {
+    set net [lindex $crossing 0]
+    lappend crossings $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+        lappend crossings [$iterm getInst]
+      }
+    }
+  }
+  foreach object $crossings {
+    $object setDoNotTouch 1
+  }
+  puts "B0 crossings on M5 between the corridors: [llength [crossing_guides]]"
+}
 if {$level eq "naos_vd"} {
   read_spef -corner SS $source/final.spef
   read_spef -corner FF $source/final.spef
@@ -650,6 +755,9 @@ proc route_clean {} {
 # and spacing markers in the lane, and 939 in staging, against A0 wires that
 # the router would not move. Nets without a guide keep their wires.
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
+if {$level eq "naos_vd"} {
+  puts "B0 crossings lifted to M7: [dict size [lift_crossings]]"
+}
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL" || ![llength [$net getGuides]]} continue
@@ -659,6 +767,9 @@ foreach net [$block getNets] {
 puts "B0 nets routed again: $rerouted"
 set_routing_layers -signal M2-$top_layer($level) -clock M4-$top_layer($level)
 route_clean
+foreach object $crossings {
+  $object setDoNotTouch 0
+}
 
 # Slew on the routed wires
 # The routed level is extracted, and the cells that drive a pin past 97 ps
@@ -718,6 +829,14 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -end_incremental -congestion_report_file $out/congestion_routed.rpt
+if {$level eq "naos_vd"} {
+  # Nets that the global router routed again can cross on M5 again
+  set lifted [lift_crossings]
+  puts "B0 crossings lifted to M7 after the routed slew repair: [dict size $lifted]"
+  dict for {name net} $lifted {
+    dict set touched $name $net
+  }
+}
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

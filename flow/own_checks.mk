@@ -35,24 +35,49 @@ $(foreach level,$(LEVELS),$(eval cell-shares-$(level): ; \
   LEVEL=$(level) DATABASE=$(BUILD)/$(level)/$(CHECK_STAGE).odb $(OPENROAD_CHECK) scripts/cell_shares.tcl))
 
 # Clock tree slew, every corner and mode in a session of its own
+# Arguments: target, level, database stage, stepping (a0 or b0), log folder
 define clock_slew_rule
-clock-slew-$(1):
+$(1):
 	@failed=0; \
 	for corner in $(SLEW_CORNERS); do \
 	  for mode in $(SLEW_MODES); do \
-	    log=$(BUILD)/$(1)/logs/clock_slew_$$$${corner}_$$$$mode.log; \
-	    mkdir -p $(BUILD)/$(1)/logs; \
-	    LEVEL=$(1) DATABASE=$(BUILD)/$(1)/$(CHECK_STAGE).odb CORNER=$$$$corner MODE=$$$$mode \
+	    log=$(5)/clock_slew_$$$${corner}_$$$$mode.log; \
+	    mkdir -p $(5); \
+	    LEVEL=$(2) DATABASE=$(BUILD)/$(2)/$(3).odb CORNER=$$$$corner MODE=$$$$mode STEPPING=$(4) \
 	      $(OPENROAD_CHECK) scripts/clock_slew.tcl > $$$$log 2>&1 || failed=1; \
 	    grep "^ERROR\|^note\|^PASS\|^FAIL" $$$$log || { echo "clock_slew: no verdict in $$$$log"; failed=1; }; \
 	  done; \
 	done; \
 	exit $$$$failed
 endef
-$(foreach level,$(LEVELS),$(eval $(call clock_slew_rule,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call clock_slew_rule,clock-slew-$(level),$(level),$(CHECK_STAGE),a0,$(BUILD)/$(level)/logs)))
 
 # Flat timing of the hierarchy, a session a corner and mode
 flat-timing: $(FLAT_RUNS)
 
 $(foreach mode,func shift,$(foreach corner,SS FF,$(eval flat-timing-$(mode)-$(corner): ; \
   OUT=$(BUILD)/naos_vd/flat_timing scripts/flat_timing.sh $(corner) $(mode))))
+
+# The same scripts on the B0 databases (build/LEVEL/b0/final.odb) with the
+# B0 constraints, and the flat timing of the B0 hierarchy on the levels' B0
+# sign-off runs. Reset from an unknown start is left out: it runs on the RTL
+# and the synthesized netlists, which B0 shares with A0.
+FLAT_RUNS_B0 := $(foreach mode,func shift,$(foreach corner,SS FF,flat-timing-b0-$(mode)-$(corner)))
+.PHONY: own-checks-b0 flat-timing-b0 $(FLAT_RUNS_B0) \
+  $(foreach level,$(LEVELS),scan-shift-b0-$(level) cell-shares-b0-$(level) clock-slew-b0-$(level))
+
+own-checks-b0: $(foreach level,$(LEVELS),scan-shift-b0-$(level) cell-shares-b0-$(level) clock-slew-b0-$(level)) \
+  flat-timing-b0
+
+$(foreach level,$(LEVELS),$(eval scan-shift-b0-$(level): $(CELL_MODELS) ; \
+  scripts/scan_shift.sh $(level) b0/final))
+
+$(foreach level,$(LEVELS),$(eval cell-shares-b0-$(level): ; \
+  LEVEL=$(level) DATABASE=$(BUILD)/$(level)/b0/final.odb $(OPENROAD_CHECK) scripts/cell_shares.tcl))
+
+$(foreach level,$(LEVELS),$(eval $(call clock_slew_rule,clock-slew-b0-$(level),$(level),b0/final,b0,$(BUILD)/$(level)/b0/logs)))
+
+flat-timing-b0: $(FLAT_RUNS_B0)
+
+$(foreach mode,func shift,$(foreach corner,SS FF,$(eval flat-timing-b0-$(mode)-$(corner): ; \
+  STEPPING=b0 OUT=$(BUILD)/naos_vd/b0/flat_timing scripts/flat_timing.sh $(corner) $(mode))))

@@ -14,7 +14,11 @@ source $platform_dir/liberty_suppressions.tcl
 
 set max_slew 80.0
 
+# STEPPING b0 reads the B0 constraints (the same clock-net limit)
 set sdc constraints/$level.$mode.sdc
+if {[info exists ::env(STEPPING)] && $::env(STEPPING) eq "b0"} {
+  set sdc constraints/$level.b0.$mode.sdc
+}
 set spef [file rootname $database].spef
 set final [expr {[file tail [file rootname $database]] eq "final"}]
 set needed [list $database $sdc]
@@ -23,6 +27,10 @@ if {$final} {
 }
 if {$level eq "naos_vd"} {
   lassign [block_views build $corner] block_lefs block_libs
+  if {[info exists ::env(STEPPING)] && $::env(STEPPING) eq "b0"} {
+    set block_lefs [lmap block $block_names {file join build $block b0 $block.lef}]
+    set block_libs [lmap block $block_names {file join build $block b0 ${block}_$corner.lib}]
+  }
   lappend needed {*}$block_lefs {*}$block_libs
 }
 foreach file $needed {

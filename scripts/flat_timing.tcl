@@ -16,6 +16,18 @@ if {[info exists ::env(NETLIST_DIR)]} {
   set netlist_dir $::env(NETLIST_DIR)
 }
 set parasitics [expr {![info exists ::env(NO_PARASITICS)] || $::env(NO_PARASITICS) ne "1"}]
+# STEPPING b0 times the B0 hierarchy: the levels' B0 sign-off runs
+# (build/signoff/LEVEL_b0) against the top's B0 constraints.
+set stepping a0
+if {[info exists ::env(STEPPING)]} {
+  set stepping $::env(STEPPING)
+}
+if {$stepping ni {a0 b0}} {
+  puts "ERROR flat_timing: stepping '$stepping' is not a0 or b0"
+  exit 1
+}
+set run_suffix [expr {$stepping eq "b0" ? "_b0" : ""}]
+set sdc_step [expr {$stepping eq "b0" ? ".b0" : ""}]
 source flow/common.tcl
 
 if {$corner ni {SS FF}} {
@@ -32,8 +44,8 @@ set levels [concat $block_names naos_vd]
 set missing {}
 foreach level $levels {
   if {$netlist_dir eq ""} {
-    set netlist($level) build/signoff/$level/layout/final.v
-    set spef($level) build/signoff/$level/parasitics/$corner.spef
+    set netlist($level) build/signoff/$level$run_suffix/layout/final.v
+    set spef($level) build/signoff/$level$run_suffix/parasitics/$corner.spef
   } else {
     set netlist($level) $netlist_dir/$level/final.v
     set spef($level) $netlist_dir/$level/final.spef
@@ -48,7 +60,7 @@ foreach level $levels {
     }
   }
 }
-set sdc constraints/naos_vd.$mode.sdc
+set sdc constraints/naos_vd$sdc_step.$mode.sdc
 if {![file exists $sdc]} {
   lappend missing $sdc
 }

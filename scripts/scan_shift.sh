@@ -1,7 +1,8 @@
 #!/bin/sh
 # Scan shift simulation of one level: scan_shift.sh LEVEL [STAGE]
-# STAGE names the database, build/LEVEL/STAGE.odb (final by default). The
-# top is simulated with the partitions' netlists of the same stage.
+# STAGE names the database, build/LEVEL/STAGE.odb (final by default, or
+# b0/final). The top is simulated with the partitions' netlists of the same
+# stage. The files go to build/LEVEL/scan_shift beside the database.
 set -eu
 level=$1
 stage=${2:-final}
@@ -11,7 +12,7 @@ partitions="vd_lane vd_staging"
 [ -f "$cells" ] || { echo "ERROR scan_shift: $cells is missing"; exit 1; }
 
 netlist() {
-  out=build/$1/scan_shift
+  out=$(dirname "build/$1/$stage")/scan_shift
   mkdir -p "$out"
   LEVEL=$1 DATABASE=build/$1/$stage.odb OUT=$out \
     openroad -no_init -no_splash -exit scripts/scan_shift.tcl > "$out/openroad.log" 2>&1 \
@@ -23,11 +24,11 @@ netlists=""
 if [ "$level" = naos_vd ]; then
   for partition in $partitions; do
     netlist "$partition"
-    netlists="$netlists build/$partition/scan_shift/netlist.v"
+    netlists="$netlists $(dirname "build/$partition/$stage")/scan_shift/netlist.v"
   done
 fi
 netlist "$level"
-out=build/$level/scan_shift
+out=$(dirname "build/$level/$stage")/scan_shift
 
 models="rtl/models/ICGx1_ASAP7_75t_R.sv rtl/models/fakeram_256x64.sv rtl/models/fakeram7_256x32.sv
   rtl/models/fakeregfile_64x64.sv rtl/models/fakeregfile_128x64.sv"

@@ -1,14 +1,18 @@
 #!/bin/sh
-# Sign-off runs of every level, then the project's own scripts
+# Sign-off runs of every level in A0 and B0, and the project's own scripts
+# on both
 # Usage: signoff_all.sh [CORES [TOP_CORES]]: the cores each partition's
 # sign-off run may use, and the cores of the top's run, which runs alone.
 # The partitions must be final; the top's flow (make final-top) runs here,
 # side by side with the partitions' sign-off runs, since the top reads only
-# the partitions' views and their runs only their own databases.
+# the partitions' views and their runs only their own databases. B0 follows
+# A0: its ECO on every level (make b0), the B0 sign-off runs in the same
+# order, and the own scripts on the B0 databases.
 # With SIGNOFF_RECORD=1 the runs write their figures to runs/signoff.csv.
-# Fails unless every level ends SIGNOFF PASS or SIGNOFF OPEN, the top's
-# flow ends and every own script passes. The logs are
-# build/signoff/LEVEL.log, build/final_top.log and build/own_checks.log.
+# Fails unless every level of both steppings ends SIGNOFF PASS or SIGNOFF
+# OPEN, both flows end and every own script passes. The logs are
+# build/signoff/LEVEL.log and LEVEL_b0.log, build/final_top.log,
+# build/b0.log, build/own_checks.log and build/own_checks_b0.log.
 set -u
 cores=${1:-5}
 top_cores=${2:-$cores}
@@ -18,6 +22,32 @@ mkdir -p build/signoff
 run_level() {
   signoff run "signoff/$1.toml" -j "$2" --out "build/signoff/$1" ${SIGNOFF_RECORD:+--record} \
     > "build/signoff/$1.log" 2>&1
+}
+
+# Verdict of each level's run; clears ok unless PASS or OPEN
+verdicts() {
+  for level in "$@"; do
+    verdict=$(grep "^SIGNOFF " "build/signoff/$level.log" 2>/dev/null | tail -n 1)
+    [ -n "$verdict" ] || verdict="no verdict (see build/signoff/$level.log)"
+    echo "$level: $verdict"
+    case "$verdict" in
+      "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;;
+      *) failed=1 ;;
+    esac
+  done
+}
+
+# Own scripts: make target, log
+own_checks() {
+  ${MAKE:-make} -k "$1" > "$2" 2>&1
+  own=$?
+  grep "^PASS\|^FAIL\|^ERROR\|^SCAN SHIFT\|^reset_x\|^cell_shares\|^note" "$2"
+  if [ "$own" -ne 0 ]; then
+    echo "$1: FAIL ($2)"
+    failed=1
+  else
+    echo "$1: PASS"
+  fi
 }
 
 # The partitions' runs first: the top's check of its hardened blocks reads
@@ -35,23 +65,26 @@ wait $lane
 wait $staging
 [ "$failed" -eq 0 ] && run_level naos_vd "$top_cores"
 
-for level in $levels; do
-  verdict=$(grep "^SIGNOFF " "build/signoff/$level.log" 2>/dev/null | tail -n 1)
-  [ -n "$verdict" ] || verdict="no verdict (see build/signoff/$level.log)"
-  echo "$level: $verdict"
-  case "$verdict" in
-    "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;;
-    *) failed=1 ;;
-  esac
-done
+verdicts $levels
+own_checks own-checks build/own_checks.log
 
-${MAKE:-make} -k own-checks > build/own_checks.log 2>&1
-own=$?
-grep "^PASS\|^FAIL\|^ERROR\|^SCAN SHIFT\|^reset_x\|^cell_shares\|^note" build/own_checks.log
-if [ "$own" -ne 0 ]; then
-  echo "own checks: FAIL (build/own_checks.log)"
+# B0: the ECO on the A0 databases, partitions first, then their sign-off
+# runs side by side and the top's alone
+if [ ! -f build/naos_vd/final.odb ]; then
+  echo "B0: no A0 top database, left out"
+  failed=1
+elif ! ${MAKE:-make} b0 > build/b0.log 2>&1; then
+  echo "B0: the ECO failed (build/b0.log)"
   failed=1
 else
-  echo "own checks: PASS"
+  run_level vd_lane_b0 "$cores" &
+  lane=$!
+  run_level vd_staging_b0 "$cores" &
+  staging=$!
+  wait $lane
+  wait $staging
+  run_level naos_vd_b0 "$top_cores"
+  verdicts vd_lane_b0 vd_staging_b0 naos_vd_b0
+  own_checks own-checks-b0 build/own_checks_b0.log
 fi
 exit $failed
