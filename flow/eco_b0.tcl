@@ -422,6 +422,75 @@ proc lift_crossings {} {
   return $lifted
 }
 
+# Guides at the partitions' side pins (the top)
+# The lanes beside the gaps have M4 pins on the edge that faces the gap.
+# A net that the global router routes again to one of them can stack its
+# vias up to M6 and M7 in the gcell that straddles the edge, where the
+# lane's M6 supply straps reach the edge: in the first run of this script
+# the router left six shorts with them there after 64 passes, on three
+# rec_data nets that the repair had split. Every guide on M4 to M7 whose
+# gcell straddles a partition's edge is widened by two gcells into the
+# opening, so that the router can step off the edge on M4 before it goes
+# up. Guides only grow; the router draws the wires. Returns the number of
+# guides widened.
+proc widen_edge_guides {} {
+  set block [ord::get_db_block]
+  set spans {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend spans [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+    }
+  }
+  set die [$block getDieArea]
+  set widened 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    foreach guide [$net getGuides] {
+      set layer [$guide getLayer]
+      if {[$layer getName] ni {M4 M5 M6 M7}} continue
+      set box [$guide getBox]
+      set x0 [$box xMin]
+      set x1 [$box xMax]
+      set y0 [$box yMin]
+      set y1 [$box yMax]
+      set gcell [expr {min($x1 - $x0, $y1 - $y0)}]
+      set new0 $x0
+      set new1 $x1
+      foreach span $spans {
+        lassign $span px0 px1 py0 py1
+        if {$y1 <= $py0 || $y0 >= $py1} continue
+        if {$x0 < $px1 && $x1 > $px1} {
+          # the partition's right edge: widen to the right, short of the
+          # next partition
+          set limit [$die xMax]
+          foreach other $spans {
+            if {[lindex $other 0] >= $px1} {
+              set limit [expr {min($limit, [lindex $other 0])}]
+            }
+          }
+          set new1 [expr {max($new1, min($x1 + 2 * $gcell, $limit))}]
+        }
+        if {$x0 < $px0 && $x1 > $px0} {
+          set limit [$die xMin]
+          foreach other $spans {
+            if {[lindex $other 1] <= $px0} {
+              set limit [expr {max($limit, [lindex $other 1])}]
+            }
+          }
+          set new0 [expr {min($new0, max($x0 - 2 * $gcell, $limit))}]
+        }
+      }
+      if {$new0 == $x0 && $new1 == $x1} continue
+      set via_layer [$guide getViaLayer]
+      odb::dbGuide_destroy $guide
+      odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $new0 $y0 $new1 $y1] 0
+      incr widened
+    }
+  }
+  return $widened
+}
+
 # Views
 # SS and FF are loaded together, so that hold repair at FF sees setup at
 # SS. The top times its partitions by their B0 views.
@@ -737,9 +806,45 @@ proc check_changes {} {
 check_changes
 
 # Detailed routing that must end without markers
+# Where the router leaves markers, the signal nets named in them lose their
+# wires and are routed once more on guides widened at the partitions'
+# edges; markers after that stop the ECO. The first report is kept as
+# route_drc_first.rpt.
 proc route_clean {} {
-  global out
+  global out level
   file delete -force $out/route_drc.rpt
+  detailed_route -output_drc $out/route_drc.rpt -drc_report_iter_step 10 -verbose 1
+  if {![file exists $out/route_drc.rpt]} {
+    puts "ERROR B0 ECO: the router wrote no marker report ($out/route_drc.rpt)"
+    exit 1
+  }
+  if {[file size $out/route_drc.rpt] == 0} {
+    return
+  }
+  set report [open $out/route_drc.rpt]
+  set text [read $report]
+  close $report
+  file rename -force $out/route_drc.rpt $out/route_drc_first.rpt
+  set block [ord::get_db_block]
+  set again {}
+  foreach {all name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    dict set again $name $net
+  }
+  if {![dict size $again]} {
+    puts "ERROR B0 ECO: the router left markers on no signal net ($out/route_drc_first.rpt)"
+    exit 1
+  }
+  if {$level eq "naos_vd"} {
+    widen_edge_guides
+  }
+  dict for {name net} $again {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "B0 router markers on [dict size $again] nets ([join [dict keys $again]]): routed once more"
   detailed_route -output_drc $out/route_drc.rpt -drc_report_iter_step 10 -verbose 1
   if {![file exists $out/route_drc.rpt] || [file size $out/route_drc.rpt] > 0} {
     puts "ERROR B0 ECO: the router left markers ($out/route_drc.rpt)"
@@ -757,6 +862,7 @@ proc route_clean {} {
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
 if {$level eq "naos_vd"} {
   puts "B0 crossings lifted to M7: [dict size [lift_crossings]]"
+  puts "B0 guides widened off the partitions' edges: [widen_edge_guides]"
 }
 set rerouted 0
 foreach net [$block getNets] {
@@ -833,6 +939,7 @@ if {$level eq "naos_vd"} {
   # Nets that the global router routed again can cross on M5 again
   set lifted [lift_crossings]
   puts "B0 crossings lifted to M7 after the routed slew repair: [dict size $lifted]"
+  puts "B0 guides widened off the partitions' edges: [widen_edge_guides]"
   dict for {name net} $lifted {
     dict set touched $name $net
   }
