@@ -100,17 +100,39 @@ proc outlines_by_row {} {
   return $rows
 }
 
+# Worst slew at the loads of a net: its input pins and its output ports
+# (net_slew of flow/corners.tcl reads the pins only; an output port's slew
+# is read at its pin of the top instance). In the top's first B0 run five
+# output ports kept 111 to 114 ps behind their BUFx3 output buffers, which
+# no step had looked at.
+proc output_port_pins {net} {
+  set pins {}
+  foreach bterm [[sta::sta_to_db_net $net] getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend pins [sta::find_pin [$bterm getName]]
+    }
+  }
+  return $pins
+}
+proc load_slew {net} {
+  set worst [net_slew $net]
+  foreach pin [output_port_pins $net] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
 proc size_up_slew_drivers {target {buffers 1} {in_place 0}} {
   set drivers {}
   foreach net [get_nets *] {
-    foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+    foreach pin [concat [get_pins -quiet -of_objects $net -filter "direction==input"] [output_port_pins $net]] {
       if {[get_property $pin slew_max] > $target} {
         set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
         if {[llength $driver] == 1} {
           set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
           dict set drivers [$inst getName] [list $inst $net]
         } else {
-          puts [format "Slew: %s at %.1f ps has no single driver, left" [get_full_name $net] [net_slew $net]]
+          puts [format "Slew: %s at %.1f ps has no single driver, left" [get_full_name $net] [load_slew $net]]
         }
         break
       }
@@ -123,18 +145,18 @@ proc size_up_slew_drivers {target {buffers 1} {in_place 0}} {
     set variants [drive_variants $master_name]
     if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
       puts [format "Slew: %s (%s) drives %s at %.1f ps, don't touch or a partition, left" \
-        $inst_name $master_name [get_full_name $net] [net_slew $net]]
+        $inst_name $master_name [get_full_name $net] [load_slew $net]]
       continue
     }
     if {![llength $variants] && (!$buffers || [llength [[sta::sta_to_db_net $net] getBTerms]])} {
       puts [format "Slew: %s (%s) drives %s at %.1f ps, no stronger variant, left" \
-        $inst_name $master_name [get_full_name $net] [net_slew $net]]
+        $inst_name $master_name [get_full_name $net] [load_slew $net]]
       continue
     }
     if {![llength $variants]} {
       # No stronger variant (AOI21x1, say): a buffer beside the driver
       # takes its loads.
-      set before [net_slew $net]
+      set before [load_slew $net]
       set buffer [buffer_loads $inst [sta::sta_to_db_net $net] slew_b0_[incr ::slew_buffers]]
       puts [format "Slew: %s %.1f ps, %s buffered by %s, %.1f ps at the buffer's loads" [get_full_name $net] \
         $before $master_name [[$buffer getMaster] getName] \
@@ -142,7 +164,7 @@ proc size_up_slew_drivers {target {buffers 1} {in_place 0}} {
       lappend resized $buffer
       continue
     }
-    set before [net_slew $net]
+    set before [load_slew $net]
     if {[llength $in_place] > 1} {
       # The strongest variant that fits where the cell stands, or the first
       # that meets the target
@@ -152,7 +174,7 @@ proc size_up_slew_drivers {target {buffers 1} {in_place 0}} {
         $inst swapMaster [[ord::get_db] findMaster $variant]
         if {![fits_in_place $inst $in_place]} break
         set kept [$inst getMaster]
-        if {[net_slew $net] <= $target} break
+        if {[load_slew $net] <= $target} break
       }
       $inst swapMaster $kept
       if {$kept eq $own} {
@@ -163,11 +185,11 @@ proc size_up_slew_drivers {target {buffers 1} {in_place 0}} {
     } else {
       foreach variant $variants {
         $inst swapMaster [[ord::get_db] findMaster $variant]
-        if {[net_slew $net] <= $target} break
+        if {[load_slew $net] <= $target} break
       }
     }
     puts [format "Slew: %s %.1f ps, %s -> %s, %.1f ps" [get_full_name $net] $before $master_name \
-      [[$inst getMaster] getName] [net_slew $net]]
+      [[$inst getMaster] getName] [load_slew $net]]
     lappend resized $inst
   }
   return $resized
@@ -260,28 +282,28 @@ proc cell_output_slew {inst} {
 proc vt_swap_slew_drivers {target floor} {
   set swapped {}
   foreach net [get_nets *] {
-    if {[net_slew $net] <= $target} continue
+    if {[load_slew $net] <= $target} continue
     set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
     if {[llength $driver] != 1} continue
     set inst [get_cells -of_objects $driver]
     set db_inst [sta::sta_to_db_inst $inst]
     if {[$db_inst isDoNotTouch]} continue
-    set before [net_slew $net]
+    set before [load_slew $net]
     foreach step {1 2} {
       set master [$db_inst getMaster]
       set next [vt_neighbour [$master getName] 1]
-      if {$next eq "NULL" || [net_slew $net] <= $target} break
-      set slew_before [net_slew $net]
+      if {$next eq "NULL" || [load_slew $net] <= $target} break
+      set slew_before [load_slew $net]
       set hold_before [cell_slack $inst slack_min]
       $db_inst swapMaster $next
       set hold_after [cell_slack $inst slack_min]
-      if {[net_slew $net] >= $slew_before || ($hold_after < $floor && $hold_after < $hold_before)} {
+      if {[load_slew $net] >= $slew_before || ($hold_after < $floor && $hold_after < $hold_before)} {
         $db_inst swapMaster $master
         break
       }
       lappend swapped $db_inst
     }
-    puts [format "B0 slew swaps: %s %.1f ps -> %.1f ps, %s" [get_full_name $net] $before [net_slew $net] \
+    puts [format "B0 slew swaps: %s %.1f ps -> %.1f ps, %s" [get_full_name $net] $before [load_slew $net] \
       [[$db_inst getMaster] getName]]
   }
   return [lsort -unique $swapped]
