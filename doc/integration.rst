@@ -17,7 +17,9 @@ signoff`` build from a clean checkout with the build scripts of 3b399f4.
 databases. The "grid run" brought a clean clone of aa3f637 forward stage
 by stage to 1aaa228, and the "clean run" is one ``make signoff`` from a
 fresh clone of a17dbef; their routed databases are the same, so a figure
-of the grid run holds for the clean run (runs/clean_run.rst).
+of the grid run holds for the clean run (runs/clean_run.rst). The "B0 run"
+is the B0 ECO of every level on the clean run's databases
+(runs/b0_run.rst).
 
 Hand-off views
 ==============
@@ -316,11 +318,18 @@ setup uncertainty, clock slew, port budgets  same                same
 views                                        ``handoff/A0``      ``handoff/B0``
 ===========================================  ==================  ==================
 
-The B0 views come from the B0 databases once they exist. The hand-off rules
-for B0 were exercised with the A0 databases standing in, which tries the
-rules and not B0 itself. The partitions' B0 databases and views of the
-clean run meet B0's timing and slew limits at sign-off but fail its routing
-check (runs/b0_clean_run.rst), so no B0 view is to be used yet.
+In B0 the top's nets that cross between its corridors run on M7, in and
+beside the gaps between the partitions, instead of on M5 in the gaps,
+between the M7 supply straps; this changes no pin,
+outline or supply and stays inside the slice's own routing layers (M2 to
+M7), so nothing changes for the chip's routing above the slice.
+
+The partitions' B0 databases pass sign-off (the B0 run, runs/b0_run.rst),
+and their hand-off views were built from them; their Liberty views are the
+same files as the flow's B0 views. The top's B0 database fails sign-off on
+slew (11 pins over 100 ps at SS: five output ports and their buffers'
+outputs, 111 to 114 ps, and one crossing net's load), so its B0 views are
+not built and B0 is not to be used at the chip yet.
 
 Open items
 ==========
@@ -335,11 +344,14 @@ hold at staging's cfg inputs      +0.9 ps at FF in A0 on cfg_clip[3], whose
                                   register is clocked about 23 ps after the
                                   mean; B0's ECO closes it with delay cells
                                   and Vt swaps (+1.1 ps at FF in B0)
-B0                                the partitions' B0 databases fail
-                                  sign-off's routing check (router patches
-                                  lost before the save; fixed, not run);
-                                  the top's B0 was only tried; no B0 views
-                                  to use, no release
+B0                                partitions pass; the top fails on slew
+                                  only: output ports out_data[4], [6],
+                                  [19], [20] and out_valid read 111 to
+                                  114 ps at SS against 100 ps, which
+                                  matters to the chip as the transition it
+                                  receives from the slice, and one
+                                  crossing net inside the slice reads
+                                  113 ps; no top B0 views, no release
 IR figures at the top             they rest on the analysis drawing each
                                   partition's current at the middle and
                                   ends of its pin straps, for which the M7

@@ -374,7 +374,7 @@ proc vt_swap_endpoints {kind margin floor slew} {
 # guides change; the router draws the wires. On a copy of the clean run's
 # top, the 63 crossings routed clean this way in 25 minutes (6 threads),
 # and their worst slew went from 149.3 to 141.5 ps, with 9 over 100 ps
-# instead of 41: on M7 they bundle again (23 fF of coupling), and the
+# instead of 25: on M7 they bundle again (23 fF of coupling), and the
 # weakest drivers (BUFx3) now limit them, which the routed round's sizing
 # takes up. A rule of four times M7's spacing on the same nets left 10,513
 # router markers after the first pass, against 2,818, and was dropped.
@@ -449,12 +449,12 @@ proc lift_crossings {} {
 # A net that the global router routes again to one of them can stack its
 # vias up to M6 and M7 in the gcell that straddles the edge, where the
 # lane's M6 supply straps reach the edge: in the first run of this script
-# the router left six shorts with them there after 64 passes, on three
-# rec_data nets that the repair had split. Every guide on M4 to M7 whose
-# gcell straddles a partition's edge is widened by two gcells into the
-# opening, so that the router can step off the edge on M4 before it goes
-# up. Guides only grow; the router draws the wires. Returns the number of
-# guides widened.
+# the router's reports from the 10th to the 50th pass held six shorts
+# with them there, on three rec_data nets that the repair had split. Every
+# guide on M4 to M7 whose gcell straddles a partition's edge is widened by
+# two gcells into the opening, so that the router can step off the edge on
+# M4 before it goes up. Guides only grow; the router draws the wires.
+# Returns the number of guides widened.
 proc widen_edge_guides {} {
   set block [ord::get_db_block]
   set spans {}

@@ -15,7 +15,8 @@ the top's stages from the floorplan on run again (top_grid_and_crossings.rst).
 The "clean run" is one ``make signoff`` from a fresh clone of a17dbef
 (clean_run.rst); its routed databases equal the grid run's. Its B0 rows
 come from ``make b0-views-*`` in the same clone at 5d71cb2
-(b0_clean_run.rst).
+(b0_clean_run.rst). The "B0 run" is the B0 ECO of every level again in
+that clone, the partitions at 61823e4 and the top at 7ef76d8 (b0_run.rst).
 
 ==========  ===========  ==========  =========  ========  =======  ========  =====  =========  =========================
 Level       Stage        BM_W        WNS (ps)   TNS (ps)  Hold     Overflow  DRC    Area um2   Record, commit
@@ -67,4 +68,7 @@ naos_vd     ECO (GDS)    6           +17 (so)   0         +6.7     0         0  
 vd_lane     B0 ECO       6           +15 (so)   0         +1.9     0         10688  3182       b0_clean_run.rst, clean run
 vd_staging  B0 ECO       6           +4.1 (so)  0         +1.1     0         9416   3106       b0_clean_run.rst, clean run
 naos_vd     B0 trial     6           -8.4       n/a       +3.3     0         n/a    n/a        b0_clean_run.rst, grid run's top
+vd_lane     B0 ECO       6           +15 (so)   0         +1.9     0         0      3182       b0_run.rst, B0 run
+vd_staging  B0 ECO       6           +4.1 (so)  0         +1.1     0         0      3106       b0_run.rst, B0 run
+naos_vd     B0 ECO       6           +10 (so)   0         +1.7     0         0      776        b0_run.rst, B0 run (slew open)
 ==========  ===========  ==========  =========  ========  =======  ========  =====  =========  =========================

@@ -147,3 +147,7 @@ when the session's runs stopped. What would close the top's B0 is a place
 for repeaters on those crossings (or their pins on the side where their
 nets run), in A0's floorplan, which is the B0 margin that A0 was asked to
 build in; it is not done.
+
+Later: the routing and GDS misses of the partitions are gone in the B0 run
+(runs/b0_run.rst), and the top's B0 was run in full there, with its
+crossings lifted to M7 instead of a change to A0's floorplan.

@@ -1,0 +1,156 @@
+=========================================
+B0 run: every level on the clean run's A0
+=========================================
+
+The "B0 run" is the B0 ECO of every level in the clean run's clone
+(runs/clean_run.rst), on the A0 databases that the clean run signed off,
+followed by the B0 sign-off runs (``signoff run signoff/LEVEL_b0.toml
+--record``).
+
+- Partitions: ``make -j2 b0-views-vd_lane b0-views-vd_staging THREADS=4``
+  at 61823e4, 4 threads each. The current script differs in the top's
+  branches (the crossings and the edge guides below) and, for every level,
+  in reading output ports' slew (6cade5a). The partitions' output ports
+  pass B0's limit at sign-off, but any of them between 97 and 100 ps would
+  now have its driver sized, so the current commit may build partition
+  databases that differ from these; not run.
+- Top: flow/eco_b0.tcl of 7ef76d8 by make, at B0_TOP_THREADS (8), against
+  the partitions' B0 views. Make was told (``-o``) to take the partitions'
+  B0 databases and the top's A0 database as they stand, since the script's
+  newer date would otherwise have remade the partitions for a change that
+  does not reach them.
+
+What changed against the clean run's B0 (runs/b0_clean_run.rst): the
+routed database is saved before the Vt-swap round's extraction, and a
+second session (flow/eco_b0_finish.tcl) applies the swaps, fills and writes
+GDS; the top lifts its corridor crossings to M7 and widens guides at the
+partitions' edges.
+
+Partitions
+==========
+
+The ECO's steps and figures are those of runs/b0_clean_run.rst: the same
+code up to the routed database, so the same changes and the same session
+figures.
+
+=====================  ==========================  ==========================
+Figure                 Lane                        Staging
+=====================  ==========================  ==========================
+added, resized         377, 79 (2.09% of 21,804)   470, 114 (2.49% of 23,434)
+moved                  19 (0.09%)                  48 (0.20%)
+nets routed again      21,887, then 1,369          23,598, then 1,031
+Vt swaps applied       7 (slew)                    35 (1 slew, 28 setup,
+                                                   6 hold)
+=====================  ==========================  ==========================
+
+Sign-off (B0 limits: hold uncertainty 10 ps, data slew 100 ps):
+
+=====================  ==========================  ==========================
+Check                  Lane                        Staging
+=====================  ==========================  ==========================
+verdict                SIGNOFF PASS (29 passed)    SIGNOFF PASS (29 passed)
+setup, SS              +14.7 ps                    +4.1 ps
+hold, FF               +1.9 ps                     +1.1 ps
+worst data slew, SS    97.8 ps (flow's timing)     96.7 ps (flow's timing)
+router markers, DRC    0, 0                        0, 0
+power at TT, IR        31.8 mW, 0.96%              71.5 mW, 1.32%
+=====================  ==========================  ==========================
+
+The lane's first B0 sign-off run failed only on the three checks that held
+the clean run's pending rows (routing, drc, lvs): sign-off found nothing
+under them and asked for their removal. They are removed.
+
+Own scripts on the partitions' B0 databases (``make own-checks-b0``
+targets, run by hand for the partitions): scan shift passes at both; SLVT
+15.0% and 7.8% of cells, hold buffers 2.16% and 0.89% of cell area; clock
+slew at most 69.5 ps (lane) and 72.5 ps (staging) at SS, every corner and
+mode passing.
+
+The top
+=======
+
+The top's ECO (flow/eco_b0.tcl of 7ef76d8, 8 threads) took 59 minutes.
+Against B0's limits the A0 top has 179 pins over 100 ps at SS, worst
+149.3 ps. Most hang on its own buffers; 63 nets cross from one corridor to
+the other on M5 in the openings beside the partitions, 94 um with no
+routable row for a repeater, at up to 149.3 ps.
+
+What the script does at the top, besides the partitions' steps:
+
+- Crossings lifted to M7: the crossings' M5 guides become M7 guides (three
+  gcells wider on each side, for the room between the M7 supply straps),
+  with M5, M6 and the vias at each end in the corridors. They are kept
+  from the first repair (don't touch) until they are routed. A trial on a
+  copy of the A0 top routed the 63 crossings alone in 25 minutes, clean,
+  and took their worst slew from 149.3 to 141.5 ps and those over 100 ps
+  from 25 to 9: on M7 they bundle again (about 23 fF of coupling), and
+  BUFx3 drivers now limit several. A second trial with four times M7's
+  spacing as a rule on those nets left 10,513 router markers after the
+  first pass (2,818 without) and was dropped.
+- Guides widened at the partitions' edges: in the first run of the
+  script (ae27309) the router's reports from the 10th to the 50th pass
+  held the same six shorts between lane 0's M6 supply straps at its edge
+  and three rec_data nets that the repair had split, whose guides stacked
+  to M7 in the gcell that straddles the edge; it read two markers at its
+  last passes, when it was stopped by its id.
+  Guides on M4 to M7 that straddle a partition's edge now reach two gcells
+  into the opening (754 at the first routing, 744 at the second), and nets
+  that the router leaves markers on are routed once more (not needed in
+  this run: both routings ended clean).
+
+=============  ============  ============  ============  ========
+Step           Setup SS      Hold FF       Pins over     Cells
+               (ps)          (ps)          100 ps
+=============  ============  ============  ============  ========
+A0, sized in   +16.8         +4.2          104           7,381
+place
+repair         +16.8         +4.2          34            7,455
+routed         +10.4         +2.5          36            7,455
+routed sizing  +10.4         +2.5          12            7,456
+rerouted       +10.0         +2.8          12            7,456
+Vt swaps       +10.0         +2.8          11            7,456
+=============  ============  ============  ============  ========
+
+(The session's figures, both corners loaded; "pins over 100 ps" counts
+the B0 SDC's limit, with the A0 extraction for nets not yet routed.) 92
+drivers were sized in place before the repair, the repair added 74
+buffers, the routed round sized 43 drivers and buffered one, and 7 Vt
+swaps followed. Changes: 75 added and 139 resized (3.35% of 6,385), 20
+moved (0.31%), within the 4% and 1% budgets.
+
+One corner a session (flow/eco_b0_timing.tcl, func): setup +10.0 ps at SS,
+hold +1.7 ps at FF, 11 pins over 100 ps at SS (worst 114.4 ps) and one at
+FF (108.9 ps); the A0 layout read 179 and 17.
+
+Sign-off (naos_vd_b0, ``--record``): SIGNOFF FAIL, 29 checks passed, and
+electrical failed on slew alone (six items, below). Setup +10.0 ps at SS,
+hold +1.7 ps at FF, the same as the session's; equivalence to the frozen
+RTL, the frozen A0 items (ports, logic, clock tree, pins, pin order,
+outline) and the budget goals pass; router markers and DRC 0; power
+204.3 mW at TT, IR 0.86%; mutants 100% (control 95%).
+
+Own scripts on the B0 top (``make scan-shift-b0-naos_vd
+cell-shares-b0-naos_vd clock-slew-b0-naos_vd flat-timing-b0``): scan shift
+passes through the 22 chains; SLVT 9.3% of cells, hold buffers 2.36% of
+cell area; clock slew at most 69.5 ps at SS; flat timing of the B0
+hierarchy on the three B0 sign-off runs: func setup +10.0 ps at SS and hold
++1.3 ps at FF, shift +3391.9 and +1.3 ps,
+every loaded driver annotated.
+
+The B0 top's layout picture is runs/naos_vd_b0_route.png (flow/image.tcl
+on build/naos_vd/b0/final.odb, 1,200 pixels wide, 8 colours).
+
+The pins left over 100 ps:
+
+- Five output ports, out_data[4], [6], [19], [20] and out_valid, 111.4 to
+  114.4 ps behind BUFx3 output buffers, and the output pins of those five
+  buffers (101.0 to 104.2 ps). No step looked at them: the slew sizing
+  read input pins only, and the resizer's repair left them. The script now
+  reads output ports as loads too (load_slew, after this run); a probe on
+  this run's B0 database sized the five buffers to BUFx4 and read 94.7 to
+  97.0 ps at the ports on the same extraction. Not run through an ECO.
+- wire9637/A, the load of crossing net7492 (113.3 ps at SS, 110.3 ps at
+  TT, 108.9 ps at FF): its driver, now BUFx24 SL, stands 30 um along the
+  corridor from the foot of its crossing, and 36 um of M4 plus 94 um of M7
+  is more than any driver takes to 100 ps. It needs a repeater at the foot
+  of the crossing, which the script does not place.
