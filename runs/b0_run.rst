@@ -10,10 +10,11 @@ followed by the B0 sign-off runs (``signoff run signoff/LEVEL_b0.toml
 - Partitions: ``make -j2 b0-views-vd_lane b0-views-vd_staging THREADS=4``
   at 61823e4, 4 threads each. The current script differs in the top's
   branches (the crossings and the edge guides below) and, for every level,
-  in reading output ports' slew (6cade5a). The partitions' output ports
-  pass B0's limit at sign-off, but any of them between 97 and 100 ps would
-  now have its driver sized, so the current commit may build partition
-  databases that differ from these; not run.
+  in reading output ports' slew (6cade5a). On the partitions' B0
+  databases the output ports read at most 47.9 ps (lane) and 79.3 ps
+  (staging) at SS, far under the 97 ps at which the script acts, so the
+  current commit should build the same partition databases; that was not
+  run.
 - Top: flow/eco_b0.tcl of 7ef76d8 by make, at B0_TOP_THREADS (8), against
   the partitions' B0 views. Make was told (``-o``) to take the partitions'
   B0 databases and the top's A0 database as they stand, since the script's
