@@ -381,24 +381,38 @@ proc vt_swap_endpoints {kind margin floor slew} {
 # A crossing is a signal net with an M5 guide from below the partitions'
 # band to above it; over a partition M5 is blocked, so it lies in an
 # opening.
+# The partitions' outlines at the top, as {xMin xMax yMin yMax} by xMin,
+# each with the x where the opening beside it ends on the left and on the
+# right (the next partition's edge or the die's)
+proc partition_spans {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set spans {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend spans [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+    }
+  }
+  set spans [lsort -integer -index 0 $spans]
+  set result {}
+  for {set i 0} {$i < [llength $spans]} {incr i} {
+    set left [expr {$i > 0 ? [lindex $spans [expr {$i - 1}] 1] : [$die xMin]}]
+    set right [expr {$i < [llength $spans] - 1 ? [lindex $spans [expr {$i + 1}] 0] : [$die xMax]}]
+    lappend result [concat [lindex $spans $i] $left $right]
+  }
+  return $result
+}
+
 proc crossing_guides {} {
   set block [ord::get_db_block]
-  set band_bottom {}
-  set band_top {}
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    if {$band_bottom eq "" || [$box yMin] < $band_bottom} {
-      set band_bottom [$box yMin]
-    }
-    if {$band_top eq "" || [$box yMax] > $band_top} {
-      set band_top [$box yMax]
-    }
-  }
+  set spans [partition_spans]
   set crossings {}
-  if {$band_bottom eq ""} {
+  if {![llength $spans]} {
     return $crossings
   }
+  set band_bottom [tcl::mathfunc::min {*}[lmap span $spans {lindex $span 2}]]
+  set band_top [tcl::mathfunc::max {*}[lmap span $spans {lindex $span 3}]]
   foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL"} continue
     foreach guide [$net getGuides] {
@@ -457,14 +471,7 @@ proc lift_crossings {} {
 # Returns the number of guides widened.
 proc widen_edge_guides {} {
   set block [ord::get_db_block]
-  set spans {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      lappend spans [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
-    }
-  }
-  set die [$block getDieArea]
+  set spans [partition_spans]
   set widened 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL"} continue
@@ -480,27 +487,15 @@ proc widen_edge_guides {} {
       set new0 $x0
       set new1 $x1
       foreach span $spans {
-        lassign $span px0 px1 py0 py1
+        lassign $span px0 px1 py0 py1 left right
         if {$y1 <= $py0 || $y0 >= $py1} continue
+        # across the partition's right edge: to the right, short of the next
+        # partition; across its left edge: to the left
         if {$x0 < $px1 && $x1 > $px1} {
-          # the partition's right edge: widen to the right, short of the
-          # next partition
-          set limit [$die xMax]
-          foreach other $spans {
-            if {[lindex $other 0] >= $px1} {
-              set limit [expr {min($limit, [lindex $other 0])}]
-            }
-          }
-          set new1 [expr {max($new1, min($x1 + 2 * $gcell, $limit))}]
+          set new1 [expr {max($new1, min($x1 + 2 * $gcell, $right))}]
         }
         if {$x0 < $px0 && $x1 > $px0} {
-          set limit [$die xMin]
-          foreach other $spans {
-            if {[lindex $other 1] <= $px0} {
-              set limit [expr {max($limit, [lindex $other 1])}]
-            }
-          }
-          set new0 [expr {min($new0, max($x0 - 2 * $gcell, $limit))}]
+          set new0 [expr {min($new0, max($x0 - 2 * $gcell, $left))}]
         }
       }
       if {$new0 == $x0 && $new1 == $x1} continue
@@ -581,7 +576,8 @@ foreach object $clock_tree {
 # first routing.
 set crossings {}
 if {$level eq "naos_vd"} {
-  foreach crossing [crossing_guides] {
+  set found [crossing_guides]
+  foreach crossing $found {
     set net [lindex $crossing 0]
     lappend crossings $net
     foreach iterm [$net getITerms] {
@@ -593,7 +589,7 @@ if {$level eq "naos_vd"} {
   foreach object $crossings {
     $object setDoNotTouch 1
   }
-  puts "B0 crossings on M5 between the corridors: [llength [crossing_guides]]"
+  puts "B0 crossings on M5 between the corridors: [llength $found]"
 }
 if {$level eq "naos_vd"} {
   read_spef -corner SS $source/final.spef

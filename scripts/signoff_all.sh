@@ -24,7 +24,7 @@ run_level() {
     > "build/signoff/$1.log" 2>&1
 }
 
-# Verdict of each level's run; clears ok unless PASS or OPEN
+# Verdict of each level's run; sets failed unless PASS or OPEN
 verdicts() {
   for level in "$@"; do
     verdict=$(grep "^SIGNOFF " "build/signoff/$level.log" 2>/dev/null | tail -n 1)
@@ -57,9 +57,11 @@ lane=$!
 run_level vd_staging "$cores" &
 staging=$!
 failed=0
+top_flow=0
 if ! ${MAKE:-make} final-top > build/final_top.log 2>&1; then
   echo "naos_vd: the flow failed (build/final_top.log)"
   failed=1
+  top_flow=1
 fi
 wait $lane
 wait $staging
@@ -70,8 +72,9 @@ own_checks own-checks build/own_checks.log
 
 # B0: the ECO on the A0 databases, partitions first, then their sign-off
 # runs side by side and the top's alone
-if [ ! -f build/naos_vd/final.odb ]; then
-  echo "B0: no A0 top database, left out"
+# A top database left from an earlier build is no A0 of this run.
+if [ "$top_flow" -ne 0 ] || [ ! -f build/naos_vd/final.odb ]; then
+  echo "B0: no A0 top database of this run, left out"
   failed=1
 elif ! ${MAKE:-make} b0 > build/b0.log 2>&1; then
   echo "B0: the ECO failed (build/b0.log)"
