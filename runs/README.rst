@@ -70,5 +70,8 @@ vd_staging  B0 ECO       6           +4.1 (so)  0         +1.1     0         941
 naos_vd     B0 trial     6           -8.4       n/a       +3.3     0         n/a    n/a        b0_clean_run.rst, grid run's top
 vd_lane     B0 ECO       6           +15 (so)   0         +1.9     0         0      3182       b0_run.rst, B0 run
 vd_staging  B0 ECO       6           +4.1 (so)  0         +1.1     0         0      3106       b0_run.rst, B0 run
+naos_vd     M7 lift      6           +15.3      0         n/a      0         n/a    n/a        b0_run.rst, trial on the clean run's top, routed clean
+naos_vd     M7 spacing   6           n/a        n/a       n/a      0         n/a    n/a        b0_run.rst, trial stopped, 10,513 router markers after pass 0
+naos_vd     B0 ECO       6           n/a        n/a       n/a      0         n/a    n/a        b0_run.rst, ae27309, stopped in routing, 2 router markers
 naos_vd     B0 ECO       6           +10 (so)   0         +1.7     0         0      776        b0_run.rst, B0 run (slew open)
 ==========  ===========  ==========  =========  ========  =======  ========  =====  =========  =========================

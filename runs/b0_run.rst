@@ -138,6 +138,37 @@ hierarchy on the three B0 sign-off runs: func setup +10.0 ps at SS and hold
 +1.3 ps at FF, shift +3391.9 and +1.3 ps,
 every loaded driver annotated.
 
+Worst endpoints at sign-off (func; sta.tsv of each B0 run):
+
+==========  =========  ===============================================  ==========
+Level       Check      Endpoint, from                                   Slack
+==========  =========  ===============================================  ==========
+vd_lane     setup SS   u_bm_acs.g_state[6].cost[37]/D, from             +14.7 ps
+                       u_bm_acs.g_survivor[7].in_bank0
+vd_lane     hold FF    u_reorder.u_ram/wdata_in[18], from reorder_data  +1.9 ps
+                       [18]
+vd_staging  setup SS   rec0_data[17], from rec0_data_reg[17]            +4.1 ps
+vd_staging  hold FF    u_write.beat_alpha[7]/D, from cfg_alpha[7]       +1.1 ps
+naos_vd     setup SS   cfg_clip[4]/D, from cfg_data[93]                 +10.0 ps
+naos_vd     hold FF    cfg_data[56]/D, from the in_data[56] port        +1.7 ps
+==========  =========  ===============================================  ==========
+
+Tool lines (the top's ECO log and its sign-off log):
+
+::
+
+  B0 crossings on M5 between the corridors: 63
+  B0 added or resized     167   2.62% of 6385 A0 cells, limit 4.00%: within
+  B0 crossings lifted to M7: 64
+  B0 guides widened off the partitions' edges: 754
+  B0 routed               10.4        2.5         36     7455
+  B0 slew swaps: net7492 115.2 ps -> 113.3 ps, BUFx24_ASAP7_75t_SL
+  B0 added or resized     214   3.35% of 6385 A0 cells, limit 4.00%: within
+  B0 moved                 20   0.31% of 6385 A0 cells, limit 1.00%: within
+  fail slew/func/SS: 11 pins over; worst out_data[19] 0.1144 ns (at most 0.1), out_data[4] 0.1142 ns (at most 0.1)
+  fail slew/func/TT: 1 pins over; worst wire9637/A 0.1103 ns (at most 0.1)
+  SIGNOFF FAIL naos_vd_b0 (not signed off): 29 passed; failed: electrical; not applicable: antenna, rebuilt, faults, record
+
 The B0 top's layout picture is runs/naos_vd_b0_route.png (flow/image.tcl
 on build/naos_vd/b0/final.odb, 1,200 pixels wide, 8 colours).
 
