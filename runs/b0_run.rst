@@ -21,6 +21,11 @@ followed by the B0 sign-off runs (``signoff run signoff/LEVEL_b0.toml
   newer date would otherwise have remade the partitions for a change that
   does not reach them.
 
+Later commits to the script: 6cade5a reads output ports (above and
+below), and 411c5c4 gathers the partitions' outlines in one procedure,
+which on the clean run's A0 top finds the same 63 crossings and widens the
+same 750 guides as 7ef76d8.
+
 What changed against the clean run's B0 (runs/b0_clean_run.rst): the
 routed database is saved before the Vt-swap round's extraction, and a
 second session (flow/eco_b0_finish.tcl) applies the swaps, fills and writes
