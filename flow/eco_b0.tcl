@@ -454,8 +454,97 @@ proc lift_crossings {} {
       odb::dbGuide_create $net $m6 $m7 [odb::new_Rect $wide0 $end0 $wide1 $end1] 0
     }
     dict set lifted [$net getName] $net
+    dict set ::crossing_columns [$net getName] [list $x0 $x1 $y0 $y1]
   }
   return $lifted
+}
+set crossing_columns {}
+
+# Repeaters at the foot of a crossing (the top)
+# A crossing whose driver stands along the corridor, away from the column,
+# carries the corridor run and the crossing on one net. In the B0 run of
+# 7ef76d8, net7492's BUFx24 stood 30 um from its column, and its load at
+# the far end read 113.3 ps at SS with 30 fF of wire; crossings driven from
+# their foot read under 97 ps with a BUFx3 to BUFx16f. A lifted crossing
+# still over TARGET after sizing gets a BUFx16f at its foot on the driver's
+# side, which takes the loads beyond the band. The new nets have no
+# extraction until the level is routed again, so the buffer is not sized
+# here; the Vt swaps on the final wires see it. Returns the buffers.
+proc foot_repeaters {target} {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu 5.0]
+  set buffers {}
+  dict for {name column} $::crossing_columns {
+    lassign $column x0 x1 y0 y1
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set before [load_slew [sta::find_net $name]]
+    if {$before <= $target} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} {
+      puts [format "Foot: %s at %.1f ps, driven by a partition or no cell, left" $name $before]
+      continue
+    }
+    set column_x [expr {($x0 + $x1) / 2}]
+    set driver_box [$driver getBBox]
+    set driver_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
+    set from_bottom [expr {$driver_y < ($y0 + $y1) / 2}]
+    set foot_y [expr {$from_bottom ? $y0 : $y1}]
+    set distance [expr {abs(([$driver_box xMin] + [$driver_box xMax]) / 2 - $column_x) + abs($driver_y - $foot_y)}]
+    if {$distance <= $reach} {
+      puts [format "Foot: %s at %.1f ps, its driver stands at the foot, left" $name $before]
+      continue
+    }
+    set middle [expr {($y0 + $y1) / 2}]
+    set far_iterms {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set box [$iterm getBBox]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$from_bottom ? $y > $middle : $y < $middle} {
+        lappend far_iterms $iterm
+      }
+    }
+    set far_bterms {}
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$from_bottom ? $y > $middle : $y < $middle} {
+        lappend far_bterms $bterm
+      }
+    }
+    if {![llength $far_iterms] && ![llength $far_bterms]} {
+      puts [format "Foot: %s at %.1f ps, no load beyond the band, left" $name $before]
+      continue
+    }
+    set buffer_name foot_b0_[llength $buffers]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] $buffer_name]
+    set new_net [odb::dbNet_create $block ${buffer_name}_net]
+    foreach iterm $far_iterms {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    foreach bterm $far_bterms {
+      $bterm disconnect
+      $bterm connect $new_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $new_net
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    $buffer setLocation [expr {$column_x - [[$buffer getMaster] getWidth] / 2}] \
+      [expr {$from_bottom ? $foot_y - $row_height : $foot_y}]
+    $buffer setPlacementStatus PLACED
+    puts [format "Foot: %s at %.1f ps, driver %s %.1f um from the foot, %s takes %d loads" $name $before \
+      [[$driver getInst] getName] [ord::dbu_to_microns $distance] $buffer_name \
+      [expr {[llength $far_iterms] + [llength $far_bterms]}]]
+    lappend buffers $buffer
+  }
+  return $buffers
 }
 
 # Guides at the partitions' side pins (the top)
@@ -922,6 +1011,9 @@ foreach object $clock_tree {
   $object setDoNotTouch 1
 }
 size_up_slew_drivers 97.0
+if {$level eq "naos_vd"} {
+  puts "B0 repeaters at the foot of crossings: [llength [foot_repeaters 97.0]]"
+}
 legalize_changes $routed
 foreach object $clock_tree {
   $object setDoNotTouch 0
