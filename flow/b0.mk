@@ -30,13 +30,18 @@ b0_timing_reports = $(foreach input,a0 b0,$(foreach mode,$(B0_MODES),$(foreach c
   $(BUILD)/$(1)/b0/timing_$(input)_$(mode)_$(corner).rpt)))
 
 define b0_level_rules
-# Two sessions: the ECO up to the routed database and its Vt swaps, then
-# the swaps applied, fill and GDS (extraction drops the router's patches, so
-# the routed database is saved before the swaps' extraction and read again)
+# Sessions: the ECO up to the routed database and its Vt swaps, further
+# routed rounds where pins stay over the slew limit (a round with none
+# ends at once), then the swaps applied, fill and GDS (extraction drops the
+# router's patches, so each round saves the routed database before the
+# swaps' extraction, and the next session reads it again)
 $(BUILD)/$(1)/b0/final.odb: $(B0_SOURCE)/$(1)/final.odb $(B0_SOURCE)/$(1)/final.spef \
-    flow/eco_b0.tcl flow/eco_b0_finish.tcl flow/corners.tcl flow/stream_gds.py $(PNR_COMMON) \
+    flow/eco_b0.tcl flow/eco_b0_procs.tcl flow/eco_b0_round.tcl flow/eco_b0_again.tcl \
+    flow/eco_b0_finish.tcl flow/corners.tcl flow/stream_gds.py $(PNR_COMMON) \
     constraints/$(1).b0.sdc constraints/$(1).sdc $(2)
 	$$(call b0_session,$(1),eco,flow/eco_b0.tcl,$(3))
+	$$(call b0_session,$(1),eco_round_2,flow/eco_b0_again.tcl,$(3) B0_ROUND=2)
+	$$(call b0_session,$(1),eco_round_3,flow/eco_b0_again.tcl,$(3) B0_ROUND=3)
 	$$(call b0_session,$(1),eco_finish,flow/eco_b0_finish.tcl,$(3))
 	@cat $(BUILD)/$(1)/b0/eco_steps.rpt $(BUILD)/$(1)/b0/eco_changes.rpt
 

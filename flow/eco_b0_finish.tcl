@@ -1,7 +1,8 @@
-# B0 timing ECO, second session: the Vt swaps of flow/eco_b0.tcl applied
+# B0 timing ECO, last session: the Vt swaps of the last routed round applied
 # to the routed B0 database, which keeps the router's patches, then fill,
 # the final database, its extraction and GDS as the A0 finish
 source flow/corners.tcl
+source flow/eco_b0_procs.tcl
 
 set root build
 if {[info exists ::env(B0_ROOT)]} {
@@ -14,23 +15,7 @@ set block [ord::get_db_block]
 
 # Vt swaps in place: the flavours of a footprint share its pins and
 # outline, so every wire stands
-set file [open $out/swaps.txt]
-set swaps [split [string trim [read $file]] \n]
-close $file
-set applied 0
-foreach swap $swaps {
-  if {$swap eq ""} continue
-  lassign $swap name master_name
-  set inst [$block findInst $name]
-  set master [[ord::get_db] findMaster $master_name]
-  if {$inst eq "NULL" || $master eq "NULL"} {
-    puts "ERROR B0 finish: no instance $name or master $master_name"
-    exit 1
-  }
-  $inst swapMaster $master
-  incr applied
-}
-puts "B0 Vt swaps applied: $applied"
+puts "B0 Vt swaps applied: [apply_swaps $out/swaps.txt]"
 
 # Fill, as the A0 finish
 set fillers {}
