@@ -324,12 +324,17 @@ between the M7 supply straps; this changes no pin,
 outline or supply and stays inside the slice's own routing layers (M2 to
 M7), so nothing changes for the chip's routing above the slice.
 
-The partitions' B0 databases pass sign-off (the B0 run, runs/b0_run.rst),
-and their hand-off views were built from them; their Liberty views are the
-same files as the flow's B0 views. The top's B0 database fails sign-off on
-slew (11 pins over 100 ps at SS: five output ports and their buffers'
-outputs, 111 to 114 ps, and one crossing net's load), so its B0 views are
-not built and B0 is not to be used at the chip yet.
+Where a crossing's driver stands along the corridor, B0 adds a buffer at
+the foot of the crossing's column in the corridor (five such buffers in
+the top), inside the slice.
+
+Every level's B0 database passes sign-off (the B0 run, runs/b0_run.rst;
+the top from its second run), and the hand-off views of every level were
+built from them; the partitions' Liberty views are the same files as the
+flow's B0 views. The slice's output ports read at most 97 ps of
+transition at SS in B0, against 100 ps. No single ``make signoff`` has yet
+built A0 and B0 together from a clean checkout, and release 1.0 is not
+made.
 
 Open items
 ==========
@@ -344,14 +349,12 @@ hold at staging's cfg inputs      +0.9 ps at FF in A0 on cfg_clip[3], whose
                                   register is clocked about 23 ps after the
                                   mean; B0's ECO closes it with delay cells
                                   and Vt swaps (+1.1 ps at FF in B0)
-B0                                partitions pass; the top fails on slew
-                                  only: output ports out_data[4], [6],
-                                  [19], [20] and out_valid read 111 to
-                                  114 ps at SS against 100 ps, which
-                                  matters to the chip as the transition it
-                                  receives from the slice, and one
-                                  crossing net inside the slice reads
-                                  113 ps; no top B0 views, no release
+B0                                every level passes sign-off; B0 was
+                                  built on the clean run's A0 databases in
+                                  its clone, the top's in two routed
+                                  rounds run by hand with make's commands,
+                                  not yet by one ``make signoff`` from a
+                                  clean checkout; no release
 IR figures at the top             they rest on the analysis drawing each
                                   partition's current at the middle and
                                   ends of its pin straps, for which the M7

@@ -16,7 +16,8 @@ The "clean run" is one ``make signoff`` from a fresh clone of a17dbef
 (clean_run.rst); its routed databases equal the grid run's. Its B0 rows
 come from ``make b0-views-*`` in the same clone at 5d71cb2
 (b0_clean_run.rst). The "B0 run" is the B0 ECO of every level again in
-that clone, the partitions at 61823e4 and the top at 7ef76d8 (b0_run.rst).
+that clone, the partitions at 61823e4 and the top at 7ef76d8, then again
+at 25b0f24 with a second routed round of 656b73f (b0_run.rst).
 
 ==========  ===========  ==========  =========  ========  =======  ========  =====  =========  =========================
 Level       Stage        BM_W        WNS (ps)   TNS (ps)  Hold     Overflow  DRC    Area um2   Record, commit
@@ -74,4 +75,6 @@ naos_vd     M7 lift      6           +15.3      0         n/a      0         n/a
 naos_vd     M7 spacing   6           n/a        n/a       n/a      0         n/a    n/a        b0_run.rst, trial stopped, 10,513 router markers after pass 0
 naos_vd     B0 ECO       6           n/a        n/a       n/a      0         n/a    n/a        b0_run.rst, ae27309, stopped in routing, 2 router markers
 naos_vd     B0 ECO       6           +10 (so)   0         +1.7     0         0      776        b0_run.rst, B0 run (slew open)
+naos_vd     B0 ECO       6           +11.7      0         +1.9     0         n/a    n/a        b0_run.rst, B0 run, second top run's first round (1 pin at 101.6 ps)
+naos_vd     B0 round 2   6           +11 (so)   0         +1.7     0         0      778        b0_run.rst, B0 run, second top run, SIGNOFF PASS
 ==========  ===========  ==========  =========  ========  =======  ========  =====  =========  =========================

@@ -15,11 +15,19 @@ followed by the B0 sign-off runs (``signoff run signoff/LEVEL_b0.toml
   (staging) at SS, far under the 97 ps at which the script acts, so the
   current commit should build the same partition databases; that was not
   run.
-- Top: flow/eco_b0.tcl of 7ef76d8 by make, at B0_TOP_THREADS (8), against
-  the partitions' B0 views. Make was told (``-o``) to take the partitions'
-  B0 databases and the top's A0 database as they stand, since the script's
-  newer date would otherwise have remade the partitions for a change that
-  does not reach them.
+- Top, first run: flow/eco_b0.tcl of 7ef76d8 by make, at B0_TOP_THREADS
+  (8), against the partitions' B0 views. Make was told (``-o``) to take
+  the partitions' B0 databases and the top's A0 database as they stand,
+  since the script's newer date would otherwise have remade the partitions
+  for a change that does not reach them. It failed sign-off on slew.
+- Top, second run: the first round by make at 25b0f24 in the same way,
+  then the second and third rounds and the finish (flow/eco_b0_again.tcl
+  and flow/eco_b0_finish.tcl of 656b73f) by the commands that make runs,
+  on the first round's saved database. It ends SIGNOFF PASS. 25b0f24 did
+  not yet write the two files that a further round reads (the A0 cells and
+  the lifted crossings), so a one-off session wrote them from the A0
+  database and from the routed database's M7 guides (68 crossings, of
+  which the second round acted on one, net8670, lifted in the first).
 
 Later commits to the script: 6cade5a reads output ports (above and
 below), and 411c5c4 gathers the partitions' outlines in one procedure,
@@ -72,8 +80,8 @@ targets, run by hand for the partitions): scan shift passes at both; SLVT
 slew at most 69.5 ps (lane) and 72.5 ps (staging) at SS, every corner and
 mode passing.
 
-The top
-=======
+The top, first run
+==================
 
 The top's ECO (flow/eco_b0.tcl of 7ef76d8, 8 threads) took 59 minutes.
 Against B0's limits the A0 top has 179 pins over 100 ps at SS, worst
@@ -143,21 +151,6 @@ hierarchy on the three B0 sign-off runs: func setup +10.0 ps at SS and hold
 +1.3 ps at FF, shift +3391.9 and +1.3 ps,
 every loaded driver annotated.
 
-Worst endpoints at sign-off (func; sta.tsv of each B0 run):
-
-==========  =========  ===============================================  ==========
-Level       Check      Endpoint, from                                   Slack
-==========  =========  ===============================================  ==========
-vd_lane     setup SS   u_bm_acs.g_state[6].cost[37]/D, from             +14.7 ps
-                       u_bm_acs.g_survivor[7].in_bank0
-vd_lane     hold FF    u_reorder.u_ram/wdata_in[18], from reorder_data  +1.9 ps
-                       [18]
-vd_staging  setup SS   rec0_data[17], from rec0_data_reg[17]            +4.1 ps
-vd_staging  hold FF    u_write.beat_alpha[7]/D, from cfg_alpha[7]       +1.1 ps
-naos_vd     setup SS   cfg_clip[4]/D, from cfg_data[93]                 +10.0 ps
-naos_vd     hold FF    cfg_data[56]/D, from the in_data[56] port        +1.7 ps
-==========  =========  ===============================================  ==========
-
 Tool lines (the top's ECO log and its sign-off log):
 
 ::
@@ -174,9 +167,6 @@ Tool lines (the top's ECO log and its sign-off log):
   fail slew/func/TT: 1 pins over; worst wire9637/A 0.1103 ns (at most 0.1)
   SIGNOFF FAIL naos_vd_b0 (not signed off): 29 passed; failed: electrical; not applicable: antenna, rebuilt, faults, record
 
-The B0 top's layout picture is runs/naos_vd_b0_route.png (flow/image.tcl
-on build/naos_vd/b0/final.odb, 1,200 pixels wide, 8 colours).
-
 The pins left over 100 ps:
 
 - Five output ports, out_data[4], [6], [19], [20] and out_valid, 111.4 to
@@ -185,9 +175,131 @@ The pins left over 100 ps:
   read input pins only, and the resizer's repair left them. The script now
   reads output ports as loads too (load_slew, after this run); a probe on
   this run's B0 database sized the five buffers to BUFx4 and read 94.7 to
-  97.0 ps at the ports on the same extraction. Not run through an ECO.
+  97.0 ps at the ports on the same extraction. The second run does so.
 - wire9637/A, the load of crossing net7492 (113.3 ps at SS, 110.3 ps at
   TT, 108.9 ps at FF): its driver, now BUFx24 SL, stands 30 um along the
   corridor from the foot of its crossing, and 36 um of M4 plus 94 um of M7
   is more than any driver takes to 100 ps. It needs a repeater at the foot
-  of the crossing, which the script does not place.
+  of the crossing, which this run's script did not place (the second run's
+  does).
+
+The top, second run
+===================
+
+Two changes to flow/eco_b0.tcl went into this run. The slew sizing reads
+output ports as loads (6cade5a), which the first run did not. A lifted
+crossing that sizing leaves over 97 ps, and whose driver stands more than
+5 um along the corridor from the foot of its column, gets a BUFx16f at
+that foot which takes the loads beyond the band (25b0f24). The first
+round, by make at 25b0f24, took 43 minutes at 8 threads. The in-place
+sizing before the repair took out_data[4], [20], [19] and out_valid to
+BUFx4 (95.3 to 97.0 ps), and the routed round put repeaters at the foot
+of four crossings:
+
+::
+
+  Foot: net7492 at 119.9 ps, driver wire7495 32.5 um from the foot, foot_b0_0 takes 1 loads
+  Foot: net8695 at 101.1 ps, driver wire8698 15.6 um from the foot, foot_b0_1 takes 1 loads
+  Foot: net8701 at 104.2 ps, driver wire8704 19.2 um from the foot, foot_b0_2 takes 1 loads
+  Foot: net8703 at 99.7 ps, driver wire8706 16.1 um from the foot, foot_b0_3 takes 1 loads
+
+The second routing (1,301 nets beside the changed cells) then moved wires
+in the bundle of crossings at x = 577 um, whose drivers stand together in
+the bottom corridor near x = 561 um. At the same lengths, net8668's wire
+capacitance went from 16.5 to 28.3 fF and net8670's from 19.0 to 27.3 fF,
+with both neighbours now at minimum spacing on M7. The Vt swaps took four
+of five pins back under 100 ps, and net8670 ended at 101.6 ps behind
+BUFx16f SL, the strongest buffer that fits where it stands. Across the 68
+crossings, the slew of the nets routed again changed by factors of 0.44
+to 2.01 against the first run, and the rest were unchanged.
+
+Since the first round's extraction drops the router's patches, only a
+new session on its saved database can route again. The script was split
+for that (656b73f): flow/eco_b0_again.tcl reads the routed database,
+applies the round's swaps and, if any pin is still over 100 ps, runs the
+same routed round again (flow/eco_b0_round.tcl). make runs two such
+sessions, each ending at once when no pin is over. The second round here
+sized net8670's driver to BUFx24 SL, put a repeater at its foot
+(``Foot: net8670 at 99.5 ps, driver wire8673 18.4 um from the foot,
+foot_b0_2_0 takes 1 loads``), routed 12 nets again in 20 minutes and
+swapped one cell to L for a pin at 97.2 ps. The third session found no
+pin over and ended after 24 s.
+
+================  ============  ============  ============  ========
+Step              Setup SS      Hold FF       Pins over     Cells
+                  (ps)          (ps)          100 ps
+================  ============  ============  ============  ========
+A0, sized in      +16.8         +4.2          100           7,381
+place
+repair            +16.8         +4.2          30            7,455
+routed            +10.7         +2.6          32            7,455
+routed sizing     +10.7         +2.6          1             7,460
+rerouted          +11.7         +3.0          5             7,460
+Vt swaps          +11.7         +3.0          1             7,460
+round 2, sizing   +11.7         +3.0          0             7,461
+round 2,          +11.2         +3.1          0             7,461
+rerouted
+round 2, swaps    +11.2         +3.1          0             7,461
+================  ============  ============  ============  ========
+
+(b0/eco_steps.rpt: the session's figures, both corners loaded.) Changes:
+80 added and 147 resized (3.56% of 6,385), 22 moved (0.34%), within the 4%
+and 1% budgets.
+
+One corner a session (flow/eco_b0_timing.tcl): func setup +11.2 ps at SS
+and hold +1.7 ps at FF, no pin over 100 ps, worst data slew 97.0 ps at SS
+and 90.6 ps at FF; shift +3462.8 and +1.7 ps.
+
+Sign-off (naos_vd_b0, ``--record``, 10 cores, 43 minutes): SIGNOFF PASS,
+30 checks passed, none failed; not applicable: antenna, rebuilt, faults
+and record. Setup +11.2 ps at SS and hold +1.7 ps at FF (func), the same
+as the sessions'; electrical (slew, capacitance, fanout) passes at every
+corner and mode; equivalence to the frozen RTL, the frozen A0 items
+(ports, logic, clock tree, pins, pin order, outline) and the budget goals
+pass (80 added, 147 resized, 22 moved); router markers and DRC 0; power
+204.3 mW at TT, IR 0.86%; mutants 100% (control 95%).
+
+::
+
+  PASS  electrical   13 of 13 items passed, 67 s
+  PASS  frozen       6 of 6 items passed, 97 s
+  PASS  drc          3 of 3 items passed, 2250 s
+  SIGNOFF PASS naos_vd_b0: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Own scripts on the B0 top (``make scan-shift-b0-naos_vd
+cell-shares-b0-naos_vd clock-slew-b0-naos_vd``, then ``make
+flat-timing-b0`` after the sign-off run): scan shift passes through the 22
+chains; SLVT 9.3% of cells (603), hold buffers 2.35% of cell area; clock
+slew at most 69.5 ps at SS, every corner and mode passing. Flat timing of
+the B0 hierarchy (``make flat-timing-b0`` on the three B0
+sign-off runs): func setup +11.2 ps at SS and hold +0.0 ps at FF, shift
++3391.7 and +0.0 ps, every loaded driver annotated. The flat hold path is
+the top's cfg_data[56] from the in_data[56] port (+1.7 ps at sign-off):
+with the lanes flattened in, the port budget's reference register is a
+lane's u_subset_table register, clocked 66 ps before cfg_data[56] at FF.
+The first run read +1.3 ps there; this run leaves no margin.
+
+The top's B0 hand-off views were built from this database (``make
+handoff-b0``: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC
+of each mode, under build/handoff/B0/naos_vd). The layout picture
+runs/naos_vd_b0_route.png is this run's (flow/image.tcl on
+build/naos_vd/b0/final.odb, 1,200 pixels wide, 8 colours).
+
+Worst endpoints
+===============
+
+At sign-off (func; sta.tsv of each B0 run, the top's from its second run):
+
+==========  =========  ===============================================  ==========
+Level       Check      Endpoint, from                                   Slack
+==========  =========  ===============================================  ==========
+vd_lane     setup SS   u_bm_acs.g_state[6].cost[37]/D, from             +14.7 ps
+                       u_bm_acs.g_survivor[7].in_bank0
+vd_lane     hold FF    u_reorder.u_ram/wdata_in[18], from reorder_data  +1.9 ps
+                       [18]
+vd_staging  setup SS   rec0_data[17], from rec0_data_reg[17]            +4.1 ps
+vd_staging  hold FF    u_write.beat_alpha[7]/D, from cfg_alpha[7]       +1.1 ps
+naos_vd     setup SS   cfg_clip[4]/D, from cfg_data[93]                 +11.2 ps
+naos_vd     hold FF    cfg_data[56]/D, from the in_data[56] port        +1.7 ps
+==========  =========  ===============================================  ==========
+

@@ -13,24 +13,24 @@ naos_vd,setup_slack_ns,0.016847
 naos_vd,synth_cells,1771
 naos_vd,timed_endpoints,5073
 naos_vd,wire_length_um,190777
-naos_vd_b0,b0_cells_added_or_resized_pct,3.35161
-naos_vd_b0,b0_cells_added_pct,1.17463
-naos_vd_b0,b0_cells_moved_pct,0.313234
-naos_vd_b0,b0_cells_resized_pct,2.17698
+naos_vd_b0,b0_cells_added_or_resized_pct,3.55521
+naos_vd_b0,b0_cells_added_pct,1.25294
+naos_vd_b0,b0_cells_moved_pct,0.344558
+naos_vd_b0,b0_cells_resized_pct,2.30227
 naos_vd_b0,bench_decisions_per_kcycle,3000
 naos_vd_b0,bench_latency_cycles,495
-naos_vd_b0,cell_area_um2,776.472
+naos_vd_b0,cell_area_um2,778.251
 naos_vd_b0,core_area_um2,66155.9
 naos_vd_b0,die_area_um2,66475.5
 naos_vd_b0,excepted_endpoints,44
 naos_vd_b0,exceptions,3
-naos_vd_b0,hold_slack_ns,0.001716
+naos_vd_b0,hold_slack_ns,0.001748
 naos_vd_b0,period_ns,1.111
-naos_vd_b0,power_mw,204.268
-naos_vd_b0,setup_slack_ns,0.010012
+naos_vd_b0,power_mw,204.275
+naos_vd_b0,setup_slack_ns,0.01117
 naos_vd_b0,synth_cells,1771
 naos_vd_b0,timed_endpoints,5073
-naos_vd_b0,wire_length_um,190802
+naos_vd_b0,wire_length_um,190805
 vd_lane,bench_decisions_per_kcycle,3000
 vd_lane,bench_latency_cycles,495
 vd_lane,cell_area_um2,3139.45
