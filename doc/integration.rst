@@ -331,8 +331,9 @@ the top), inside the slice.
 Every level's B0 database passes sign-off (the B0 run, runs/b0_run.rst;
 the top from its second run), and the hand-off views of every level were
 built from them; the partitions' Liberty views are the same files as the
-flow's B0 views. The slice's output ports read at most 97 ps of
-transition at SS in B0, against 100 ps. No single ``make signoff`` has yet
+flow's B0 views. The slice's output ports read at most 95.4 ps of
+transition at SS in B0 (out_data[4]), against 100 ps, on the sign-off
+extraction read by a probe session. No single ``make signoff`` has yet
 built A0 and B0 together from a clean checkout, and release 1.0 is not
 made.
 
