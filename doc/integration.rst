@@ -19,7 +19,8 @@ by stage to 1aaa228, and the "clean run" is one ``make signoff`` from a
 fresh clone of a17dbef; their routed databases are the same, so a figure
 of the grid run holds for the clean run (runs/clean_run.rst). The "B0 run"
 is the B0 ECO of every level on the clean run's databases
-(runs/b0_run.rst).
+(runs/b0_run.rst). The "full run" is one ``make signoff`` of A0 and B0
+whose databases equal those two runs' (runs/full_run.rst).
 
 Hand-off views
 ==============
@@ -328,20 +329,19 @@ Where a crossing's driver stands along the corridor, B0 adds a buffer at
 the foot of the crossing's column in the corridor (five such buffers in
 the top), inside the slice.
 
-Every level's B0 database passes sign-off (the B0 run, runs/b0_run.rst;
-the top from its second run), and the hand-off views of every level were
-built from them; the partitions' Liberty views are the same files as the
-flow's B0 views. The slice's output ports read at most 95.4 ps of
+Every level's B0 database passes sign-off in the full run
+(runs/full_run.rst), the partitions' release runs too, and the hand-off
+views of every level were built from them; the partitions' Liberty views are the same
+files as the flow's B0 views. The slice's output ports read at most 95.4 ps of
 transition at SS in B0 (out_data[4]), against 100 ps, on the sign-off
-extraction read by a probe session. No single ``make signoff`` has yet
-built A0 and B0 together from a clean checkout, and release 1.0 is not
-made.
+extraction read by a probe session.
 
 Open items
 ==========
 
-In the clean run, one ``make signoff`` from a fresh clone of a17dbef, the
-lane, staging and the top end SIGNOFF PASS in A0 (runs/clean_run.rst).
+In the full run (runs/full_run.rst) every level ends SIGNOFF PASS in A0
+and in B0; five of the six release runs pass, and the top's B0 release run
+has no verdict yet, so release 1.0 is not declared.
 
 ================================  ==========================================
 Class                             Item
@@ -350,12 +350,10 @@ hold at staging's cfg inputs      +0.9 ps at FF in A0 on cfg_clip[3], whose
                                   register is clocked about 23 ps after the
                                   mean; B0's ECO closes it with delay cells
                                   and Vt swaps (+1.1 ps at FF in B0)
-B0                                every level passes sign-off; B0 was
-                                  built on the clean run's A0 databases in
-                                  its clone, the top's in two routed
-                                  rounds run by hand with make's commands,
-                                  not yet by one ``make signoff`` from a
-                                  clean checkout; no release
+flat hold at the top's inputs     in B0, +0.0 ps at FF on cfg_data[56]
+                                  in flat timing of the hierarchy (+1.7 ps
+                                  at sign-off), so the chip should keep
+                                  the input budget's hold side as stated
 IR figures at the top             they rest on the analysis drawing each
                                   partition's current at the middle and
                                   ends of its pin straps, for which the M7

@@ -17,7 +17,9 @@ The "clean run" is one ``make signoff`` from a fresh clone of a17dbef
 come from ``make b0-views-*`` in the same clone at 5d71cb2
 (b0_clean_run.rst). The "B0 run" is the B0 ECO of every level again in
 that clone, the partitions at 61823e4 and the top at 7ef76d8, then again
-at 25b0f24 with a second routed round of 656b73f (b0_run.rst).
+at 25b0f24 with a second routed round of 656b73f (b0_run.rst). The "full
+run" is one ``make signoff`` of A0 and B0 in a fresh clone
+of fbd8e7c, brought forward to 8983112 before B0 (full_run.rst).
 
 ==========  ===========  ==========  =========  ========  =======  ========  =====  =========  =========================
 Level       Stage        BM_W        WNS (ps)   TNS (ps)  Hold     Overflow  DRC    Area um2   Record, commit
@@ -77,4 +79,10 @@ naos_vd     B0 ECO       6           n/a        n/a       n/a      0         n/a
 naos_vd     B0 ECO       6           +10 (so)   0         +1.7     0         0      776        b0_run.rst, B0 run (slew open)
 naos_vd     B0 ECO       6           +11.7      0         +1.9     0         n/a    n/a        b0_run.rst, B0 run, second top run's first round (1 pin at 101.6 ps)
 naos_vd     B0 round 2   6           +11 (so)   0         +1.7     0         0      778        b0_run.rst, B0 run, second top run, SIGNOFF PASS
+vd_lane     ECO (GDS)    6           +12 (so)   0         +6.9     0         0      3139       full_run.rst, full run
+vd_staging  ECO (GDS)    6           +4.5 (so)  0         +0.9     0         0      3062       full_run.rst, full run
+naos_vd     ECO (GDS)    6           +17 (so)   0         +6.7     0         0      764        full_run.rst, full run
+vd_lane     B0 ECO       6           +15 (so)   0         +1.9     0         0      3182       full_run.rst, full run
+vd_staging  B0 ECO       6           +4.1 (so)  0         +1.1     0         0      3106       full_run.rst, full run
+naos_vd     B0 ECO       6           +11 (so)   0         +1.7     0         0      778        full_run.rst, full run
 ==========  ===========  ==========  =========  ========  =======  ========  =====  =========  =========================
