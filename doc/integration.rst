@@ -20,7 +20,7 @@ fresh clone of a17dbef; their routed databases are the same, so a figure
 of the grid run holds for the clean run (runs/clean_run.rst). The "B0 run"
 is the B0 ECO of every level on the clean run's databases
 (runs/b0_run.rst). The "full run" is one ``make signoff`` of A0 and B0
-whose databases equal those two runs' (runs/full_run.rst).
+whose sign-off figures equal those two runs' (runs/full_run.rst).
 
 Hand-off views
 ==============
@@ -331,10 +331,10 @@ the top), inside the slice.
 
 Every level's B0 database passes sign-off in the full run
 (runs/full_run.rst), the partitions' release runs too, and the hand-off
-views of every level were built from them; the partitions' Liberty views are the same
-files as the flow's B0 views. The slice's output ports read at most 95.4 ps of
-transition at SS in B0 (out_data[4]), against 100 ps, on the sign-off
-extraction read by a probe session.
+views of every level were built from them; the partitions' Liberty views
+are the same files as the flow's B0 views. The slice's output ports read
+at most 95.4 ps of transition at SS in B0 (out_data[4]), against 100 ps,
+on the B0 run's final extraction read by a probe session.
 
 Open items
 ==========
