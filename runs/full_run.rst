@@ -91,6 +91,18 @@ at SS and +0.0 ps hold at FF, shift +3391.7 and +0.0 ps, every loaded
 driver annotated. The make run ended at 14:45 with no error, 7 hours
 after it started.
 
+Tool lines (the run's log, build/b0.log and the release logs):
+
+::
+
+  naos_vd b0 eco: 2929 s
+  naos_vd b0 eco_round_2: 1227 s
+  naos_vd b0 eco_round_3: 24 s
+  naos_vd: SIGNOFF PASS naos_vd: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  naos_vd_b0: SIGNOFF PASS naos_vd_b0: 30 passed; not applicable: antenna, rebuilt, faults, record
+  own-checks-b0: PASS
+  SIGNOFF PASS vd_staging_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Release runs
 ============
 
@@ -107,7 +119,9 @@ naos_vd         SIGNOFF PASS, 30 passed
 vd_lane_b0      SIGNOFF PASS, 30 passed
 vd_staging_b0   SIGNOFF PASS, 30 passed
 naos_vd_b0      started at 13:50 (4 cores) and not finished when the working
-                session ended; no verdict
+                session ended; no verdict. To run it again in the full
+                run's clone: ``signoff run signoff/naos_vd_b0.toml
+                --release --out build/release/naos_vd_b0``
 ==============  =============================================================
 
 The A0 release runs started once the A0 stage and its own scripts had
