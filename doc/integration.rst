@@ -330,7 +330,7 @@ the foot of the crossing's column in the corridor (five such buffers in
 the top), inside the slice.
 
 Every level's B0 database passes sign-off in the full run
-(runs/full_run.rst), the partitions' release runs too, and the hand-off
+(runs/full_run.rst), every level's release run too, and the hand-off
 views of every level were built from them; the partitions' Liberty views
 are the same files as the flow's B0 views. The slice's output ports read
 at most 95.4 ps of transition at SS in B0 (out_data[4]), against 100 ps,
@@ -340,8 +340,8 @@ Open items
 ==========
 
 In the full run (runs/full_run.rst) every level ends SIGNOFF PASS in A0
-and in B0; five of the six release runs pass, and the top's B0 release run
-has no verdict yet, so release 1.0 is not declared.
+and in B0, and all six release runs pass: that build, at 8983112, is
+release 1.0.
 
 ================================  ==========================================
 Class                             Item

@@ -102,26 +102,29 @@ Tool lines (the run's log, build/b0.log and the release logs):
   naos_vd_b0: SIGNOFF PASS naos_vd_b0: 30 passed; not applicable: antenna, rebuilt, faults, record
   own-checks-b0: PASS
   SIGNOFF PASS vd_staging_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS naos_vd_b0: 31 passed; not applicable: antenna, rebuilt, faults
 
 Release runs
 ============
 
 ``signoff run signoff/LEVEL.toml --release`` on the full run's build, each
 with its own folder under build/release (3 cores for a partition, 6 for
-the top), beside the run's later stages:
+the top), beside the run's later stages, except the top's B0 run below:
 
 ==============  =============================================================
 Level           Verdict
 ==============  =============================================================
-vd_lane         SIGNOFF PASS, 29 passed (record compared)
-vd_staging      SIGNOFF PASS, 29 passed
-naos_vd         SIGNOFF PASS, 30 passed
-vd_lane_b0      SIGNOFF PASS, 30 passed
-vd_staging_b0   SIGNOFF PASS, 30 passed
-naos_vd_b0      started at 13:50 (4 cores) and not finished when the working
-                session ended; no verdict. To run it again in the full
-                run's clone: ``signoff run signoff/naos_vd_b0.toml
-                --release --out build/release/naos_vd_b0``
+vd_lane         SIGNOFF PASS, 29 passed (record 16 of 16)
+vd_staging      SIGNOFF PASS, 29 passed (record 16 of 16)
+naos_vd         SIGNOFF PASS, 30 passed (record 16 of 16)
+vd_lane_b0      SIGNOFF PASS, 30 passed (record 20 of 20)
+vd_staging_b0   SIGNOFF PASS, 30 passed (record 20 of 20)
+naos_vd_b0      SIGNOFF PASS, 31 passed (record 20 of 20). The first try,
+                started at 13:50 on 4 cores, ended with the working session
+                and gave no verdict; it ran again in the same clone and
+                build at 15:35 on 12 cores (``signoff run
+                signoff/naos_vd_b0.toml --release -j 12 --out
+                build/release/naos_vd_b0``) and ended at 16:13
 ==============  =============================================================
 
 The A0 release runs started once the A0 stage and its own scripts had
