@@ -132,3 +132,13 @@ ended, while B0 was still running; they read only the A0 databases, which
 B0 does not change. Each compared its figures with runs/signoff.csv
 (record) and found nothing open. The hand-off views of every level, A0 and
 B0, were then built by ``make handoff`` in the same clone.
+
+Pictures
+========
+
+flow/image.tcl drew the full run's final databases again after the release
+runs (vd_lane and vd_staging 600 pixels wide, naos_vd A0 and B0 1,200 with
+nets, 8 colours, as make draws them). ImageMagick's ``compare -metric AE``
+counted 0 differing pixels against each committed picture
+(runs/vd_lane_route.png, vd_staging_route.png, naos_vd_route.png and
+naos_vd_b0_route.png), so the committed pictures stand for release 1.0.
