@@ -32,6 +32,7 @@ module naos_vd
   // input and configuration
   logic            cfg_valid;
   logic [95:0]     cfg_data;
+  logic            data_beat;
   logic            cfg_flush;
   logic            smp_valid;
   logic            smp_flush;
@@ -51,6 +52,7 @@ module naos_vd
     .in_data   (in_data),
     .cfg_valid (cfg_valid),
     .cfg_data  (cfg_data),
+    .data_beat (data_beat),
     .cfg_flush (cfg_flush),
     .smp_valid (smp_valid),
     .smp_flush (smp_flush),
@@ -62,6 +64,7 @@ module naos_vd
     .rst_n     (west_rst_n),
     .cfg_valid (cfg_valid),
     .cfg_data  (cfg_data),
+    .data_beat (data_beat),
     .cfg_flush (cfg_flush),
     .cfg_load  (cfg_load),
     .cfg_alpha (cfg_alpha),

@@ -1,4 +1,10 @@
 // Decoder of configuration beats: window parameters, table writes and flush
+//
+// Table beats are admitted here, once for every lane, by a rule on input
+// timing alone (Naos-VD plan, Configuration): a table beat is taken when no
+// data beat came in the QUIET_CYCLES cycles before it (or none since reset),
+// and otherwise when it comes at least TABLE_SPACING cycles after the last
+// table beat taken. Any other table beat is refused: no lane sees it.
 module vd_config
   import vd_pkg::*;
 (
@@ -6,6 +12,7 @@ module vd_config
   input  logic            rst_n,
   input  logic            cfg_valid,
   input  logic [95:0]     cfg_data,
+  input  logic            data_beat,
   output logic            cfg_flush,
   output logic            cfg_load,
   output logic [23:0]     cfg_alpha,
@@ -19,6 +26,10 @@ module vd_config
   localparam logic [3:0] OP_CLIP = 4'd2;
   localparam logic [3:0] OP_TABLE = 4'd3;
   localparam logic [3:0] OP_FLUSH = 4'd4;
+
+  // admission of table beats (derived in Naos-VD interface, Table writes)
+  localparam int QUIET_CYCLES = 520;
+  localparam int TABLE_SPACING = 240;
 
   logic [3:0] operation;
   logic       set_alpha;
@@ -49,18 +60,51 @@ module vd_config
     end
   end
 
+  // Admission. idle counts the cycles since the last data beat and spacing
+  // those since the last table beat taken, both saturating; reset leaves
+  // both at their limits. For a table beat sampled in cycle c, idle reads
+  // the cycles between the last data beat and c, and spacing reads c less
+  // the cycle of the last taken table beat, less 1.
+  logic [9:0] idle;
+  logic [7:0] spacing;
+  logic       quiet;
+  logic       spaced;
+  logic       take_table;
+
+  assign quiet = idle == 10'(QUIET_CYCLES);
+  assign spaced = spacing == 8'(TABLE_SPACING - 1);
+  assign take_table = set_table & (quiet | spaced);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idle <= 10'(QUIET_CYCLES);
+      spacing <= 8'(TABLE_SPACING - 1);
+    end else begin
+      if (data_beat) begin
+        idle <= '0;
+      end else if (!quiet) begin
+        idle <= idle + 10'd1;
+      end
+      if (take_table) begin
+        spacing <= '0;
+      end else if (!spaced) begin
+        spacing <= spacing + 8'd1;
+      end
+    end
+  end
+
   // table writes, broadcast to every lane
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tbl_we <= 1'b0;
     end else begin
-      tbl_we <= set_table;
+      tbl_we <= take_table;
     end
   end
 
   // Address and entry load only on a write, to keep the four long buses quiet.
   always_ff @(posedge clk) begin
-    if (set_table) begin
+    if (take_table) begin
       tbl_addr <= cfg_data[39:32];
       tbl_data <= cfg_data[31:0];
     end

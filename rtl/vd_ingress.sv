@@ -7,6 +7,7 @@ module vd_ingress (
   input  logic [95:0] in_data,
   output logic        cfg_valid,
   output logic [95:0] cfg_data,
+  output logic        data_beat,
   input  logic        cfg_flush,
   output logic        smp_valid,
   output logic        smp_flush,
@@ -30,6 +31,9 @@ module vd_ingress (
   // configuration beats
   assign cfg_valid = beat_valid & beat_cfg;
   assign cfg_data = beat_data;
+
+  // data beats, for the admission of table beats
+  assign data_beat = beat_valid & ~beat_cfg;
 
   // output registers toward staging
   always_ff @(posedge clk) begin

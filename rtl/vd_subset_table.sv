@@ -2,8 +2,12 @@
 //
 // The traceback reads the table on fixed cycles and always wins the port.
 // Configuration writes wait in an eight-entry queue and go to the macro,
-// oldest first, in cycles without a read. A write that finds the queue full
-// is dropped.
+// oldest first, in cycles without a read. The top admits table beats by a
+// rule under which the queue never fills (Naos-VD interface, Table writes).
+// While the lane's reset holds the tracebacks, the queue goes on draining
+// into the macro, and after CLEAR_DELAY cycles of reset it is cleared, which
+// also mends a state that scan shift left; so a write in flight at reset
+// lands in every lane or in none.
 module vd_subset_table (
   input  logic        clk,
   input  logic        rst,
@@ -32,6 +36,20 @@ module vd_subset_table (
     port_data <= tbl_data;
   end
 
+  // Reset clears the queue only once it has held for CLEAR_DELAY cycles: by
+  // then the at most 8 queued writes have gone to the macro, one in each
+  // cycle after the first, since the tracebacks read nothing in reset.
+  localparam int CLEAR_DELAY = 9;
+
+  logic [CLEAR_DELAY-1:0] reset_history;
+  logic                   clear;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[CLEAR_DELAY-2:0], rst};
+  end
+
+  assign clear = rst && reset_history[CLEAR_DELAY-1];
+
   // write queue
   logic [2:0]             head;
   logic [2:0]             tail;
@@ -45,7 +63,7 @@ module vd_subset_table (
   assign pop = count != 4'd0 && !read;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (clear) begin
       head <= 3'd0;
       tail <= 3'd0;
       count <= 4'd0;
@@ -85,7 +103,7 @@ module vd_subset_table (
   logic        data_clk;
 
   always_ff @(posedge clk) begin
-    enable_q <= (read || pop) && !rst;
+    enable_q <= read || pop;
     write_q <= !read;
     address_q <= read ? read_address : queue_address[head];
   end
