@@ -31,12 +31,25 @@ synth: $(addprefix synth-,$(LEVELS))
 
 $(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/1_synth.v))
 
-$(BUILD)/%/1_synth.v: $(RTL) flow/synth.tcl flow/common.tcl | $(BUILD)
-	mkdir -p $(@D)
-	LEVEL=$* OUT=$(@D) yosys -q -l $(@D)/synth.log -c flow/synth.tcl
+# Synthesis runs when any RTL file or its script changes, into a folder of
+# its own, and its netlist replaces the level's only when it differs: a level
+# whose netlist comes out the same keeps its later stages' databases.
+$(BUILD)/%/1_synth.done: $(RTL) flow/synth.tcl flow/common.tcl | $(BUILD)
+	rm -rf $(@D)/synth_new
+	mkdir -p $(@D)/synth_new
+	LEVEL=$* OUT=$(@D)/synth_new yosys -q -l $(@D)/synth_new/synth.log -c flow/synth.tcl
+	@if [ -f $(@D)/1_synth.v ] && cmp -s $(@D)/synth_new/1_synth.v $(@D)/1_synth.v; then \
+	  echo "$*: netlist unchanged, later stages kept"; \
+	else \
+	  mv -f $(@D)/synth_new/1_synth.v $(@D)/synth_new/1_synth.stat $(@D)/synth_new/synth.log $(@D)/; \
+	fi
+	@rm -rf $(@D)/synth_new
 	@grep -h "^$*:" $(@D)/1_synth.stat
+	@touch $@
 
-$(BUILD)/%/1_synth.stat: $(BUILD)/%/1_synth.v ;
+$(BUILD)/%/1_synth.v $(BUILD)/%/1_synth.stat: $(BUILD)/%/1_synth.done ;
+
+.PRECIOUS: $(BUILD)/%/1_synth.done $(BUILD)/%/1_synth.v
 
 # Floorplan, grid, placement and abstracts
 -include flow/pnr.mk
