@@ -58,7 +58,8 @@
       "+test=table",
       "+test=reset",
       "+test=noise",
-      "+test=metrics"
+      "+test=metrics",
+      "+test=writes"
     ]
   },
   "spec": "doc/plan.rst",

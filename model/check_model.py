@@ -8,7 +8,8 @@ import tempfile
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import vd_model as vd
-from vd_traffic import Schedule, transmit, beat_decisions
+import gen_cases
+from vd_traffic import Schedule, transmit, beat_decisions, placeholders
 
 
 class CheckFailed(Exception):
@@ -226,7 +227,7 @@ def check_long_stream():
 
 def random_schedule(rng, alpha):
     schedule = Schedule()
-    schedule.reset(8 + rng.below(4))
+    schedule.reset(vd.RESET_MIN + rng.below(4))
     table_and_setup(schedule, alpha)
     for _ in range(40):
         choice = rng.below(10)
@@ -363,8 +364,9 @@ def check_config_timing():
 
 
 def check_rules():
+    # a short reset and a restart too soon after a flush; table beats at any spacing are no breach
     schedule = Schedule()
-    schedule.reset(7)
+    schedule.reset(vd.RESET_MIN - 1)
     schedule.load_table(vd.REFERENCE_TABLE)
     schedule.data(10)
     schedule.flush()
@@ -373,21 +375,215 @@ def check_rules():
     schedule.table_write(0, vd.REFERENCE_TABLE[0])
     schedule.idle(3)
     schedule.table_write(1, vd.REFERENCE_TABLE[1])
+    schedule.table_write(2, vd.REFERENCE_TABLE[2])
+    schedule.reset(vd.RESET_MIN)
     cycles, _ = transmit(schedule.cycles, vd.Random64(1), lambda cycle: (0, 0, 0, 0))
     problems = vd.input_rule_violations(cycles)
-    expect(len(problems) == 3, "input rule check found %d of 3 breaches: %s" % (len(problems), problems))
+    expect(len(problems) == 2, "input rule check found %d of 2 breaches: %s" % (len(problems), problems))
 
+
+def beats_of(cycles):
+    return {beat.cycle: beat for beat in vd.layout(placeholders(cycles)).table_beats}
+
+
+def check_admission():
+    # every beat before the first data beat of a segment is quiet, at any spacing
     schedule = Schedule()
     schedule.reset()
     schedule.load_table(vd.REFERENCE_TABLE)
-    schedule.data(40)
-    schedule.table_write(5, 0)
+    schedule.idle(700)
+    quiet = schedule.now
+    schedule.table_write(7, 1)
+    schedule.table_write(7, 2)
+    schedule.data(1)
+
+    # spacing, counted from the last beat taken, quiet or not, and not from a refused one
+    schedule.idle_until(quiet + 1 + 239)
+    schedule.table_write(8, 1)
+    schedule.table_write(8, 2)
+    spaced = schedule.now - 1
+    schedule.idle_until(spaced + 239)
+    schedule.table_write(9, 1)
+    schedule.table_write(9, 2)
+    taken = schedule.now - 1
+    schedule.data(1)
+    schedule.idle_until(taken + 101)
+    schedule.table_write(10, 1)
+    data = schedule.now
+    schedule.data(1)
+    schedule.idle_until(taken + 240)
+    schedule.table_write(10, 2)
+    schedule.idle_until(taken + 480)
+    schedule.table_write(10, 3)
+
+    # quiet: no data beat in the 520 cycles before the beat
+    schedule.idle_until(data + 520)
+    schedule.table_write(11, 1)
+    schedule.table_write(11, 2)
+
+    # a reset restarts both conditions
+    schedule.data(1)
+    schedule.table_write(12, 1)
+    schedule.reset()
+    schedule.data(1)
+    schedule.table_write(12, 2)
+    schedule.table_write(13, 1)
+    schedule.reset()
+    schedule.table_write(13, 2)
+    schedule.idle(700)
+
+    beats = list(beats_of(schedule.cycles).values())
+    got = [(beat.address, beat.entry & 0x7F, beat.taken, beat.quiet) for beat in beats[256:]]
+    want = [(7, 1, True, True), (7, 2, True, True), (8, 1, False, False), (8, 2, True, False),
+            (9, 1, False, False), (9, 2, True, False), (10, 1, False, False), (10, 2, True, False),
+            (10, 3, True, False), (11, 1, False, False), (11, 2, True, True), (12, 1, False, False),
+            (12, 2, True, False), (13, 1, False, False), (13, 2, True, True)]
+    expect(got == want, "table beats (address, label, taken, quiet) %s, expected %s" % (got, want))
+    expect(all(beat.taken and beat.quiet for beat in beats[:256]), "the load after reset is not quiet and taken")
+    final = [entry & 0x7F for entry in vd.layout(placeholders(schedule.cycles)).table[7:14]]
+    expect(final == [2, 2, 2, 3, 2, 2, 2], "final table entries 7 to 13 are %s" % final)
+
+
+def landing_case(write_at, quiet_gap=False, same_value=False):
+    """A stream, a table beat that changes a point which the stream decides, and a second stream."""
+    alpha = (0, 0, 0, 0)
+    schedule = Schedule()
+    schedule.reset()
+    schedule.load_table(vd.REFERENCE_TABLE)
+    first = schedule.now
+    schedule.data(32 * 3)
+    schedule.idle(vd.QUIET_CYCLES + 1 if quiet_gap else write_at)
+    cycles, _ = transmit(schedule.cycles, vd.Random64(5), lambda cycle: alpha)
+    decoded = vd.decode(cycles)
+    window = decoded.layout.windows[0]
+    address = min(gen_cases.decided_points(window))
+    entry = vd.REFERENCE_TABLE[address] if same_value else vd.REFERENCE_TABLE[address] ^ 0x55
+    beat = vd.config_cycle(vd.OP_TABLE, address=address, entry=entry)
+    written = list(cycles) + [beat]
+    after = Schedule()
+    after.data(32 * 3)
+    after.idle(700)
+    tail, _ = transmit([vd.reset_cycle()] + after.cycles, vd.Random64(5), lambda cycle: alpha)
+    return written + tail[1:], len(written) - 1, window, address
+
+
+def check_landing():
+    # a beat taken 200 cycles after the stream may land while its windows read
+    cycles, at, window, address = landing_case(200)
+    first, last = vd.read_span(window)
+    expect(first <= at + vd.LANDING_LAST - 1 and last >= at + vd.LANDING_FIRST,
+           "the beat of cycle %d does not fall in the reads %d to %d" % (at, first, last))
     try:
-        transmit(schedule.cycles, vd.Random64(1), lambda cycle: (0, 0, 0, 0))
+        vd.decode(cycles)
+    except vd.ModelError as error:
+        expect("0x%02x" % address in str(error), "the ambiguity error names another entry: %s" % error)
+    else:
+        raise CheckFailed("a table change during the reads of a window that uses the entry is not refused")
+    decoded = vd.decode(cycles, admit_all=True)
+    expect(decoded.ambiguous and decoded.ambiguous[0][1] == address, "admit_all does not record the ambiguity")
+
+    # the same beat with the old value is no change, and a reset lands it before later windows
+    cycles, at, window, address = landing_case(200, same_value=True)
+    vd.decode(cycles)
+
+    # after the last read of the stream the beat is old for it and new for the later windows
+    cycles, at, window, address = landing_case(vd.READ_LAST + 30)
+    decoded = vd.decode(cycles)
+    windows = decoded.layout.windows
+    expect(vd.read_span(window)[1] < at + vd.LANDING_FIRST, "the late beat still meets the reads")
+    expect(windows[0].table[address] == vd.REFERENCE_TABLE[address], "a window before the beat sees the new entry")
+    expect(all(w.table[address] == vd.REFERENCE_TABLE[address] ^ 0x55 for w in windows if w.segment == 1),
+           "a window after the reset does not see the new entry")
+    labels = [label for w in windows if w.segment == 1 for s, i, label in w.result.points
+              if (s << 5) | i == address]
+    old = [label for w in windows[:3] for s, i, label in w.result.points if (s << 5) | i == address]
+    expect(old and all(label == vd.REFERENCE_TABLE[address] & 0x7F for label in old), "old label not used")
+    expect(all(label == (vd.REFERENCE_TABLE[address] ^ 0x55) & 0x7F for label in labels), "new label not used")
+
+    # a quiet beat is new for every window whose reads start after it
+    cycles, at, window, address = landing_case(0, quiet_gap=True)
+    expect(beats_of(cycles)[at].quiet, "the beat after %d idle cycles is not quiet" % (vd.QUIET_CYCLES + 1))
+    vd.decode(cycles)
+
+    # a reset lands the beat for every window after it, however soon they read
+    schedule = Schedule()
+    schedule.reset()
+    schedule.load_table(vd.REFERENCE_TABLE)
+    schedule.data(1)
+    schedule.idle(vd.TABLE_SPACING)
+    schedule.table_write(0x10, vd.REFERENCE_TABLE[0x10] ^ 0x22)
+    schedule.reset()
+    first = schedule.now
+    schedule.data(gen_cases.READOUT_BEATS)
+    schedule.idle(700)
+    cycles, _ = transmit(schedule.cycles, vd.Random64(4), lambda cycle: (0, 0, 0, 0),
+                         chosen={first: gen_cases.readout_bits})
+    labels = {label for w in vd.decode(cycles).layout.windows if w.segment == 1
+              for s, i, label in w.result.points[w.warm:w.warm + w.decided] if (s << 5) | i == 0x10}
+    expect(labels == {(vd.REFERENCE_TABLE[0x10] ^ 0x22) & 0x7F}, "labels of entry 0x10 after the reset %s" % labels)
+
+    # Within one segment the first read of the new entry comes 1953 cycles after the beat. The
+    # figures are typed in, so that the check does not move with the model's constants.
+    bound = 1953 - 10
+    schedule = Schedule()
+    schedule.reset()
+    schedule.load_table(vd.REFERENCE_TABLE)
+    schedule.data(1)
+    schedule.idle(vd.TABLE_SPACING)
+    written = schedule.now
+    schedule.table_write(0x10, vd.REFERENCE_TABLE[0x10] ^ 0x11)
+    for gap in (bound - 1, bound):
+        trial = Schedule()
+        trial.cycles = list(schedule.cycles)
+        trial.idle_until(written + gap)
+        trial.data(32 * 4)
+        trial.idle(700)
+        cycles, _ = transmit(trial.cycles, vd.Random64(9), lambda cycle: (0, 0, 0, 0),
+                             chosen={written + gap: lambda state, symbols: [16] * symbols})
+        try:
+            decoded = vd.decode(cycles)
+        except vd.ModelError:
+            expect(gap < bound, "a read at the landing bound is refused")
+        else:
+            expect(gap == bound, "a read one cycle inside the landing bound is taken")
+            labels = {label for w in decoded.layout.windows if w.open_cycle > written for label in w.decisions}
+            expect(labels == {(vd.REFERENCE_TABLE[0x10] ^ 0x11) & 0x7F}, "labels after the bound %s" % labels)
+
+
+def check_case_checks():
+    # the generator's readout covers every lane, and its checks fail a short readout and a repeated label
+    for state in range(8):
+        qs = gen_cases.readout_bits(state, 3 * gen_cases.READOUT_BEATS)
+        points, _ = vd.encode(qs, state)
+        for lane in range(4):
+            seen = {(s << 5) | i for j, (s, i) in enumerate(points) if (j // vd.BLOCK_SYMBOLS) % 4 == lane}
+            expect(len(seen) == 256, "readout from state %d shows lane %d %d entries" % (state, lane, len(seen)))
+    for beats, fails in ((gen_cases.READOUT_BEATS, False), (32 * 8, True)):
+        schedule = Schedule()
+        schedule.reset()
+        schedule.load_table(vd.REFERENCE_TABLE)
+        readouts = []
+        gen_cases.readout(schedule, readouts)
+        schedule.cycles = schedule.cycles[:readouts[0] + beats] + [vd.idle_cycle()] * 700
+        cycles, _ = transmit(schedule.cycles, vd.Random64(3), lambda cycle: (0, 0, 0, 0),
+                             chosen={readouts[0]: gen_cases.readout_bits})
+        decoded = vd.decode(cycles)
+        try:
+            gen_cases.check_readouts(decoded, readouts)
+        except vd.ModelError:
+            expect(fails, "a readout of %d beats fails" % beats)
+        else:
+            expect(not fails, "a readout of %d beats passes" % beats)
+    schedule = Schedule()
+    schedule.reset()
+    schedule.load_table(vd.REFERENCE_TABLE)
+    schedule.table_write(3, vd.REFERENCE_TABLE[3] ^ (1 << 20))
+    try:
+        gen_cases.check_labels("check", vd.layout(placeholders(schedule.cycles)))
     except vd.ModelError:
         pass
     else:
-        raise CheckFailed("a table change with decisions pending is not refused")
+        raise CheckFailed("a table beat that keeps the label of its entry passes")
 
 
 def check_files():
@@ -396,7 +592,7 @@ def check_files():
     schedule.reset()
     table_and_setup(schedule, alpha)
     schedule.data(50)
-    schedule.reset(8)
+    schedule.reset(vd.RESET_MIN)
     schedule.data(40)
     schedule.idle(700)
     cycles, information, decoded = run_schedule(schedule, 601, alpha)
@@ -421,6 +617,9 @@ CHECKS = [
     ("input credit", check_credit),
     ("configuration per window", check_config_timing),
     ("input rules", check_rules),
+    ("admission of table beats", check_admission),
+    ("landing of table beats", check_landing),
+    ("readout and label checks of the case generator", check_case_checks),
     ("case files", check_files),
 ]
 

@@ -6,7 +6,6 @@ Seeds are fixed, so a plain run regenerates every file identically.
 """
 
 import argparse
-import contextlib
 import os
 import sys
 from typing import NamedTuple
@@ -14,7 +13,7 @@ from typing import NamedTuple
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import vd_model as vd
-from vd_traffic import Schedule, transmit, piecewise, beat_decisions, placeholders
+from vd_traffic import Schedule, transmit, piecewise, placeholders
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 DEFAULT_OUT = os.path.join(HERE, "..", "tests", "cases")
@@ -40,11 +39,11 @@ QUIET_TABLE = 100       # idle cycles after the queue groups
 CHANGE_START = 270      # first write, in cycles after the first beat of the traced block
 CHANGE_COUNT = 16
 CHANGE_GAP = 10
-CHANGE_MARGIN = 100     # cycles a queued write may take to land
 
 # queue groups: blocks 0 to 7 of a stream, the last one closed 82 symbols in
 QUEUE_GROUPS = 8
-QUEUE_WRITES = 7        # one short of the queue depth, so no write can be dropped
+QUEUE_WRITES = 7
+QUEUE_GAP = 8
 QUEUE_STREAM = 246      # beats
 QUEUE_OFFSET = 140      # beats of a stream ahead of its first write
 QUEUE_FLIP = 0x4C       # label change of a queued write
@@ -66,6 +65,27 @@ CLOSE_STREAMS = [(302, (), "timeout", 0), (44, ((8, 1),), "timeout", 0), (181, (
                  (254, (), "timeout", 0), (416, (), "flush", 10), (93, (), "flush", 0),
                  (82, (), "flush", 0), (253, ((135, 7),), "timeout", 5)]
 
+# writes run
+READOUT_BEATS = 32 * 12         # twelve windows, three in each lane
+WRITE_SIGMA = 3.0
+WRITE_MASK = 0x6F               # traffic sends no point with i[4] set, where its table beats write
+LIMIT_FIRST = 160               # two beats of the nine fall in lane 0's 364-cycle run of reads
+LIMIT_COUNT = 9
+LOST_RATE = 8                   # spacings that lost a write in lane 0 under release 1.0
+LOST_CLOSE = 36
+DROP_FLUSHED = 500              # full-rate beats after the drop, up to the flush
+DROP_AFTER = 300                # beats after the flush
+DROP_TAIL = 300                 # idle cycles after the timeout, with decisions pending
+DROP_FIRST = 150                # the first beat falls in the drop
+DROP_COUNT = 5
+BURST_LEAD = 200                # beats ahead of the burst of back-to-back table beats
+BURST_BEATS = 12
+REWRITE_LEAD = 150              # beats between the burst and the rewrite
+FLIGHT_BEATS = 585              # lanes 0 and 1 then read the table in every cycle up to the reset
+FLIGHT_CASES = 6                # the beat comes 1 to 6 cycles before rst_n falls
+RANDOM_SEGMENTS = 4
+RANDOM_CYCLES = 1500
+
 # shaped window endings
 SHAPED_PAIRS = [(state, 0) for state in range(1, 8)] + [(7, state) for state in range(1, 7)]
 SHAPE_SPAN = 64
@@ -77,8 +97,10 @@ class Case(NamedTuple):
     alpha: object
     sigma: object
     mask: object = None
-    changes_in_traffic: bool = False
     settle: object = None   # settle(cycles, decoded) -> cycles, applied after a first decode
+    chosen: object = None   # {first cycle of a stream: bits(state, symbols)}, see transmit()
+    check: object = None    # check(decoded), raises ModelError
+    notes: tuple = ()       # lines for the .info file
 
 
 def start(schedule, alpha=ALPHA_MAIN, clip=None):
@@ -333,6 +355,26 @@ def next_window(schedule):
     return len(vd.layout(placeholders(schedule.cycles)).windows)
 
 
+def landed(schedule, beats):
+    """Idle until a check stream's first table read comes after every beat's landing bound."""
+    schedule.idle_until(max(beats) + vd.LANDING_LAST - vd.READ_FIRST)
+
+
+def close_ops():
+    """The close stretch, after which lane 0 reads the table for 366 cycles in a row."""
+    ops = ""
+    for beats, gaps, end, extra in CLOSE_STREAMS:
+        idle_after = dict(gaps)
+        ops += "".join("d" + "i" * idle_after.get(beat, 0) for beat in range(beats))
+        ops += "f" + "i" * (vd.RESTART_GAP - 1 + extra) if end == "flush" else "i" * (vd.FLUSH_GAP + extra)
+    return ops
+
+
+def rate_ops():
+    """Full rate, a drop to one beat in two cycles, full rate again and a flush."""
+    return "d" * RATE_FULL + "di" * RATE_SLOW + "d" * RATE_BEATS + "f"
+
+
 def run_table(rng):
     schedule = Schedule()
     start(schedule)
@@ -341,12 +383,12 @@ def run_table(rng):
     # Queue groups. Each stream of blocks 0 to 7 starts in lane 1, so lane 0
     # gets a complete block 3 and a block 7 closed by the flush. Their two
     # tracebacks read the table in every cycle from about 145 to 275 cycles
-    # after the flush, and the next stream sends seven writes 8 cycles apart
-    # into that stretch, so they queue up behind each other. A group of seven
-    # can never fill the queue, and the groups start on every queue entry in
-    # turn. The writes change labels of points with i[4] set, which the
-    # traffic up to the check stream never sends, and the check stream
-    # decides every changed point in lane 0.
+    # after the flush, and the next stream sends seven table beats 8 cycles
+    # apart into that stretch. The groups are about 290 cycles apart, so the
+    # rule takes the first beat of each and refuses the other six. The writes
+    # change labels of points with i[4] set, which the traffic up to the
+    # check stream never sends, and the check stream decides every changed
+    # point in lane 0, taken or not.
     schedule.data(1)
     schedule.flush()
     schedule.idle(vd.RESTART_GAP - 1)
@@ -357,8 +399,8 @@ def run_table(rng):
             for _ in range(QUEUE_WRITES):
                 queued.append(schedule.now)
                 schedule.table_write(0, vd.REFERENCE_TABLE[0])
-                schedule.data(vd.TABLE_GAP - 1)
-            schedule.data(QUEUE_STREAM - QUEUE_OFFSET - QUEUE_WRITES * (vd.TABLE_GAP - 1))
+                schedule.data(QUEUE_GAP - 1)
+            schedule.data(QUEUE_STREAM - QUEUE_OFFSET - QUEUE_WRITES * (QUEUE_GAP - 1))
         else:
             schedule.data(QUEUE_STREAM)
         schedule.flush()
@@ -374,11 +416,9 @@ def run_table(rng):
     # Changes in traffic. The first stream puts a complete block 0 in lane 0
     # and a short block in lane 1, the second one beat in lane 2, and the
     # third a block 0 in lane 3 and an empty block 1 in lane 0's other slot.
-    # The writes come while lane 0 traces back its block 0 and every other
-    # lane has at most one traceback, so every lane keeps free table cycles
-    # and no write may be lost. An empty block has no traceback: a lane that
-    # ran one would read the table in every cycle and drop writes. The three
-    # streams send no point with i[4] set, which is where the writes go.
+    # The writes come 10 cycles apart while lane 0 traces back its block 0,
+    # and the rule takes the first one only. The three streams send no point
+    # with i[4] set, which is where the writes go.
     traced = schedule.now
     schedule.data(38)
     schedule.flush()
@@ -395,16 +435,20 @@ def run_table(rng):
         traced_writes.append(schedule.now)
         schedule.table_write(0, vd.REFERENCE_TABLE[0])
         schedule.idle(CHANGE_GAP - 1)
-    schedule.idle(CHANGE_MARGIN)
+
+    # A taken beat is certain in every table only after its landing bound,
+    # so each check stream waits for it.
+    landed(schedule, queued + traced_writes)
     checked = schedule.now
     schedule.data(CHECK_BEATS)
     schedule.flush()
     checks = [(checked, schedule.now)]
     schedule.idle(vd.PENDING_CYCLES)
 
-    # Table beats at the spacings of the interface (Table-beat spacing).
-    # Both stretches send no point with i[4] set and end with a check stream,
-    # in which lane 0 decides every point that they change.
+    # Table beats at the spacings that release 1.0 allowed (Table-beat
+    # spacing of its interface). Both stretches send no point with i[4] set
+    # and end with a check stream, in which lane 0 decides every point that
+    # they write.
     masks = [(masked, unmasked)]
 
     # After a drop in the input rate: one beat in two cycles, then full rate
@@ -415,10 +459,9 @@ def run_table(rng):
         schedule.flush()
         schedule.idle(vd.RESTART_GAP - 1)
     dropped = schedule.now
-    ops = "d" * RATE_FULL + "di" * RATE_SLOW + "d" * RATE_BEATS + "f"
-    rate_writes = spaced(schedule, ops, RATE_FIRST, RATE_WRITES, SPACED_RATE)
+    rate_writes = spaced(schedule, rate_ops(), RATE_FIRST, RATE_WRITES, SPACED_RATE)
     masks.append((dropped, schedule.now))
-    schedule.idle(vd.PENDING_CYCLES)
+    landed(schedule, rate_writes)
     checks.append(check_stream(schedule))
     schedule.idle(vd.PENDING_CYCLES)
 
@@ -430,14 +473,9 @@ def run_table(rng):
         schedule.flush()
         schedule.idle(vd.RESTART_GAP - 1)
     closed = schedule.now
-    ops = ""
-    for beats, gaps, end, extra in CLOSE_STREAMS:
-        idle_after = dict(gaps)
-        ops += "".join("d" + "i" * idle_after.get(beat, 0) for beat in range(beats))
-        ops += "f" + "i" * (vd.RESTART_GAP - 1 + extra) if end == "flush" else "i" * (vd.FLUSH_GAP + extra)
-    close_writes = spaced(schedule, ops + "i" * CLOSE_TAIL, CLOSE_FIRST, CLOSE_WRITES, SPACED_CLOSE)
+    close_writes = spaced(schedule, close_ops() + "i" * CLOSE_TAIL, CLOSE_FIRST, CLOSE_WRITES, SPACED_CLOSE)
     masks.append((closed, schedule.now))
-    schedule.idle(vd.PENDING_CYCLES)
+    landed(schedule, close_writes)
     checks.append(check_stream(schedule))
 
     # a clean change: flush, drain, write, resume
@@ -470,7 +508,269 @@ def run_table(rng):
 
     quiet = [(first, 0.0) for first, _ in masks] + [(last, 3.0) for _, last in masks]
     sigma = piecewise([(0, 3.0)] + sorted(quiet))
-    return Case(schedule, lambda cycle: ALPHA_MAIN, sigma, mask, changes_in_traffic=True, settle=settle)
+    return Case(schedule, lambda cycle: ALPHA_MAIN, sigma, mask, settle=settle)
+
+
+# writes run
+
+def readout_bits(state, symbols):
+    """Information bits of a readout stream that sends every lane all 256 points.
+
+    Block n of a stream that starts after a reset is decided by lane n mod 4.
+    From encoder state σ the symbol's subset has s[0] = σ[0], and s[1] picks
+    the next state's σ[0], so each symbol sends a point that its lane still
+    misses and steers the next one to the parity where the next lane misses
+    more.
+    """
+    missing = [set(range(256)) for _ in range(4)]
+    qs = []
+    for j in range(symbols):
+        lane = (j // vd.BLOCK_SYMBOLS) % 4
+        ahead = missing[((j + 1) // vd.BLOCK_SYMBOLS) % 4]
+        counts = [sum(1 for address in ahead if (address >> 5) & 1 == parity) for parity in (0, 1)]
+        wanted = 0 if counts[0] >= counts[1] else 1
+        steer = wanted ^ ((state >> 1) & 1)     # s[1] that gives the next state parity wanted
+        options = sorted(address for address in missing[lane] if (address >> 5) & 1 == state & 1)
+        steered = [address for address in options if (address >> 6) & 1 == steer]
+        if steered:
+            address = steered[0]
+        elif options:
+            address = options[0]
+        else:
+            address = ((steer << 1) | (state & 1)) << 5
+        missing[lane].discard(address)
+        q = ((address >> 6) << 5) | (address & 31)
+        qs.append(q)
+        _, state = vd.encode([q], state)
+    return qs
+
+
+def readout(schedule, readouts):
+    """A noiseless stream at alpha 0, the first after a reset, in which every lane decides all 256 points."""
+    readouts.append(schedule.now)
+    schedule.data(READOUT_BEATS)
+    schedule.idle(vd.PENDING_CYCLES)
+
+
+def check_readouts(decoded, readouts):
+    for first in readouts:
+        stream = next(s for s in decoded.layout.streams if s.beats[0] == first)
+        if stream.windows[0].g != 0:
+            raise vd.ModelError("the readout stream of cycle %d starts at G=%d, not after a reset"
+                                % (first, stream.windows[0].g))
+        for lane in range(4):
+            seen = set()
+            for window in stream.windows:
+                if window.lane == lane and window.closed and window.decided:
+                    seen |= decided_points(window)
+            if len(seen) != 256:
+                raise vd.ModelError("the readout stream of cycle %d shows lane %d only %d of the 256 entries"
+                                    % (first, lane, len(seen)))
+
+
+def random_traffic(schedule, rng, cycles, beats):
+    """Legal traffic with closes, rate drops and table beats at random spacing."""
+    end = schedule.now + cycles
+    while schedule.now < end:
+        choice = rng.below(14)
+        if choice < 4:
+            schedule.data(1 + rng.below(150))
+        elif choice < 6:
+            schedule.idle(1 + rng.below(vd.FLUSH_GAP + 20))
+        elif choice == 6:
+            for _ in range(1 + rng.below(40)):
+                schedule.data(1)
+                schedule.idle(1 + rng.below(3))
+        elif choice == 7:
+            schedule.flush()
+            schedule.idle(vd.RESTART_GAP - 1 + rng.below(4))
+        elif choice == 8:
+            # long enough without data that the next table beats are quiet
+            schedule.idle(vd.QUIET_CYCLES - 20 + rng.below(60))
+        else:
+            for _ in range(1 + rng.below(5)):
+                beats.append(schedule.now)
+                schedule.table_write(0x10, 0)
+                if rng.below(2):
+                    schedule.data(1 + rng.below(150))
+                else:
+                    schedule.idle(1 + rng.below(300))
+
+
+def label_changed(entry, address, table):
+    return table[address] is None or (entry ^ table[address]) & 0x7F != 0
+
+
+def write_entries(schedule, rng, intervals):
+    """Addresses and entries of the writes run's table beats, once it is known which are taken.
+
+    intervals is a list of (load, traffic, rewrite) between readouts: a list
+    of (cycle, address) for quiet loads, and lists of cycles. Every beat
+    changes the label bits of its entry, taken or not, so that a beat that
+    lands where the rule refuses it, or is lost where the rule takes it,
+    shows in the next readout. Beats in traffic write entries with i[4] set,
+    which the traffic never decides, each entry once between two readouts. A
+    rewrite writes all 256 entries, and the beats of it that the rule takes
+    get such entries too.
+    """
+    admitted = {beat.cycle: beat.taken for beat in vd.layout(placeholders(schedule.cycles)).table_beats}
+    unread = [address for address in range(256) if address & 16]
+    addresses = {}
+    for load, traffic, rewrite in intervals:
+        for cycle, address in load:
+            addresses[cycle] = address
+        pool = rng_sample(rng, unread, len(unread))
+        for cycle in traffic + [cycle for cycle in rewrite if admitted[cycle]]:
+            if not pool:
+                pool = rng_sample(rng, unread, len(unread))
+            addresses[cycle] = pool.pop()
+        rest = [address for address in range(256) if address not in
+                {addresses[cycle] for cycle in rewrite if admitted[cycle]}]
+        refused = [cycle for cycle in rewrite if not admitted[cycle]]
+        for cycle, address in zip(refused, rng_sample(rng, rest, len(rest))):
+            addresses[cycle] = address
+
+    table = [None] * 256
+    for cycle in sorted(addresses):
+        address = addresses[cycle]
+        while True:
+            entry = vd.table_entry(rng.bits(7), vd.point_levels(address >> 5, address & 31)) | (rng.bits(17) << 15)
+            if label_changed(entry, address, table):
+                break
+        schedule.cycles[cycle] = vd.config_cycle(vd.OP_TABLE, address=address, entry=entry)
+        if admitted[cycle]:
+            table[address] = entry
+    if len(addresses) != len(admitted):
+        raise vd.ModelError("run writes: %d table beats, %d of them placed" % (len(admitted), len(addresses)))
+
+
+def run_writes(rng):
+    schedule = Schedule()
+    readouts = []
+    intervals = []
+    load, traffic, rewrite = [], [], []
+    segments = []
+
+    def segment(purpose, length=vd.RESET_MIN):
+        schedule.reset(length)
+        segments.append(purpose)
+
+    def new_interval():
+        intervals.append((list(load), list(traffic), list(rewrite)))
+        load.clear()
+        traffic.clear()
+        rewrite.clear()
+
+    def lead():
+        schedule.idle(4)
+        schedule.data(1)
+        schedule.flush()
+        schedule.idle(vd.RESTART_GAP - 1)
+
+    # A quiet load of the whole table after reset, back to back, then a readout.
+    segment("quiet load of all 256 entries, readout")
+    for address in reversed(range(256)):
+        load.append((schedule.now, address))
+        schedule.table_write(address, 0)
+    readout(schedule, readouts)
+    new_interval()
+
+    # Beats at the rule's limit across the close stretch whose lane 0 reads
+    # the table for 366 cycles, and the same stretch with the 36-cycle
+    # spacing that lost a write in release 1.0. A lead stream puts the
+    # stretch's first window in lane 1, as in the table run.
+    segment("close stretch, table beats 240 cycles apart")
+    lead()
+    limit = spaced(schedule, close_ops() + "i" * CLOSE_TAIL, LIMIT_FIRST, LIMIT_COUNT, vd.TABLE_SPACING)
+    traffic.extend(limit)
+    schedule.idle(vd.PENDING_CYCLES)
+    segment("close stretch, table beats 36 cycles apart")
+    lead()
+    traffic.extend(spaced(schedule, close_ops() + "i" * CLOSE_TAIL, CLOSE_FIRST, CLOSE_WRITES, LOST_CLOSE))
+    schedule.idle(vd.PENDING_CYCLES)
+    segment("readout")
+    readout(schedule, readouts)
+    new_interval()
+
+    # The drop in the input rate of the table run with the 8-cycle spacing
+    # that lost a write in release 1.0, where the rule takes the first beat
+    # only, then beats at the rule's limit across a drop and a flush.
+    segment("drop in the input rate, table beats 8 cycles apart")
+    traffic.extend(spaced(schedule, rate_ops(), RATE_FIRST, RATE_WRITES, LOST_RATE))
+    schedule.idle(vd.PENDING_CYCLES)
+    segment("drop in the input rate and a flush, table beats 240 cycles apart")
+    ops = "d" * RATE_FULL + "di" * RATE_SLOW + "d" * DROP_FLUSHED + "f" + "i" * (vd.RESTART_GAP - 1)
+    ops += "d" * DROP_AFTER + "i" * (vd.FLUSH_GAP + DROP_TAIL)
+    traffic.extend(spaced(schedule, ops, DROP_FIRST, DROP_COUNT, vd.TABLE_SPACING))
+    schedule.idle(vd.PENDING_CYCLES)
+    segment("readout")
+    readout(schedule, readouts)
+    new_interval()
+
+    # Refusals: a burst of table beats back to back in a stream, whose first
+    # beat is taken, then a rewrite of all 256 entries with a table beat in
+    # every other cycle of a stream.
+    segment("burst of table beats and a rewrite of all 256 entries in traffic")
+    schedule.data(BURST_LEAD)
+    for _ in range(BURST_BEATS):
+        traffic.append(schedule.now)
+        schedule.table_write(0x10, 0)
+    schedule.data(REWRITE_LEAD)
+    for _ in range(256):
+        schedule.data(1)
+        rewrite.append(schedule.now)
+        schedule.table_write(0x10, 0)
+    schedule.data(50)
+    schedule.idle(vd.PENDING_CYCLES)
+    segment("readout")
+    readout(schedule, readouts)
+    new_interval()
+
+    # A taken table beat 1 to 6 cycles before rst_n falls, each in its own
+    # segment with the tracebacks of a full-rate stream reading, and a reset
+    # of exactly the minimum length after it. The first segment and the
+    # readout's each open with a table beat in the first cycle after reset.
+    for ahead in range(1, FLIGHT_CASES + 1):
+        segment("table beat %d cycle%s before the reset" % (ahead, "" if ahead == 1 else "s")
+                + (", and one in the first cycle" if ahead == 1 else ""))
+        if ahead == 1:
+            traffic.append(schedule.now)
+            schedule.table_write(0x10, 0)
+        schedule.data(FLIGHT_BEATS)
+        traffic.append(schedule.now)
+        schedule.table_write(0x10, 0)
+        schedule.data(ahead - 1)
+    segment("table beat in the first cycle, readout")
+    traffic.append(schedule.now)
+    schedule.table_write(0x10, 0)
+    readout(schedule, readouts)
+    new_interval()
+
+    # random traffic in segments cut by resets of random length
+    for _ in range(RANDOM_SEGMENTS):
+        segment("random traffic and table beats", vd.RESET_MIN + rng.below(4))
+        random_traffic(schedule, rng, RANDOM_CYCLES, traffic)
+    segment("readout")
+    readout(schedule, readouts)
+    new_interval()
+    schedule.idle(END_IDLE - vd.PENDING_CYCLES)
+
+    write_entries(schedule, rng, intervals)
+    chosen = {first: readout_bits for first in readouts}
+    spans = [(first, first + READOUT_BEATS) for first in readouts]
+
+    def sigma(cycle):
+        return 0.0 if any(first <= cycle < last for first, last in spans) else WRITE_SIGMA
+
+    notes = ["segments"] + ["%4d  %s" % item for item in enumerate(segments)] + [
+        "",
+        "Readout streams start in cycles %s." % ", ".join(map(str, readouts)),
+        "Each is the first stream after a reset, with alpha 0 and no noise, and lane",
+        "G mod 4 decides all 256 points {s, i} in its three windows, so the decisions",
+        "show the label bits [6:0] of every entry of every lane's table. Bits [31:7]",
+        "of an entry are not visible at the pins and are not compared."]
+    return Case(schedule, lambda cycle: (0, 0, 0, 0), sigma, lambda cycle: WRITE_MASK, chosen=chosen,
+                check=lambda decoded: check_readouts(decoded, readouts), notes=notes)
 
 
 def spaced(schedule, ops, first, count, spacing):
@@ -643,6 +943,7 @@ RUNS = [
     ("reset", 9, run_reset),
     ("noise", 10, run_noise),
     ("metrics", 11, run_metrics),
+    ("writes", 12, run_writes),
 ]
 
 
@@ -662,18 +963,54 @@ def traceback_changes(window):
     return changes
 
 
-def info_text(name, cycles, decoded, information):
+def table_lines(lay):
+    """Table beats, a line each, with quiet beats back to back in one line, and the final table."""
+    taken = lay.taken
+    lines = [
+        "",
+        "table beats: %d taken (%d of them quiet), %d refused" % (
+            len(taken), sum(1 for beat in taken if beat.quiet), len(lay.refused)),
+        "%7s  %7s  %5s  %-8s  %s" % ("cycle", "segment", "entry", "outcome", "label"),
+    ]
+    beats = lay.table_beats
+    index = 0
+    while index < len(beats):
+        beat = beats[index]
+        end = index + 1
+        if beat.quiet:
+            while (end < len(beats) and beats[end].quiet and beats[end].cycle == beats[end - 1].cycle + 1
+                   and beats[end].segment == beat.segment):
+                end += 1
+        if end - index > 1:
+            lines.append("%7d  %7d  %5s  %-8s  %d beats back to back, to cycle %d" % (
+                beat.cycle, beat.segment, "", "quiet", end - index, beats[end - 1].cycle))
+        else:
+            outcome = "quiet" if beat.quiet else "taken" if beat.taken else "refused"
+            lines.append("%7d  %7d  %5s  %-8s  %02x" % (beat.cycle, beat.segment, "0x%02x" % beat.address,
+                                                     outcome, beat.entry & 0x7F))
+        index = end
+    lines += ["", "final table, label bits [6:0] of entries 16 r to 16 r + 15 (-- never written)"]
+    for row in range(16):
+        labels = lay.table[16 * row:16 * row + 16]
+        lines.append("%3d  %s" % (row, " ".join("--" if entry is None else "%02x" % (entry & 0x7F)
+                                                 for entry in labels)))
+    return lines
+
+
+def info_text(name, cycles, decoded, information, notes=()):
     lay = decoded.layout
     data_beats = sum(len(stream.beats) for stream in lay.streams)
     beats = sum(len(segment) for segment in decoded.segments)
-    sent = []
-    for stream in lay.streams:
-        decided = sum(w.decided for w in stream.windows if w.closed)
-        sent.append((stream.segment, information[stream.segment, stream.index][:decided]))
+    # the encoder runs on across streams, as in transmit()
     errors = 0
-    for segment, labels in enumerate(decoded.segments):
-        wanted = [q for number, qs in sent if number == segment for q in qs]
-        errors += sum(1 for a, b in zip(beat_decisions(labels), wanted) if a != b)
+    state = 0
+    for stream in lay.streams:
+        points, state = vd.encode(information[stream.segment, stream.index], state)
+        for window in stream.windows:
+            if window.closed and window.decided:
+                decided = window.result.points[window.warm:window.warm + window.decided]
+                start = vd.BLOCK_SYMBOLS * window.block
+                errors += sum(1 for k, (s, i, _) in enumerate(decided) if (s, i) != points[start + k])
     disagreements = sum(traceback_changes(w) for w in lay.windows if w.closed and w.decided)
     estimates = [vd.latency_estimate(w) for w in lay.windows if w.closed and w.decided]
 
@@ -683,7 +1020,7 @@ def info_text(name, cycles, decoded, information):
         "cycles %d, data beats %d, segments %d" % (len(cycles), data_beats, len(decoded.segments)),
         "output beats %d (%s per segment), decisions %d" % (
             beats, " ".join(str(len(s)) for s in decoded.segments), 3 * beats),
-        "decisions that differ from the transmitted symbols %d" % errors,
+        "decided points that differ from the transmitted points %d" % errors,
         "decided steps where the running best survivor differs from the traceback %d" % disagreements,
         "largest latency estimate from the stage budget %d cycles" % max(estimates),
         "",
@@ -693,6 +1030,10 @@ def info_text(name, cycles, decoded, information):
     for close in lay.closes:
         lines.append("%7d  %-8s  %7d  %s" % (close.cycle, close.reason, close.segment,
                                              " ".join(str(g) for g in close.windows) or "none"))
+    if len(lay.table_beats) > 256 or lay.refused or any(not beat.quiet for beat in lay.table_beats):
+        lines += table_lines(lay)
+    else:
+        lines += ["", "table beats: %d, all quiet and taken" % len(lay.table_beats)]
     lines += [
         "",
         "windows",
@@ -711,78 +1052,41 @@ def info_text(name, cycles, decoded, information):
         "that samples its first symbol, and latest is the model's estimate of its largest",
         "latency from the plan's stage budget, not a measurement of the RTL.",
     ]
+    if notes:
+        lines += [""] + list(notes)
     return "\n".join(lines) + "\n"
-
-
-@contextlib.contextmanager
-def changes_in_traffic(allowed):
-    """Let the model take table changes while decisions are pending.
-
-    The model refuses any such change, because a window in traceback may use
-    the old or the new entry. A run that changes only entries which no window
-    near the write decides has one outcome, which check_changes() confirms.
-    """
-    refuse = vd._Segment.check_pending
-    if allowed:
-        vd._Segment.check_pending = lambda segment, cycle, address: None
-    try:
-        yield
-    finally:
-        vd._Segment.check_pending = refuse
 
 
 def decided_points(window):
     return {(s << 5) | i for s, i, _ in window.result.points[window.warm:window.warm + window.decided]}
 
 
-def check_changes(name, decoded):
-    # A window reads the table from its opening until its last decision
-    # leaves, and a queued write may land up to CHANGE_MARGIN cycles late.
-    lay = decoded.layout
-    windows = [w for w in lay.windows if w.closed and w.decided]
-    changes = []
-    for cycle, address, _, changed in lay.table_writes:
-        pending = [w for w in lay.windows
-                   if w.open_cycle < cycle and (w.end_cycle is None or cycle - w.end_cycle <= vd.PENDING_CYCLES)]
-        if not changed or not pending:
-            continue
-        changes.append((cycle, address))
-        for window in windows:
-            last_read = window.first_decided_cycle + vd.latency_estimate(window)
-            if window.open_cycle > cycle + CHANGE_MARGIN or last_read < cycle:
-                continue
-            if address in decided_points(window):
-                raise vd.ModelError("run %s: table entry 0x%02x changes in cycle %d while window G=%d decides it"
-                                    % (name, address, cycle, window.g))
-
-    # A full queue drops the newest writes, so lane 0 must use the last ones.
-    if changes:
-        last = changes[-1][0]
-        later = [cycle for cycle, _, _, _ in lay.table_writes if cycle > last]
-        rewrite = later[0] if later else None
-        used = set()
-        for window in windows:
-            if window.lane == 0 and window.open_cycle > last and (rewrite is None or window.open_cycle < rewrite):
-                used |= decided_points(window)
-        missing = [address for _, address in changes[-4:] if address not in used]
-        if missing:
-            raise vd.ModelError("run %s: lane 0 never decides the changed entries %s"
-                                % (name, " ".join("0x%02x" % a for a in missing)))
+def check_labels(name, lay):
+    # every table beat changes the label bits of its entry, so that a lost or stray write shows
+    table = list(lay.initial_table)
+    for beat in lay.table_beats:
+        if not label_changed(beat.entry, beat.address, table):
+            raise vd.ModelError("run %s: the table beat of cycle %d leaves the label of entry 0x%02x as it is"
+                                % (name, beat.cycle, beat.address))
+        if beat.taken:
+            table[beat.address] = beat.entry
 
 
-def generate(name, seed, build, out):
+def generate(name, seed, build, out, admit_all=False):
     rng = vd.Random64(seed)
-    case = build(rng) if build in (run_table, run_metrics) else build()
+    case = build(rng) if build in (run_table, run_metrics, run_writes) else build()
     if not isinstance(case, Case):
         case = Case(*case)
-    with changes_in_traffic(case.changes_in_traffic):
-        cycles, information = transmit(case.schedule.cycles, rng, case.alpha, case.sigma, case.mask)
+    cycles, information = transmit(case.schedule.cycles, rng, case.alpha, case.sigma, case.mask, case.chosen)
+    decoded = vd.decode(cycles)
+    if case.settle is not None:
+        cycles = case.settle(cycles, decoded)
         decoded = vd.decode(cycles)
-        if case.settle is not None:
-            cycles = case.settle(cycles, decoded)
-            decoded = vd.decode(cycles)
-    if case.changes_in_traffic:
-        check_changes(name, decoded)
+    check_labels(name, decoded.layout)
+    if case.check is not None:
+        case.check(decoded)
+    if admit_all:
+        decoded = vd.decode(cycles, admit_all=True)
 
     problems = vd.input_rule_violations(cycles)
     if problems:
@@ -796,20 +1100,26 @@ def generate(name, seed, build, out):
     vd.write_stim(os.path.join(out, name + ".stim"), cycles)
     vd.write_exp(os.path.join(out, name + ".exp"), decoded.segments)
     with open(os.path.join(out, name + ".info"), "w") as handle:
-        handle.write(info_text(name, cycles, decoded, information))
+        handle.write(info_text(name, cycles, decoded, information, case.notes))
     beats = sum(len(segment) for segment in decoded.segments)
     closes = {}
     for close in decoded.layout.closes:
         closes[close.reason] = closes.get(close.reason, 0) + 1
-    print("%-10s cycles %5d  beats %5d  decisions %6d  windows %4d  segments %d  closes %s" % (
-        name, len(cycles), beats, 3 * beats, len(decoded.layout.windows), len(decoded.segments),
-        " ".join("%s %d" % item for item in sorted(closes.items()))))
+    lay = decoded.layout
+    closes = " ".join("%s %d" % item for item in sorted(closes.items()))
+    print("%-10s cycles %5d  beats %5d  decisions %6d  windows %4d  segments %2d  table beats %d taken %d refused  "
+          "closes %s" % (name, len(cycles), beats, 3 * beats, len(lay.windows), len(decoded.segments),
+                         len(lay.taken), len(lay.refused), closes))
+    if decoded.ambiguous:
+        print("%-10s %d entries read by a window while a beat lands, taken as new" % (name, len(decoded.ambiguous)))
     return decoded
 
 
 def main():
     parser = argparse.ArgumentParser(description="Write the test cases of the top-level testbench.")
     parser.add_argument("--out", default=DEFAULT_OUT, help="output folder (default tests/cases)")
+    parser.add_argument("--admit-all", action="store_true",
+                        help="expect every table beat taken, as release 1.0 meant to, for runs against its RTL")
     parser.add_argument("runs", nargs="*", help="runs to write (default all)")
     arguments = parser.parse_args()
 
@@ -821,7 +1131,7 @@ def main():
     for name, seed, build in RUNS:
         if arguments.runs and name not in arguments.runs:
             continue
-        generate(name, seed, build, arguments.out)
+        generate(name, seed, build, arguments.out, arguments.admit_all)
     return 0
 
 

@@ -12,10 +12,17 @@ API (integers throughout, records and beats as Python ints):
   traceback(words, best, table) -> [(s, i, label)]  one point per step, in step order
   acs_window(records, warm, decided=None, table=None) -> AcsResult
       (decisions, words, metrics, best, points) of one window
-  layout(cycles) -> Layout                          windows, closes and streams, no arithmetic on samples
+  layout(cycles, table=None, admit_all=False) -> Layout
+      windows, closes, streams and table beats, no arithmetic on samples
       Window: g, lane, slot, buffer_slot, block, warm, k, decided (D), alpha, clip,
       open_cycle, end_cycle, end_reason (complete, flush, timeout, credit, reset, end)
-  decode(cycles) -> Decoded                         layout plus decisions and output segments
+      TableBeat: cycle, segment, address, entry, taken, quiet, changed
+      Layout.table is the table that every lane holds at the end
+  read_span(window) -> (first, last)                lane cycles of the window's table reads
+  decode(cycles, table=None, admit_all=False) -> Decoded
+      layout plus decisions and output segments; admit_all takes every table
+      beat, as release 1.0 meant to, and resolves a beat that may land during
+      a window's reads as new instead of failing
   decode_stream(cycles) -> [[beat]]                 expected output beats, one list per reset segment
   input_rule_violations(cycles) -> [str]            the plan's rules on the input stream
   latency_estimate(window) -> int                   worst latency of the window from the plan's stage budget
@@ -61,9 +68,18 @@ FLUSH_GAP = 37          # F, idle cycles that close the open windows
 CREDIT_START = 40       # E
 CREDIT_MAX = 511
 RESTART_GAP = 38        # R, cycles from a flush beat to the next data beat
-RESET_MIN = 8
-TABLE_GAP = 8
+RESET_MIN = 10
 LATENCY_LIMIT = 520
+
+# admission of table beats
+QUIET_CYCLES = 520      # no data beat in the cycles c-520 .. c-1: quiet, taken
+TABLE_SPACING = 240     # else taken at least this many cycles after the last one taken
+
+# landing of a taken table beat of pin cycle c, and the table reads of a decided symbol of pin cycle p
+LANDING_FIRST = 5       # reads up to lane cycle c+4 see the old entry, and a quiet beat is in from c+5
+LANDING_LAST = 1953     # every read from lane cycle c+1953 sees the new entry
+READ_FIRST = 10         # the symbol is read in lane cycles p+10 .. p+511
+READ_LAST = 511
 
 # latency stages of the plan
 LANE_DELAY = 10
@@ -77,6 +93,9 @@ OP_FLUSH = 4
 
 # a decision counts as pending this long after its data beat
 PENDING_CYCLES = LATENCY_LIMIT + 20
+
+# the traceback looks up labels after the table is resolved for each window
+PLACEHOLDER_TABLE = (0,) * 256
 
 
 class ModelError(Exception):
@@ -450,6 +469,16 @@ class Stream:
     windows: list = field(default_factory=list)
 
 
+class TableBeat(NamedTuple):
+    cycle: int
+    segment: int
+    address: int
+    entry: int
+    taken: bool
+    quiet: bool
+    changed: bool       # differs from the model's table of the beats taken before it
+
+
 class Close(NamedTuple):
     cycle: int
     reason: str
@@ -463,8 +492,18 @@ class Layout:
     streams: list = field(default_factory=list)
     closes: list = field(default_factory=list)
     segments: int = 1
-    table_writes: list = field(default_factory=list)   # (cycle, address, entry, changed)
-    table: tuple = (None,) * 256
+    table_beats: list = field(default_factory=list)
+    initial_table: tuple = (None,) * 256
+    table: tuple = (None,) * 256        # after every taken beat
+    admit_all: bool = False
+
+    @property
+    def taken(self):
+        return [beat for beat in self.table_beats if beat.taken]
+
+    @property
+    def refused(self):
+        return [beat for beat in self.table_beats if not beat.taken]
 
 
 class _Segment:
@@ -478,6 +517,8 @@ class _Segment:
         self.open = []
         self.idle = 0
         self.streams = 0
+        self.last_data = None
+        self.last_taken = None
 
     def data(self, cycle, word):
         if self.stream is None:
@@ -486,6 +527,7 @@ class _Segment:
             self.layout.streams.append(self.stream)
         stream = self.stream
         base = SYMBOLS_PER_BEAT * len(stream.beats)
+        self.last_data = cycle
         stream.beats.append(cycle)
         stream.data.append(word)
         started = set()
@@ -495,7 +537,7 @@ class _Segment:
             if j == 0 or j % BLOCK_SYMBOLS == BLOCK_SYMBOLS - WARM_STEPS:
                 block = 0 if j == 0 else (j + WARM_STEPS) // BLOCK_SYMBOLS
                 window = Window(self.g, self.index, stream.index, block, 0 if j == 0 else WARM_STEPS,
-                                self.alpha, self.clip, cycle, j, self.layout.table)
+                                self.alpha, self.clip, cycle, j, None)
                 self.g += 1
                 self.open.append(window)
                 stream.windows.append(window)
@@ -548,30 +590,25 @@ class _Segment:
         elif op == OP_CLIP:
             self.clip = word & ((1 << BM_W) - 1)
         elif op == OP_TABLE:
-            address = (word >> 32) & 0xFF
-            entry = word & 0xFFFFFFFF
-            changed = self.layout.table[address] != entry
-            if changed:
-                self.check_pending(cycle, address)
-                table = list(self.layout.table)
-                table[address] = entry
-                self.layout.table = tuple(table)
-            self.layout.table_writes.append((cycle, address, entry, changed))
+            self.table_beat(cycle, (word >> 32) & 0xFF, word & 0xFFFFFFFF)
         if op == OP_FLUSH:
             self.close(cycle, "flush")
         else:
             self.no_data(cycle)
 
-    def check_pending(self, cycle, address):
-        # the lanes may use either entry while a decision is pending
-        for window in reversed(self.layout.windows):
-            if window.segment != self.index:
-                break
-            if window.end_cycle is None or cycle - window.end_cycle <= PENDING_CYCLES:
-                raise ModelError("cycle %d: table entry 0x%02x changed while window G=%d is pending"
-                                 % (cycle, address, window.g))
-            if cycle - window.end_cycle > 2 * PENDING_CYCLES:
-                break
+    def table_beat(self, cycle, address, entry):
+        # Admission counts only cycles of this reset segment, so reset restarts both conditions.
+        quiet = self.last_data is None or cycle - self.last_data > QUIET_CYCLES
+        spaced = self.last_taken is None or cycle - self.last_taken >= TABLE_SPACING
+        taken = quiet or spaced or self.layout.admit_all
+        changed = self.layout.table[address] != entry
+        if taken:
+            self.last_taken = cycle
+            if changed:
+                table = list(self.layout.table)
+                table[address] = entry
+                self.layout.table = tuple(table)
+        self.layout.table_beats.append(TableBeat(cycle, self.index, address, entry, taken, quiet, changed))
 
     def end(self, cycle, reason):
         for window in self.open:
@@ -581,10 +618,11 @@ class _Segment:
         self.stream = None
 
 
-def layout(cycles, table=None):
-    """Windows, closes and streams of a cycle stream. No arithmetic on samples."""
-    result = Layout()
+def layout(cycles, table=None, admit_all=False):
+    """Windows, closes, streams and table beats of a cycle stream. No arithmetic on samples."""
+    result = Layout(admit_all=admit_all)
     if table is not None:
+        result.initial_table = tuple(table)
         result.table = tuple(table)
     segment = None
     running = False
@@ -618,6 +656,61 @@ class Decoded:
     segments: list          # expected output beats per reset segment
     beat_cycles: list       # input cycle of every expected beat, per segment
     unfinished: list        # windows still open at the end of the cycles
+    ambiguous: list = field(default_factory=list)   # (G, address, beat cycle), admit_all only
+
+
+def read_span(window):
+    """First and last lane cycle in which the window may read the table: its decided symbols only."""
+    decided = window.arrivals[window.warm:window.warm + window.decided]
+    return decided[0] + READ_FIRST, decided[-1] + READ_LAST
+
+
+def window_table(lay, window, addresses, ambiguous=None):
+    """The table that every read of the window sees, for the entries it reads.
+
+    A taken beat of cycle c is old for reads up to c+4 and new for reads from
+    c+1953, or from c+5 if quiet, and a reset lands every beat taken before
+    it. A beat that changes an entry the window reads, with reads on both
+    sides of its landing, has no single outcome: the model fails, or with a
+    list given (admit_all), records it and takes the new entry.
+    """
+    table = list(lay.initial_table)
+    first, last = read_span(window)
+    for beat in lay.table_beats:
+        if not beat.taken:
+            continue
+        if beat.segment > window.segment:
+            break
+        if beat.segment == window.segment:
+            if last < beat.cycle + LANDING_FIRST:
+                break
+            landed = beat.cycle + (LANDING_FIRST if beat.quiet else LANDING_LAST)
+            if first < landed and beat.address in addresses and beat.entry != table[beat.address]:
+                if ambiguous is None:
+                    raise ModelError("window G=%d of segment %d reads table entry 0x%02x in cycles %d to %d, "
+                                     "where the table beat of cycle %d lands in cycles %d to %d"
+                                     % (window.g, window.segment, beat.address, first, last, beat.cycle,
+                                        beat.cycle + LANDING_FIRST, landed))
+                ambiguous.append((window.g, beat.address, beat.cycle))
+        table[beat.address] = beat.entry
+    return table
+
+
+def resolve_window(lay, window, records, ambiguous=None):
+    """Survivors and traceback of a closed window, then its labels from the table it sees."""
+    result = acs_window(records, window.warm, window.decided, PLACEHOLDER_TABLE)
+    decided = result.points[window.warm:window.warm + window.decided]
+    addresses = {(s << 5) | i for s, i, _ in decided}
+    table = window_table(lay, window, addresses, ambiguous) if decided else list(lay.initial_table)
+    for address in sorted(addresses):
+        if table[address] is None:
+            raise ModelError("window G=%d of segment %d reads table entry 0x%02x before it is written"
+                             % (window.g, window.segment, address))
+    points = [(s, i, None if table[(s << 5) | i] is None else table[(s << 5) | i] & 0x7F)
+              for s, i, _ in result.points]
+    decisions = [label for _, _, label in points[window.warm:window.warm + window.decided]]
+    window.table = tuple(table)
+    return result._replace(decisions=decisions, points=points)
 
 
 def window_records(window, stream):
@@ -628,14 +721,15 @@ def window_records(window, stream):
     return records
 
 
-def decode(cycles, table=None):
-    lay = layout(cycles, table)
+def decode(cycles, table=None, admit_all=False):
+    lay = layout(cycles, table, admit_all)
     segments = [[] for _ in range(lay.segments)]
     beat_cycles = [[] for _ in range(lay.segments)]
+    ambiguous = [] if admit_all else None
     for stream in lay.streams:
         for window in stream.windows:
             if window.closed:
-                window.result = acs_window(window_records(window, stream), window.warm, window.decided, window.table)
+                window.result = resolve_window(lay, window, window_records(window, stream), ambiguous)
                 window.decisions = window.result.decisions
         by_block = {w.block: w for w in stream.windows}
         finished = False
@@ -655,7 +749,7 @@ def decode(cycles, table=None):
             segments[stream.segment].append(labels[0] | (labels[1] << 7) | (labels[2] << 14))
             beat_cycles[stream.segment].append(cycle)
     unfinished = [w for w in lay.windows if w.end_reason == "end"]
-    return Decoded(lay, segments, beat_cycles, unfinished)
+    return Decoded(lay, segments, beat_cycles, unfinished, ambiguous or [])
 
 
 def decode_stream(cycles, table=None):
@@ -670,16 +764,10 @@ def input_rule_violations(cycles):
     low = 0
     started = False
     last_flush = None
-    last_data = None
-    last_table = None
-    last_change = None
-    written = {}
     for cycle, (rst_n, valid, cfg, data) in enumerate(cycles):
         if not rst_n:
             low += 1
-            if last_change is not None and cycle - last_change < 16 and low == 1:
-                problems.append("cycle %d: reset %d cycles after a table change" % (cycle, cycle - last_change))
-            last_flush = last_data = last_table = None
+            last_flush = None
             continue
         if low:
             if low < RESET_MIN:
@@ -694,21 +782,9 @@ def input_rule_violations(cycles):
         if not cfg:
             if last_flush is not None and cycle - last_flush < RESTART_GAP:
                 problems.append("cycle %d: data beat %d cycles after a flush beat" % (cycle, cycle - last_flush))
-            last_data = cycle
             continue
-        op = (data >> 92) & 0xF
-        if op == OP_FLUSH:
+        if (data >> 92) & 0xF == OP_FLUSH:
             last_flush = cycle
-        if op == OP_TABLE:
-            pending = last_data is not None and cycle - last_data <= PENDING_CYCLES
-            if pending and last_table is not None and cycle - last_table < TABLE_GAP:
-                problems.append("cycle %d: table beat %d cycles after the previous one with decisions pending"
-                                % (cycle, cycle - last_table))
-            last_table = cycle
-            address = (data >> 32) & 0xFF
-            if written.get(address) != data & 0xFFFFFFFF:
-                last_change = cycle
-            written[address] = data & 0xFFFFFFFF
     return problems
 
 

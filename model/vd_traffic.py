@@ -61,16 +61,18 @@ def placeholders(cycles):
     return [vd.Cycle(c.rst_n, c.valid, c.cfg, 0 if c.data is None else c.data) for c in cycles]
 
 
-def transmit(cycles, rng, channel_alpha, sigma=0.0, mask=None):
+def transmit(cycles, rng, channel_alpha, sigma=0.0, mask=None, chosen=None):
     """Fill the empty data beats with encoded symbols through the channel.
 
     channel_alpha(cycle) and sigma (a number or a function of the cycle) give
     the channel of every beat. mask(cycle), if given, is ANDed into the
     information bits of the beat's symbols, to keep some points out of a
-    stretch of traffic. The channel memory starts at level 0 with every
-    stream, as the detector assumes, and the encoder runs on across streams.
-    Returns the filled cycles and the information bits of every stream, keyed
-    by (segment, stream).
+    stretch of traffic. chosen, if given, maps the cycle of a stream's first
+    beat to a function (encoder state, symbols) -> information bits, which
+    then replace the random ones of that stream. The channel memory starts at
+    level 0 with every stream, as the detector assumes, and the encoder runs
+    on across streams. Returns the filled cycles and the information bits of
+    every stream, keyed by (segment, stream).
     """
     placeholder = placeholders(cycles)
     lay = vd.layout(placeholder)
@@ -78,9 +80,13 @@ def transmit(cycles, rng, channel_alpha, sigma=0.0, mask=None):
     information = {}
     state = 0
     for stream in lay.streams:
-        qs = [rng.bits(7) for _ in range(vd.SYMBOLS_PER_BEAT * len(stream.beats))]
-        if mask is not None:
-            qs = [q & mask(stream.beats[n // vd.SYMBOLS_PER_BEAT]) for n, q in enumerate(qs)]
+        symbols = vd.SYMBOLS_PER_BEAT * len(stream.beats)
+        if chosen is not None and stream.beats[0] in chosen:
+            qs = list(chosen[stream.beats[0]](state, symbols))
+        else:
+            qs = [rng.bits(7) for _ in range(symbols)]
+            if mask is not None:
+                qs = [q & mask(stream.beats[n // vd.SYMBOLS_PER_BEAT]) for n, q in enumerate(qs)]
         points, state = vd.encode(qs, state)
         previous = (0, 0, 0, 0)
         for number, cycle in enumerate(stream.beats):

@@ -12,7 +12,7 @@ module naos_vd_tb;
   // limits and sizes of the specification
   localparam int LATENCY_LIMIT = 520;
   localparam int FULL_RATE_LATENCY = 500;
-  localparam int RESET_MIN = 8;
+  localparam int RESET_MIN = 10;
   localparam int FLUSH_GAP = 37;
   localparam int CREDIT_START = 40;
   localparam int CREDIT_MAX = 511;
@@ -31,6 +31,7 @@ module naos_vd_tb;
     int cycle;
     int stream;
     int block;
+    int window;
   } beat_t;
 
   logic        clk;
@@ -112,6 +113,8 @@ module naos_vd_tb;
   int idle_cycles;
   int credit [4];
   int windows_opened;
+  int segment_windows;
+  int stream_first_window;
   int streams_total;
   bit all_full;
 
@@ -162,6 +165,7 @@ module naos_vd_tb;
       stream_id++;
       streams_total++;
       stream_beats = 0;
+      stream_first_window = segment_windows;
     end else if (last_data_cycle != cycle - 1) begin
       stream_irregular[stream_id] = 1'b1;
       all_full = 1'b0;
@@ -170,6 +174,7 @@ module naos_vd_tb;
     beat.cycle = cycle;
     beat.stream = stream_id;
     beat.block = stream_beats / BLOCK_BEATS;
+    beat.window = stream_first_window + beat.block;
     pending.push_back(beat);
     segment_in++;
 
@@ -183,7 +188,10 @@ module naos_vd_tb;
         if (symbol >= window_start(block) && symbol <= window_last(block)) received++;
       end
       if (received == 0) continue;
-      if (window_start(block) >= first) windows_opened++;
+      if (window_start(block) >= first) begin
+        windows_opened++;
+        segment_windows++;
+      end
       if (window_last(block) <= last) continue;
       if (BLOCK_SYMBOLS * block >= first && BLOCK_SYMBOLS * block <= last) begin
         credit[block % 4] = CREDIT_START;
@@ -230,6 +238,7 @@ module naos_vd_tb;
 
     if (!line[98]) begin
       low_run++;
+      segment_windows = 0;
       close_stream();
       return;
     end
@@ -292,8 +301,9 @@ module naos_vd_tb;
       if (want[23:22] != 2'b00) begin
         fail($sformatf("output beat %0d of segment %0d is beyond the %0d expected beats", segment_out, segment, expect_pos - segment_start));
       end else if ($isunknown(out_data) || out_data !== want[20:0]) begin
-        fail($sformatf("output beat %0d of segment %0d (data beat of cycle %0d) is %s, expected %s",
-                       segment_out, segment, beat.cycle, decisions(out_data), decisions(want[20:0])));
+        fail($sformatf("output beat %0d of segment %0d (data beat of cycle %0d, window G=%0d of lane %0d) is %s, expected %s",
+                       segment_out, segment, beat.cycle, beat.window, beat.window % 4, decisions(out_data),
+                       decisions(want[20:0])));
       end
       if (latency > LATENCY_LIMIT) fail($sformatf("latency %0d of the data beat of cycle %0d is over %0d", latency, beat.cycle, LATENCY_LIMIT));
 
@@ -411,6 +421,8 @@ module naos_vd_tb;
     last_data_cycle = 0;
     idle_cycles = 0;
     windows_opened = 0;
+    segment_windows = 0;
+    stream_first_window = 0;
     streams_total = 0;
     all_full = 1'b1;
     for (int index = 0; index < 4; index++) credit[index] = 0;
