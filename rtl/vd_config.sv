@@ -1,10 +1,10 @@
 // Decoder of configuration beats: window parameters, table writes and flush
 //
-// Table beats are admitted here, once for every lane, by a rule on input
-// timing alone (Naos-VD plan, Configuration): a table beat is taken when no
-// data beat came in the QUIET_CYCLES cycles before it (or none since reset),
-// and otherwise when it comes at least TABLE_SPACING cycles after the last
-// table beat taken. Any other table beat is refused: no lane sees it.
+// We admit table beats here, once for every lane, by their input timing
+// alone. A table beat is taken when no data beat came in the QUIET_CYCLES
+// cycles before it (or none since reset), or when it comes at least
+// TABLE_SPACING cycles after the last table beat taken. Any other table beat
+// is refused, and no lane sees it.
 module vd_config
   import vd_pkg::*;
 (
@@ -27,7 +27,8 @@ module vd_config
   localparam logic [3:0] OP_TABLE = 4'd3;
   localparam logic [3:0] OP_FLUSH = 4'd4;
 
-  // admission of table beats (derived in Naos-VD interface, Table writes)
+  // Table-beat admission. 240 cycles is the least spacing at which no lane's
+  // write queue can fill, and 520 cycles outlast every pending table read.
   localparam int QUIET_CYCLES = 520;
   localparam int TABLE_SPACING = 240;
 

@@ -2,8 +2,8 @@
 //
 // The traceback reads the table on fixed cycles and always wins the port.
 // Configuration writes wait in an eight-entry queue and go to the macro,
-// oldest first, in cycles without a read. The top admits table beats by a
-// rule under which the queue never fills (Naos-VD interface, Table writes).
+// oldest first, in cycles without a read. The top admits table beats at a
+// spacing under which the queue never fills.
 // While the lane's reset holds the tracebacks, the queue goes on draining
 // into the macro, and after CLEAR_DELAY cycles of reset it is cleared, which
 // also mends a state that scan shift left; so a write in flight at reset
