@@ -204,12 +204,35 @@ Reset
 ``rst_n`` is active low and synchronous to ``clk``. It is sampled by one
 register at the west edge, and each partition registers it twice more. The
 slice has no synchronizer, so the chip drives ``rst_n`` from a register on
-``clk``, within the input budget above. It must be held low for at least 8
+``clk``, within the input budget above. It must be held low for at least 10
 cycles of ``clk``. The first beat sampled in the cycle after ``rst_n`` returns high is
 taken, and no beat is taken while it is low. Reset clears the windows, α,
-the clip level and the merge, but not the subset table, which the chip must
-write before the first data beat (Naos-VD detector slice plan, Reset and
-Configuration).
+the clip level and the merge, and lets the lanes' queued table writes land
+before it clears their queues, but does not clear the subset table, which
+the chip must write before the first data beat (Naos-VD detector slice
+plan, Reset and Configuration). Scan shift leaves the table undefined, so
+the chip writes it again after test.
+
+Subset table writes
+===================
+
+The top takes or refuses each table beat by its timing at the input, the
+same way for all four lanes (Naos-VD interface, Table beats). Software
+follows these rules:
+
+* After reset, and whenever no data beat has come for 520 cycles, table
+  beats are taken at any spacing. This is how the table is loaded before
+  traffic, and how it is changed at once: flush, wait 520 cycles without
+  data, write the entries back to back, then send data (from the next
+  cycle on, since those writes land within 6 cycles).
+* While data flows, a table beat is taken only if it comes at least 240
+  cycles after the last one taken. A full rewrite in traffic at that
+  spacing takes 61,440 cycles, and the decisions of symbols sampled from
+  506 cycles before a beat to 1,942 cycles after it may use either the old
+  or the new entry.
+* A beat that breaks the rule is refused silently, by every lane. Software
+  that keeps a copy of the table should count a beat as written only when
+  the rule takes it, and write a refused entry again later.
 
 Test
 ====
@@ -358,8 +381,6 @@ IR figures at the top             they rest on the analysis drawing each
                                   partition's current at the middle and
                                   ends of its pin straps, for which the M7
                                   pitch was chosen
-subset table writes               writes can be dropped while two
-                                  tracebacks overlap, so a table change must
-                                  use the clean sequence of Naos-VD
-                                  detector slice plan, Configuration
+subset table writes               closed in release 1.1: every lane takes
+                                  the same beats, by the rule above
 ================================  ==========================================

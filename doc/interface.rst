@@ -34,6 +34,31 @@ partitions (chains ``4k`` to ``4k+3`` through staging for ``k = 0`` and lane
 ``k - 1`` for ``k = 1..4``), and chains 20 and 21 through the top's own
 registers.
 
+Table beats
+-----------
+
+A table beat sampled in cycle ``c`` is taken when no data beat was sampled
+in cycles ``c - 520`` to ``c - 1``, or when no table beat was taken in
+cycles ``c - 239`` to ``c - 1``. Both count only cycles since the last
+reset, so every table beat between a reset and the first data beat is
+taken, the one in the first cycle after reset included. Any other table
+beat is refused: no lane writes it and the slice gives no sign of it. The
+rule reads only the input, so software and the reference model know
+exactly which beats are taken, and every lane takes the same ones.
+
+A taken beat changes its entry in every lane's table. Table reads issued up
+to cycle ``c + 4`` return the old entry and reads issued from ``c + 1953``
+the new one, or from ``c + 5`` when no data beat came in the 520 cycles
+before the beat. A symbol's table read is issued between 10 and 511 cycles
+after it is sampled, so the decisions of symbols sampled from ``c - 506``
+to ``c + 1942`` may use either entry, and all others use the entry in force
+by this rule. The spacing and the landing bound are derived under vd_lane,
+Free table cycles.
+
+Every table beat sampled while ``rst_n`` is high is taken or refused by
+this rule, and a taken one lands in every lane, also when ``rst_n`` falls
+in the next cycle. Beats sampled while ``rst_n`` is low are ignored.
+
 vd_staging
 ==========
 
@@ -126,62 +151,94 @@ Table writes
 ------------
 
 ``tbl_we`` with ``tbl_addr`` and ``tbl_data`` writes one entry. The lane
-queues 8 writes. A write that finds the queue full is dropped. Queued writes
-go to the table in cycles in which the traceback does not read it, oldest
-first.
+queues up to 8 writes, and the oldest goes to the table in every cycle in
+which the traceback does not read it. The top admits table beats so that
+no queue ever holds more than 8 (naos_vd, Table beats), so no write is
+dropped and every lane writes the same entries.
 
-Table-beat spacing
-------------------
+Reset does not drop queued writes. While the lane's reset holds, the
+traceback reads nothing and the queue goes on draining, one write per
+cycle. Once reset has held for 9 cycles the queue is cleared, which also
+repairs a count or pointer left by scan shift. A read may still be issued
+in the lane's first reset cycle, so 8 queued writes need the next 8 cycles,
+and the plan's minimum reset of 10 cycles covers them.
 
-The traceback reads the subset table once for every decided symbol, in the
-cycles of its own slot only, so one traceback leaves every other cycle free
-and a queued write goes to the table within two cycles. The queue can only
-fill while both slots trace back decided steps, because then the table is
-read in every cycle. A write that arrives while 8 are queued is dropped, also
-in a cycle that frees an entry. With table beats ``S`` cycles apart at the
-lane's port, a run of ``L`` cycles with a table read in every cycle drops no
-write when ``8 S >= L + 2``. With ``8 S <= L + 1`` a beat is dropped if it
-falls at the wrong place in the run. Two runs with only a few free cycles
-between them act nearly as one, because the queue frees one entry per free
-cycle.
+Free table cycles
+-----------------
 
-Without a close, every window ends with its 16 tail steps, so a slot reads
-the table for at most 96 decisions in a row. The add-compare-select of the
-lane's next window, in the other slot, ends at least 128 cycles after that of
-the previous one, because its data comes 128 beats later and its 128 steps
-take 256 cycles. Their reads then overlap by 64 cycles on the grid. A close
-changes this in two ways. A window closed before its tail starts its
-traceback at once, and a slot that is still tracing back starts the next
-window from its pending job in the cycle in which the first one ends, so one
-slot can read for two or more windows in a row while the other slot does the
-same.
+The admission rule rests on a lower bound for the cycles in which a lane
+does not read its table. A lane reads its table at most once a cycle, for
+one decided symbol, and the read for a symbol sampled at the pins in cycle
+``p`` comes after ``p`` and before the symbol's decision leaves, so by
+``p + 511`` at the latest (plan, Pipeline and latency). Reads after a reset
+come only from symbols sampled after it.
 
-=====================================  ==========  =========================
-Traffic                                Longest     Spacing that drops no
-                                       run         write in it
-=====================================  ==========  =========================
-full rate, and after a drop in the     66 cycles   9 cycles
-input rate without a close
-after closes, longest run found        366 cycles  46 cycles
-=====================================  ==========  =========================
+We first bound the decided symbols of one lane. Every data beat belongs to
+the decided range of exactly one window, because blocks decide 96 symbols
+(32 beats) and streams start at beat boundaries. Take a window ``G`` of
+the lane with ``b`` decided beats (at most 32), the first in cycle ``y``
+and the last in cycle ``L``, and let the lane's next window with decided
+beats start them in cycle ``y'``. The decided ranges of ``G + 1`` to ``G +
+3`` come in between, and these facts bound the cycles they take:
 
-So table beats at least 9 cycles apart are never dropped in traffic without a
-close, and beats 8 apart can lose a write there. The 66 cycles are measured
-in every lane before the close of the workload run
-(``tests/table_reads/search.py stim tests/cases/workload.stim --before
-4407``). After closes no spacing is guaranteed. The 366 cycles come from a
-search of legal traffic, which ``search.py close`` replays, and no bound has
-been derived. A dropped beat leaves the old entry in that lane
-only, because every lane has its own queue and its own reads, so the lanes
-can then disagree on an entry until it is written again. A write that must
-land is therefore made by the clean sequence of the plan (flush, wait for
-the last output beat, write, resume).
+* A window that is not its stream's last with decided beats has 32
+  decided beats.
+* The stream's last window with decided beats is followed by its close.
+  After a flush beat the next data beat comes at least ``R = 38`` cycles
+  later, and a timeout needs ``F = 37`` cycles without data. A credit close
+  comes at least ``E = 40`` cycles after the first decided symbol of the
+  window whose credit ran out, plus 2 cycles for every later symbol of that
+  window. That window is the last one with decided beats or its
+  predecessor, which then has all 96 of its decided symbols, so that the
+  close comes at least 226 cycles after the predecessor's first decided
+  beat.
+* A window with no decided beat was closed in its warm-up, so its
+  predecessor is the stream's last window with decided beats and has at
+  least 81 decided symbols (27 beats).
 
-The bench's ``table`` run checks both rows: beats 9 apart across lane 0's
-overlaps of 64 and 66 cycles after a drop to one beat in two cycles, and
-beats 46 apart across the closes of the 366-cycle run (258 and 106 cycles
-with the beats in the traffic). With beats 8 and 36 apart, the same run
-drops a write in lane 0 and fails.
+Taking the cases in turn gives ``y' - y >= b + 96`` and ``y' - L >= 65``.
+In a stream that goes on, the three windows take 32 beats each, which
+gives 128 and 97. Each close costs at least the 32 cycles of the window it
+ends, except where a predecessor's credit runs out, and there the two
+windows span at least 226 cycles.
+
+So the cycles from ``y`` to ``y'`` hold the window's ``b`` beats and at
+least 96 others, and the last 64 of them hold no beat of the lane. In any
+``X`` consecutive cycles, the groups that lie wholly inside have at most a
+quarter of their cycles as the lane's beats, the group that ends the span
+adds at most 24 beats above a quarter, and the group that begins it at most
+8, since 64 of its cycles inside the span are empty. A lane therefore has
+at most ``X / 4 + 32`` decided beats, or ``0.75 X + 96`` decided symbols,
+in any ``X`` cycles.
+
+The reads of a lane in any ``T`` consecutive cycles are of symbols sampled
+in the ``T + 511`` cycles that end with them. They number at most ``0.75 (T
++ 511) + 96``, so at least ``T / 4 - 479.25`` of the ``T`` cycles have no
+read. The bound says nothing below 1,917 cycles, where a lane might read in
+every cycle. The longest such run found by search is 366 cycles (after
+closes), and ``tests/table_reads/search.py`` checks the bound for every
+``T`` on the traffic it drives.
+
+Now let writes reach a lane at least ``S`` cycles apart, and suppose one
+finds its queue full. Take the last cycle before it that left the queue
+empty. Every later cycle without a read removed an entry, so the ``m``
+writes that arrived in between exceed those cycles by 8. They span at least
+``m S - 1`` cycles, which hold at least ``(m S - 1) / 4 - 479.25`` free
+cycles, and that is below ``m - 8`` for some ``m >= 8`` only when ``S <=
+239.75``. A spacing of 240 cycles therefore never fills a queue, whatever
+the traffic and however many closes it has. The same bound gives the
+landing time, which does not depend on ``S``. A write enters the queue 4
+cycles after its beat, behind at most 7 others, and 1,949 cycles hold at
+least 8 free cycles, so it goes to the table by 1,952 cycles after its
+beat. Every read issued from 1,953 cycles after the beat returns the new
+entry, and none issued before 5 cycles after it does.
+
+A beat sampled when no data beat has come for 520 cycles needs no spacing.
+The reads of the earlier symbols have ended 511 cycles after them, at least
+9 cycles before the write reaches the queue, so the queue is empty and the
+write goes to the table in the next cycle. Back-to-back beats of this kind
+keep one entry queued, and reads resume no sooner than 10 cycles after the
+next data beat, when the queue is empty again.
 
 Top units
 =========
@@ -217,7 +274,8 @@ traceback                                  two windows later, after its
                                            traceback
 subset table, traceback read and queued    the read wins, the write waits
 write
-subset table write queue, full             the new write is dropped
+subset table write queue, full             never: the top refuses table
+                                           beats that could fill it
 reorder buffer, traceback write and merge  different regions: four regions of
 read                                       16 words, one per block of a lane
 configuration beat against windows         α and clip apply from the next

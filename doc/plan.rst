@@ -222,17 +222,22 @@ symbol is sampled, so a change applies from the next window opened after the
 beat. The subset table is not cleared by reset and must be written before
 the first data beat.
 
-Table writes go to all four lanes. The traceback keeps priority on the
-table port. Each lane queues up to 8 writes and issues them in cycles with
-no table read. A table beat that finds a full queue is dropped. In traffic
-without a close, table beats at least 9 cycles apart are never dropped, and
-at 8 one can be (Naos-VD interface, Table-beat spacing, derives both). After
-a close one slot can read the table for several windows in a row, and no
-spacing is safe. A write that must land is therefore made by the clean
-sequence below. A decision of
-a window in traceback at the time of a write may use the old or the new
-entry, so a clean change of the table is a flush, a wait for the last output
-beat, the writes, and then new data.
+Table writes go to all four lanes, and the top decides once for all of
+them whether a table beat is taken, by its timing at the input alone. A
+table beat is taken when no data beat came in the 520 cycles before it, or
+when it comes at least 240 cycles after the last table beat taken, and is
+otherwise refused by every lane. So the table can be loaded at full rate
+after reset or after the data stops, and rewritten in traffic at one entry
+in 240 cycles (a whole table in 61,440 cycles). The traceback keeps
+priority on the table port. Each lane queues up to 8 writes and issues
+them in cycles with no table read, and the spacing of 240 cycles keeps
+every queue from filling, however the traffic runs and closes. A taken
+write is in every lane's table within 1,953 cycles, and a decision of a
+window in traceback meanwhile may use the old or the new entry. Naos-VD
+interface, Table beats and Free table cycles, gives the exact rule and
+derives the spacing and the landing bound. To change the whole table at
+once, flush, let 520 cycles pass without data, write the entries back to
+back and resume.
 
 Reset
 -----
@@ -243,14 +248,18 @@ each partition registers it twice more before its own fan-out. The
 partitions therefore leave reset 3 cycles after the pin, in the cycle in
 which the first beat after reset reaches staging, so that beat is taken.
 Another stage in the top would make staging leave reset one cycle after
-that beat and lose it. ``rst_n`` must be held low for at least 8 cycles,
-which covers these 3 stages and the 5-cycle path of a beat already in flight
-from the pins to staging and from the lanes to the merge. While it is low,
-and in the cycles it takes to reach each unit, no beat is taken. The first
-beat sampled in the cycle after ``rst_n`` returns high is taken. Reset clears
-every window, the block counter, α, the clip level, the write queues and the
-merge. It does not clear the memories, whose contents are never read before
-they are written.
+that beat and lose it. ``rst_n`` must be held low for at least 10 cycles.
+That covers these 3 stages, the 5-cycle path of a beat already in flight
+from the pins to staging and from the lanes to the merge, and the table
+writes still queued in the lanes, which go to the tables while reset holds
+the tracebacks, one per cycle, before the queues clear after 9 cycles of
+reset. While ``rst_n`` is low, and in the cycles it takes to reach each
+unit, no beat is taken. The first beat sampled in the cycle after ``rst_n``
+returns high is taken. Reset clears every window, the block counter, α, the
+clip level, the admission of table beats and the merge, and empties the
+write queues into the tables. It does not clear the memories, whose
+contents are never read before they are written. Scan shift leaves the
+subset table undefined, so it is written again after scan as after power-up.
 
 Pipeline and latency
 ====================
@@ -493,3 +502,9 @@ named after an output bit made 27 of the lane's port nets partial in
 sign-off's parasitics: they now take the ``_reg`` suffix. A later change to
 rtl/ needs a reason from a report, a review or a failing test, named in its
 commit.
+
+Release 1.1 changes the RTL once, in 816cfa3, for the review's SR-5: the
+admission of table beats in vd_config (fed by vd_ingress) and the write
+queue's reset in vd_subset_table. Staging's netlist comes out the same, so
+staging keeps its release 1.0 layouts. The lane and the top are built
+again.
