@@ -74,7 +74,7 @@ module vd_config
 
   assign quiet = idle == 10'(QUIET_CYCLES);
   assign spaced = spacing == 8'(TABLE_SPACING - 1);
-  assign take_table = set_table & (quiet | spaced);
+  assign take_table = set_table & rst_n & (quiet | spaced);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

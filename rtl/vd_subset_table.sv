@@ -36,9 +36,9 @@ module vd_subset_table (
     port_data <= tbl_data;
   end
 
-  // Reset clears the queue only once it has held for CLEAR_DELAY cycles: by
-  // then the at most 8 queued writes have gone to the macro, one in each
-  // cycle after the first, since the tracebacks read nothing in reset.
+  // Reset clears the queue only once it has held for CLEAR_DELAY cycles in a
+  // row: by then the at most 8 queued writes have gone to the macro, one in
+  // each cycle after the first, since the tracebacks read nothing in reset.
   localparam int CLEAR_DELAY = 9;
 
   logic [CLEAR_DELAY-1:0] reset_history;
@@ -48,7 +48,7 @@ module vd_subset_table (
     reset_history <= {reset_history[CLEAR_DELAY-2:0], rst};
   end
 
-  assign clear = rst && reset_history[CLEAR_DELAY-1];
+  assign clear = rst && &reset_history;
 
   // write queue
   logic [2:0]             head;

@@ -6,6 +6,7 @@ module vd_lane_tb;
   localparam int MAX_CYCLES = 20000;
   localparam int MAX_BLOCKS = 64;
   localparam int MAX_BEATS = 4096;
+  localparam int MAX_PROBES = 16;
 
   logic         clk;
   logic         rst_n;
@@ -57,6 +58,11 @@ module vd_lane_tb;
   int           pull_delay [MAX_BLOCKS];
   int           blocks;
   int           cycles;
+  int           probe_cycle [MAX_PROBES];
+  int           probe_count [MAX_PROBES];
+  int           probe_read [MAX_PROBES];
+  int           probe_reset [MAX_PROBES];
+  int           probes;
   string        folder;
 
   initial begin
@@ -66,8 +72,12 @@ module vd_lane_tb;
     int beats;
     int delay;
     int beat_count;
+    int at;
+    int queued;
+    int reading;
+    int resetting;
     if (!$value$plusargs("dir=%s", folder)) begin
-      folder = "build/lane_dev/vectors";
+      folder = "build/units/lane/vectors";
     end
     handle = $fopen({folder, "/blocks.txt"}, "r");
     if (handle == 0) begin
@@ -88,6 +98,22 @@ module vd_lane_tb;
     end
     $readmemh({folder, "/stim.hex"}, stim, 0, cycles - 1);
     $readmemh({folder, "/beats.hex"}, expected_beat, 0, beat_count - 1);
+    $fclose(handle);
+    probes = 0;
+    handle = $fopen({folder, "/probes.txt"}, "r");
+    if (handle == 0) begin
+      $display("BENCH FAIL: no probes in %s", folder);
+      $finish;
+    end
+    count = $fscanf(handle, "%d %d %d %d\n", at, queued, reading, resetting);
+    while (count == 4 && probes < MAX_PROBES) begin
+      probe_cycle[probes] = at;
+      probe_count[probes] = queued;
+      probe_read[probes] = reading;
+      probe_reset[probes] = resetting;
+      probes++;
+      count = $fscanf(handle, "%d %d %d %d\n", at, queued, reading, resetting);
+    end
     $fclose(handle);
   end
 
@@ -111,7 +137,7 @@ module vd_lane_tb;
   int pulls;
   int pull_index;
   int answered;
-  int late_ready;
+  int probes_seen;
 
   initial begin
     errors = 0;
@@ -119,6 +145,7 @@ module vd_lane_tb;
     pulls = 0;
     pull_index = 0;
     answered = 0;
+    probes_seen = 0;
     next_pull = 0;
     cycle = 0;
     rst_n = 1'b0;
@@ -180,7 +207,29 @@ module vd_lane_tb;
         answered++;
       end
 
+      // write queue, looked at inside the lane
+      if (dut.u_subset_table.port_write === 1'b1 && dut.u_subset_table.count === 4'd8) begin
+        $display("cycle %0d: a table write finds the queue full", cycle);
+        errors++;
+      end
+      for (int j = 0; j < probes; j++) begin
+        if (cycle == probe_cycle[j]) begin
+          if (dut.u_subset_table.count !== 4'(probe_count[j]) || dut.u_subset_table.read !== 1'(probe_read[j])
+              || dut.rst !== 1'(probe_reset[j])) begin
+            $display("cycle %0d: queue holds %0d with read %b and reset %b, expected %0d, %0d and %0d", cycle,
+                     dut.u_subset_table.count, dut.u_subset_table.read, dut.rst, probe_count[j], probe_read[j],
+                     probe_reset[j]);
+            errors++;
+          end
+          probes_seen++;
+        end
+      end
+
       if (cycle >= cycles) begin
+        if (probes_seen != probes) begin
+          $display("%0d of %0d queue probes seen", probes_seen, probes);
+          errors++;
+        end
         if (released != blocks) begin
           $display("%0d of %0d blocks released", released, blocks);
           errors++;

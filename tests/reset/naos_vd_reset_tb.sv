@@ -2,7 +2,7 @@
 `timescale 1ns/1ps
 module naos_vd_reset_tb;
 
-  localparam int RESET_CYCLES = 8;
+  localparam int RESET_CYCLES = 10;
   localparam int IDLE_CYCLES = 300;
 
   logic        clk = 1'b0;

@@ -4,7 +4,7 @@ module vd_staging_reset_tb
   import vd_pkg::*;
 ;
 
-  localparam int RESET_CYCLES = 8;
+  localparam int RESET_CYCLES = 10;
   localparam int IDLE_CYCLES = 300;
 
   logic            clk = 1'b0;

@@ -2,6 +2,7 @@
 module merge_tb;
 
   localparam int MAX_BLOCKS = 512;
+  localparam int RESET_CYCLES = 10;
 
   logic clk = 1'b0;
   always #5 clk = ~clk;
@@ -288,7 +289,7 @@ module merge_tb;
     int latency;
 
     // full rate after reset, lane 0 first
-    reset_all(8);
+    reset_all(RESET_CYCLES);
     grid(0, 48, cycle + 5);
     wait_drained("grid", 4000);
     report("grid");
@@ -307,7 +308,7 @@ module merge_tb;
     end
 
     // streams that start on lanes 1, 2 and 3 after empty blocks
-    reset_all(8);
+    reset_all(RESET_CYCLES);
     base = cycle + 5;
     for (int g = 0; g < 7; g++) begin
       block_beats[g] = 0;
@@ -339,7 +340,7 @@ module merge_tb;
     end
 
     // short, empty and late blocks, readiness out of block order
-    reset_all(8);
+    reset_all(RESET_CYCLES);
     base = cycle + 5;
     for (int g = 0; g < 400; g++) begin
       int pick;
@@ -360,7 +361,7 @@ module merge_tb;
     report("mixed");
 
     // many blocks ready at once: queues fill to four on every lane
-    reset_all(8);
+    reset_all(RESET_CYCLES);
     base = cycle + 5;
     for (int g = 0; g < 64; g++) begin
       block_beats[g] = (g % 3 == 0) ? 0 : 1 + (g * 7) % 32;
@@ -379,12 +380,12 @@ module merge_tb;
     end
 
     // reset in mid-traffic, then full rate again from lane 0
-    reset_all(8);
+    reset_all(RESET_CYCLES);
     grid(0, 40, cycle + 5);
     repeat (700) @(posedge clk);
     #1;
     $display("reset: %0d beats out before the reset", beats_out);
-    reset_all(8);
+    reset_all(RESET_CYCLES);
     grid(0, 24, cycle + 2);
     wait_drained("after reset", 4000);
     report("after reset");
