@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 # Landing checks: sign-off groups that need no layout, coverage, the proofs,
+# the unit benches and the table-read bound,
 # the lane's flow through placement with its floorplan check, and early
 # sign-off of every level. Every step runs, and the last line counts them.
 set -u
@@ -46,7 +47,15 @@ for level in naos_vd vd_staging vd_lane; do
     signoff_step "$level.coverage" run "signoff/$level.toml" --only coverage -j "${THREADS:-4}" --out "build/signoff/${level}_cov"
 done
 
-step "survivor memory read proofs" make proofs
+step "formal proofs" make proofs
+
+# Unit benches of the table-beat admission, the write queue and the top's
+# units, the lane's own bench, and the free-table-cycle bound on the close
+# case of the table-read search
+step "admission and write queue unit benches" tests/units/run.sh
+step "top unit benches" tests/top/run.sh
+step "lane unit bench" tests/lane/run.sh
+step "table-read bound, close case" python3 tests/table_reads/search.py close
 step "vd_lane flow through placement" make place-vd_lane
 step "vd_lane floorplan and scan targets" make check-floorplan-vd_lane
 step "vd_lane early sign-off" \

@@ -325,7 +325,8 @@ module admission_tb
     $display("admission: %0d directed beats, %0d table beats taken (%0d quiet), %0d refused, %0d cycles",
              directed, taken, quiet_taken, refused, sampled);
     if (reset_loads != 0) begin
-      $display("note: the table bus changed in %0d reset cycles without tbl_we", reset_loads);
+      $display("ERROR: the table bus changed in %0d reset cycles without tbl_we", reset_loads);
+      errors++;
     end
     if (directed < 40 || quiet_taken == 0 || refused == 0) begin
       $display("ERROR: the run missed its directed cases");

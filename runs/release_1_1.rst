@@ -1,0 +1,151 @@
+==============================================
+Release 1.1: table beats taken by every lane
+==============================================
+
+Release 1.1 changes the RTL once, for the review's SR-5 (816cfa3, with the
+unit bench findings of 8c95a94). The top takes or refuses each table beat
+for all four lanes by its input timing, and the lanes' write queues drain
+in reset instead of being cleared at once. The derivation of the rule is in
+doc/interface.rst, Free table cycles. This record gives what was run on the
+change before its physical build.
+
+Synthesis
+=========
+
+``make synth`` on 8c95a94 (flow/synth.tcl unchanged):
+
+==========  ===========  ===========  ==================================
+Level       Release 1.0  Release 1.1  Change
+==========  ===========  ===========  ==================================
+vd_lane     20,027       19,945       flops 2,235 to 2,244 (the reset
+                                      history of the queue); ABC maps
+                                      the rest differently
+vd_staging  20,356       20,356       netlist identical, layouts kept
+naos_vd     1,771        1,886        flops 508 to 526 (the idle and
+                                      spacing counters)
+==========  ===========  ===========  ==================================
+
+The first RTL change (816cfa3) gave 19,053 cells in the lane, with the
+same flops. The lane's logic moves by several hundred cells between
+mappings of nearly the same RTL, so its count says little about the change.
+
+Bench
+=====
+
+``signoff run signoff/naos_vd.toml --only design,bench`` on 8c95a94: 12
+runs, every run BENCH PASS, 1.47 s of simulation, latency 495 cycles and
+3000 decisions per kcycle as in release 1.0. The lane and staging
+configurations give the same. The new ``writes`` run has 27,616 cycles in
+21 reset segments, 303 table beats taken (262 of them quiet) and 327
+refused, and six readouts in which every lane decides all 256 points, so
+that the label bits of every lane's table are compared with the model's
+(bits [31:7] of an entry are not visible at the pins).
+
+Seen to fail on release 1.0
+---------------------------
+
+The 1.0 RTL (a worktree of 8983112) was run with the 1.1 bench and cases,
+and also against expectations that take every table beat, as 1.0 does
+(``model/gen_cases.py --admit-all``):
+
+==========  ==============  ========================================================
+Run         Expectation     Result on the 1.0 RTL
+==========  ==============  ========================================================
+table       1.1             fails at beat 2291: a beat 9 cycles apart that 1.1
+                            refuses lands
+writes      1.1             fails at beat 11 of segment 3 (lane 0)
+table       every beat      passes: beats 9 and 46 apart lose nothing in 1.0
+writes      every beat      fails at beat 11 of segment 3: the 36-apart beat to
+                            entry 0x51 was lost in lane 0 only
+==========  ==============  ========================================================
+
+All 1.0 readouts against the every-beat expectation, from a probe that
+dumps every output beat: the 8-apart beats after the rate drop lost one
+write in each lane (entries 0xb4, 0x14, 0xf1 and 0x1a), the rewrite in
+traffic left 211 entries on which the lanes disagree, and of the beats
+taken 1 to 6 cycles before a 10-cycle reset, those at 1 and 2 cycles were
+lost in every lane and those at 3 to 6 cycles in lanes 0 and 1 only, where
+the tracebacks read in every cycle up to the reset. On the 1.1 RTL both
+runs pass against the 1.1 expectation.
+
+Table-read search
+=================
+
+``tests/table_reads/search.py`` checks, for every ``T``, that every lane
+has at least ``T/4 - 479.25`` cycles without a table read in any ``T``
+cycles, and that every taken beat lands in every lane:
+
+=============================  ==========  ==================  =====  =======
+Traffic                        Longest     Worst margin        Queue  Latest
+                               read run    (cycles, at T)             landing
+=============================  ==========  ==================  =====  =======
+close (the 366-cycle case)     366         387.75 (366)        1      236
+workload stimulus              193         430.75 (322)        1      5
+table stimulus                 258         389.50 (367)        1      102
+writes stimulus                364         388.25 (364)        2      252
+random 3000                    265         406.25 (304)        1      243
+evolve 2500 and 1800           366         387.75 (366)        1      257
+=============================  ==========  ==================  =====  =======
+
+No write was dropped or cleared. A bound 40 cycles too strong fails on the
+close case, a design copy with a spacing of 8 drops 12 writes in lane 0,
+and one that clears the queue at the start of reset loses a write.
+
+Unit benches and mutants
+========================
+
+tests/units checks the admission at its limits (519 and 520 idle cycles,
+239 and 240 cycles of spacing, reset) and the queue's drain and clear from
+every state scan shift can leave. Its first version found two weaknesses
+of 816cfa3, mended in 8c95a94: the clear looked only at the reset 9 cycles
+back, so a reset soon after another cleared writes queued behind reads at
+once, and table beats sampled in reset loaded ``tbl_addr`` and
+``tbl_data``. The four-state reset check passes at 10 cycles on the RTL
+and netlists of vd_lane and naos_vd, but it reads only the lanes'
+decision outputs, so it would not see an unknown queue; the lane bench
+does.
+
+``scripts/unit_mutants.sh`` applies the 31 mutants of
+tests/units/mutants.tsv to vd_config, vd_ingress and vd_subset_table and
+runs the unit benches, then the slice bench's table and reset runs on
+survivors. On 8c95a94 it caught 29 of 31 (all 16 of vd_config's
+admission, both of vd_ingress's data_beat, and 11 of 13 in the queue),
+each by the unit benches. Two survive every bench, the slice's table and
+reset runs included, and are listed as survivors, not proved:
+
+- s02, the queue cleared after 8 cycles of reset instead of 9. Eight
+  queued writes leave in the eight cycles after the first reset cycle, the
+  last in the ninth, and a clear in that cycle does not stop the write that
+  leaves in it, so no legal reset shows the difference.
+- s11, the full-queue check removed from the push. Under the admission
+  rule no write reaches a queue that holds 8.
+
+Sign-off's mutants at the top
+-----------------------------
+
+``signoff run signoff/naos_vd.toml --only lock,design,bench,mutants`` on
+8c95a94 passes: 29 of 30 caught (at least 85%) and 18 of 20 control
+mutants (at least 70%). The RTL change moved the draw:
+
+- Survivor 5, bit 29 of the write data register of lane 0's table
+  (``data_q[29]`` stuck at 0), changes only a stored bit that nothing
+  reads (entry bits [31:15]). No test at the pins can see it.
+- Survivor 99, ``close_job`` of lane 0's traceback stuck at 1, was caught
+  in release 1.0 by the table run and survives now. It makes an empty
+  window start a traceback job of one extraction, which reads the table
+  once and marks its region done a few cycles later than the close does.
+  In 1.0 that extra read overflowed lane 0's queue in the table run; under
+  the admission rule it only delays a queued write, inside the landing
+  bound, and the block is empty. No better test was found, and it is not
+  proved equivalent.
+- Survivor 95 is release 1.0's.
+
+Physical build
+==============
+
+``SIGNOFF_RECORD=1 make signoff THREADS=4 SIGNOFF_CORES=5
+SIGNOFF_TOP_CORES=12`` of 8c95a94 started at 23:29 in the full run's
+clone (release 1.0's build folder, brought to 8c95a94 with a fast-forward
+before the run). Synthesis found staging's netlist unchanged, so its
+stages up to its B0 views were up to date, and the lane and the top are
+built again. This record is continued when the run ends.
