@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Writes mutant.sv: the survivor memory with one edit, as vd_survivor_mem_mutant."""
+"""Writes mutant.sv: the survivor memory with one edit, as vd_survivor_mem_mutant,
+or the stage reader with one edit, as vd_stage_read_mutant."""
 
 import sys
 
@@ -13,6 +14,20 @@ EDITS = {
     "bad": ("fakeram_256x64.sv", "if (ce_in && !we_in) begin", "if (ce_in && we_in) begin"),
 }
 
+# Staging mutants hit one slot of the generate loop, so the edit selects that
+# slot by its genvar.
+STAGE_EDITS = {
+    # staging mutant 10: issue[0] stuck at 0 in '~issue[slot]' of seen
+    "s10": ("seen[slot] <= data_ok[slot] & (step[slot] == 7'd0) & ~issue[slot];",
+            "seen[slot] <= data_ok[slot] & (step[slot] == 7'd0) & ~(slot == 0 ? 1'b0 : issue[slot]);"),
+    # staging mutant 13: slot 1's 'count == ahead[slot]' stuck at 1 in data_ok
+    "s13": ("((count > ahead[slot]) | (done & (count == ahead[slot])));",
+            "((count > ahead[slot]) | (done & (slot == 1 ? 1'b1 : (count == ahead[slot]))));"),
+    # not equivalent: a step is issued once its own symbol is written
+    "stage_bad": ("((count > ahead[slot]) | (done & (count == ahead[slot])));",
+                  "((count >= ahead[slot]) | (done & (count == ahead[slot])));"),
+}
+
 
 def replace_once(text, old, new, name):
     if text.count(old) != 1:
@@ -20,9 +35,20 @@ def replace_once(text, old, new, name):
     return text.replace(old, new)
 
 
+def stage_mutant(name):
+    old, new = STAGE_EDITS[name]
+    reader = open("vd_stage_read.sv").read()
+    reader = replace_once(reader, "module vd_stage_read", "module vd_stage_read_mutant", "vd_stage_read.sv")
+    reader = replace_once(reader, old, new, "vd_stage_read.sv")
+    open("mutant.sv", "w").write(reader)
+
+
 def main():
-    if len(sys.argv) != 2 or sys.argv[1] not in EDITS:
-        sys.exit("usage: mutant.py {%s}" % ",".join(EDITS))
+    if len(sys.argv) != 2 or sys.argv[1] not in list(EDITS) + list(STAGE_EDITS):
+        sys.exit("usage: mutant.py {%s}" % ",".join(list(EDITS) + list(STAGE_EDITS)))
+    if sys.argv[1] in STAGE_EDITS:
+        stage_mutant(sys.argv[1])
+        return
     name, old, new = EDITS[sys.argv[1]]
     ram = open("fakeram_256x64.sv").read()
     memory = open("vd_survivor_mem.sv").read()
