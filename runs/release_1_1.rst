@@ -145,7 +145,44 @@ Physical build
 
 ``SIGNOFF_RECORD=1 make signoff THREADS=4 SIGNOFF_CORES=5
 SIGNOFF_TOP_CORES=12`` of 8c95a94 started at 23:29 in the full run's
-clone (release 1.0's build folder, brought to 8c95a94 with a fast-forward
-before the run). Synthesis found staging's netlist unchanged, so its
-stages up to its B0 views were up to date, and the lane and the top are
-built again. This record is continued when the run ends.
+clone (release 1.0's build folder, brought to 8c95a94 by a fast-forward
+before the run started). Synthesis found staging's netlist unchanged, so
+every staging stage up to its B0 views was up to date, and the lane and
+the top are built again by the same scripts as release 1.0.
+
+vd_lane A0
+----------
+
+=============  ==========  ===========  ===========  ============
+Stage          Time        Setup (ps)   Hold (ps)    1.0 setup,
+                                                     hold (ps)
+=============  ==========  ===========  ===========  ============
+placement      133 s       +21.6        n/a          +18.9
+clock tree     142 s       -18.4        -0.8         -10.1, +6.8
+global route   415 s       -0.4         -6.6         -7.6, +6.8
+detail route   2,238 s     n/a          n/a          n/a
+Vt ECO         104 s       +13.9        -3.0         n/a
+post-route     1,903 s     +14.0        +1.7         +12.3, +6.9
+ECO, finish
+=============  ==========  ===========  ===========  ============
+
+The lane's A0 ends at +14.0 ps setup at SS and +1.7 ps hold at FF (flow
+timing), against +12.3 and +6.9 ps in release 1.0. The hold margin is
+5.2 ps smaller. Its worst endpoints are now the input registers of the
+add-compare-select cluster (``rec_last`` to ``u_bm_acs.in_last``, +1.7
+ps; ``in_warm`` +2.1, ``in_align`` +2.4), each reached from its port
+through an input hold buffer (41 ps) and a port buffer, while the capture
+clock of ``in_last`` arrives at 171 ps through a leaf buffer of 43 ps. In
+1.0 the same endpoints had +8.4 ps and the worst was a survivor memory
+address pin at +6.9 ps. The clock tree and the hold buffers were built
+afresh on the new placement; 1.0's clock arrival at ``in_last`` was not
+read, so how much of the 6.7 ps comes from the tree is not known. The post-route ECO gave one hold cell
+(``reorder_data[60]``) and then ran the router over the whole level for it
+(1,903 s, 95 markers after its first pass, none at the end).
+
+Sign-off, in progress
+---------------------
+
+vd_staging A0 ends SIGNOFF PASS (28 passed) on the 1.1 bench, with release
+1.0's figures (setup +4.5 ps, hold +0.9 ps, 71.3 mW, IR 1.34%). This
+record is continued as the run goes on.
