@@ -1,6 +1,6 @@
-==========================
+===========================
 Naos-VD detector slice plan
-==========================
+===========================
 
 Naos-VD is one slice of a coherent optical DSP. It takes three 4D symbols
 per cycle at 900 MHz from carrier recovery on its west edge, detects them
@@ -117,7 +117,7 @@ takes one record:
    the winning branch, and ``L[σ'][d] = 2 n_d + b_d`` of the winning coset.
 
 State ``σ'`` occupies bits ``[7σ'+6:7σ']`` of the 64-bit survivor word, the
-predecessor in the low two bits. Bits ``[63:56]` are 0.
+predecessor in the low two bits. Bits ``[63:56]`` are 0.
 
 The metric spread is at most two steps of the largest branch metric,
 ``8 (2^BM_W - 1)``, and candidates spread by one more branch metric, 756 at
