@@ -183,6 +183,23 @@ read, so how much of the 6.7 ps comes from the tree is not known. The post-route
 Sign-off, in progress
 ---------------------
 
-vd_staging A0 ends SIGNOFF PASS (28 passed) on the 1.1 bench, with release
-1.0's figures (setup +4.5 ps, hold +0.9 ps, 71.3 mW, IR 1.34%). This
-record is continued as the run goes on.
+==========  ============  ==========  ==========  ==========  =====  ===============
+Level       Verdict       Setup SS    Hold FF     Power TT    IR     Mutants (all,
+                                                                     control)
+==========  ============  ==========  ==========  ==========  =====  ===============
+vd_lane     SIGNOFF PASS  +14.0 ps    +1.7 ps     31.5 mW     0.96%  27 of 30, 19 of
+            (28 passed)                                              20
+vd_staging  SIGNOFF PASS  +4.5 ps     +0.9 ps     71.3 mW     1.34%  as release 1.0
+            (28 passed)
+==========  ============  ==========  ==========  ==========  =====  ===============
+
+Staging's figures are release 1.0's, on the 1.1 bench. The lane's setup
+path is now ``dec_pull`` to ``u_reorder.pull_q`` (+14.0 ps; 1.0: +12.3 ps
+on ``tbl_data[6]`` to the table's port register), and its hold path the
+one described above. The lane's draw of mutants moved with the RTL: besides
+1.0's survivors 5 and 7, which ``make proofs`` proves equivalent, survivor
+3 (bit 1 of ``tail`` stuck at 1 in the load enable of queue entry 6, so a
+write to entry 4 also loads entry 6) survives, because under the admission
+rule the queue never holds the 7 writes that would expose it. The unit
+benches catch it (mutant s13 of tests/units/mutants.tsv, caught by the
+queue and lane benches). This record is continued as the run goes on.
