@@ -19,7 +19,9 @@ come from ``make b0-views-*`` in the same clone at 5d71cb2
 that clone, the partitions at 61823e4 and the top at 7ef76d8, then again
 at 25b0f24 with a second routed round of 656b73f (b0_run.rst). The "full
 run" is one ``make signoff`` of A0 and B0 in a fresh clone
-of fbd8e7c, brought forward to 8983112 before B0 (full_run.rst).
+of fbd8e7c, brought forward to 8983112 before B0 (full_run.rst). The
+"1.1 run" is ``make signoff`` of 8c95a94 in that clone, whose build folder
+kept staging's release 1.0 databases (release_1_1.rst).
 
 ==========  ===========  ==========  =========  ========  =======  ========  =====  =========  =========================
 Level       Stage        BM_W        WNS (ps)   TNS (ps)  Hold     Overflow  DRC    Area um2   Record, commit
@@ -85,4 +87,9 @@ naos_vd     ECO (GDS)    6           +17 (so)   0         +6.7     0         0  
 vd_lane     B0 ECO       6           +15 (so)   0         +1.9     0         0      3182       full_run.rst, full run
 vd_staging  B0 ECO       6           +4.1 (so)  0         +1.1     0         0      3106       full_run.rst, full run
 naos_vd     B0 ECO       6           +11 (so)   0         +1.7     0         0      778        full_run.rst, full run
+vd_lane     tree         6           -18        -46       -0.8     n/a       n/a    3078       release_1_1.rst, 1.1 run
+vd_lane     global rt.   6           -0.4       -0.4      -6.6     0         n/a    3107       release_1_1.rst, 1.1 run
+vd_lane     ECO (GDS)    6           +14 (so)   0         +1.7     0         0      3107       release_1_1.rst, 1.1 run
+naos_vd     global rt.   6           +2.7       0         +13.1    0         n/a    788        release_1_1.rst, 1.1 run
+naos_vd     Vt ECO       6           +5.7       0         +5.2     0         n/a    788        release_1_1.rst, 1.1 run
 ==========  ===========  ==========  =========  ========  =======  ========  =====  =========  =========================

@@ -180,6 +180,29 @@ read, so how much of the 6.7 ps comes from the tree is not known. The post-route
 (``reorder_data[60]``) and then ran the router over the whole level for it
 (1,903 s, 95 markers after its first pass, none at the end).
 
+naos_vd A0
+----------
+
+The top's flow ran beside the partitions' sign-off runs, against the
+lane's new views:
+
+=============  ==========  ===========  ===========  ============
+Stage          Time        Setup (ps)   Hold (ps)    1.0 (grid
+                                                     run)
+=============  ==========  ===========  ===========  ============
+placement      163 s       n/a          n/a          n/a
+clock tree     76 s        n/a          n/a          n/a
+global route   472 s       +2.7         +13.1        +10.8, +6.3
+detail route   2,871 s     n/a          n/a          n/a
+Vt ECO         49 s        +5.7         +5.2         +17.8, +11.6
+=============  ==========  ===========  ===========  ============
+
+The top's worst setup path after the Vt ECO runs from ``cfg_data[93]``
+(an opcode bit of the input register in the west column) through eight
+repeaters and the configuration decode to ``cfg_clip[5]`` in the south
+corridor's group 4 (+5.65 ps), the path of the clip load that release 1.0
+also had, now with the admission logic in the same decode.
+
 Sign-off, in progress
 ---------------------
 
