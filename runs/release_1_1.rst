@@ -110,7 +110,8 @@ tests/units/mutants.tsv to vd_config, vd_ingress and vd_subset_table and
 runs the unit benches, then the slice bench's table and reset runs on
 survivors. On 8c95a94 it caught 29 of 31 (all 16 of vd_config's
 admission, both of vd_ingress's data_beat, and 11 of 13 in the queue),
-each by the unit benches. Two survive every bench, the slice's table and
+each by the unit benches, and later s13, the model of the lane's sign-off
+survivor 3 below, for 30 of 32. Two survive every bench, the slice's table and
 reset runs included, and are listed as survivors, not proved:
 
 - s02, the queue cleared after 8 cycles of reset instead of 9. Eight
@@ -197,6 +198,23 @@ detail route   2,871 s     n/a          n/a          n/a
 Vt ECO         49 s        +5.7         +5.2         +17.8, +11.6
 =============  ==========  ===========  ===========  ============
 
+The post-route ECO (2,296 s) and the finish leave the top at +4.5 ps setup
+at SS (``cfg_clip[5]``) and +1.6 ps hold at FF (``cfg_data[94]``), against
++16.8 and +6.7 ps in release 1.0. Its clock slew report reads 94.3 ps at
+one tree pin at TT, over the 80 ps limit (1.0: 72.2 ps): the input of
+``clock_south_trunk_1``, the first buffer of the south trunk. A probe on
+the final database read that pin alone above 70 ps. Its net,
+``clock_trunk_net_0``, runs from ``clock_trunk_0`` at (2.8, 107.2) um
+down the input column to (7.5, 3.8) um, as in 1.0, with 18.7 fF of wire
+against 15.7 fF in 1.0. The script places ``clock_trunk_0`` at the pin's
+height in the middle of the west edge, and legalization moves it 51 um up
+to the north corridor's rows, because the input column has no rows between
+the corridors; so the south leg is 103 um on one BUFx16f in both releases,
+and 1.0 passed with 8 ps to spare. A buffer halfway down the column cannot
+be placed there either. The fix for the next run is to start the south
+trunk from its own buffer in the south corridor's rows, driven from the
+clock pin's net, so that neither leg from the pin exceeds about 52 um.
+
 The top's worst setup path after the Vt ECO runs from ``cfg_data[93]``
 (an opcode bit of the input register in the west column) through eight
 repeaters and the configuration decode to ``cfg_clip[5]`` in the south
@@ -225,4 +243,31 @@ one described above. The lane's draw of mutants moved with the RTL: besides
 write to entry 4 also loads entry 6) survives, because under the admission
 rule the queue never holds the 7 writes that would expose it. The unit
 benches catch it (mutant s13 of tests/units/mutants.tsv, caught by the
-queue and lane benches). This record is continued as the run goes on.
+queue and lane benches).
+
+vd_lane B0 failed
+-----------------
+
+The lane's B0 ECO (make b0-views-vd_lane, after its A0 sign-off run) ended
+in its first session with one router marker left: an end-of-line keep-out
+on M4 at (65.761, 3.720) um between ``u_reorder.read_data[13]``, which
+leaves the reorder register file's ``rdata_out[13]`` pin at the macro's
+east edge, and the pin of ``u_reorder.read_data[15]``, a bit that nothing
+reads. ``route_clean`` routed the two nets once more, as it should, and
+the router drew the same shapes, so the ECO stopped with "ERROR B0 ECO:
+the router left markers". The A0 routing of the same pins was clean. The
+retry, first exercised here, only rips up the nets named in the markers,
+which leaves the router the same access to the same pins. The next run
+needs a retry that frees the neighbourhood (the nets near the marker, or
+another pin access for the named net) and is judged on this case.
+
+Where the run stands
+--------------------
+
+With a partition's B0 failed, scripts/signoff_all.sh runs the top's A0
+sign-off and the own scripts and leaves B0 out. At the end of this
+working session the top's A0 sign-off run had passed every check it had
+reached (23 groups, mutants included), and the run was stopped with the
+session. The two faults above must be mended and the run made again:
+``make signoff`` in the same clone finds every stage whose inputs did not
+change up to date.

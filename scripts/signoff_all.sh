@@ -86,7 +86,10 @@ own_checks own-checks build/own_checks.log
 # B0: the top's ECO on its A0 database (the partitions' are done), then
 # the partitions' sign-off runs side by side and the top's alone
 # A top database left from an earlier build is no A0 of this run.
-if [ "$top_flow" -ne 0 ] || [ "$partition_b0" -ne 0 ] || [ ! -f build/naos_vd/final.odb ]; then
+if [ "$partition_b0" -ne 0 ]; then
+  echo "B0: left out, since a partition's B0 failed"
+  failed=1
+elif [ "$top_flow" -ne 0 ] || [ ! -f build/naos_vd/final.odb ]; then
   echo "B0: no A0 top database of this run, left out"
   failed=1
 elif ! ${MAKE:-make} b0 > build/b0.log 2>&1; then
