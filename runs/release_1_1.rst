@@ -211,9 +211,13 @@ height in the middle of the west edge, and legalization moves it 51 um up
 to the north corridor's rows, because the input column has no rows between
 the corridors; so the south leg is 103 um on one BUFx16f in both releases,
 and 1.0 passed with 8 ps to spare. A buffer halfway down the column cannot
-be placed there either. The fix for the next run is to start the south
-trunk from its own buffer in the south corridor's rows, driven from the
-clock pin's net, so that neither leg from the pin exceeds about 52 um.
+be placed there either (a trial of that in cts_top.tcl found no leg over
+75 um from the pin's unlegalized position and added none). Two fixes are
+open for the next run, to be judged on a routed trial: start the south
+trunk from its own buffer in the south corridor's rows on the clock pin's
+net, so that neither leg from the pin exceeds about 52 um, if the port's
+BUFx4 driving cell keeps both legs under the limit; or give the trunk
+legs a wide non-default rule, which halves their resistance.
 
 The top's worst setup path after the Vt ECO runs from ``cfg_data[93]``
 (an opcode bit of the input register in the west column) through eight
