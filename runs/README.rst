@@ -92,4 +92,6 @@ vd_lane     global rt.   6           -0.4       -0.4      -6.6     0         n/a
 vd_lane     ECO (GDS)    6           +14 (so)   0         +1.7     0         0      3107       release_1_1.rst, 1.1 run
 naos_vd     global rt.   6           +2.7       0         +13.1    0         n/a    788        release_1_1.rst, 1.1 run
 naos_vd     Vt ECO       6           +5.7       0         +5.2     0         n/a    788        release_1_1.rst, 1.1 run
+naos_vd     ECO (GDS)    6           +4.5 (so)  0         +1.6     0         0      788        release_1_1.rst, 1.1 run (clock slew 96.6 ps)
+vd_lane     B0 ECO       6           n/a        n/a       n/a      0         n/a    n/a        release_1_1.rst, 1.1 run, stopped on 1 router marker
 ==========  ===========  ==========  =========  ========  =======  ========  =====  =========  =========================

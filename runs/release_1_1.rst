@@ -265,13 +265,39 @@ which leaves the router the same access to the same pins. The next run
 needs a retry that frees the neighbourhood (the nets near the marker, or
 another pin access for the named net) and is judged on this case.
 
+naos_vd A0 sign-off
+-------------------
+
+With a partition's B0 failed, scripts/signoff_all.sh runs the top's A0
+sign-off and the own scripts and leaves B0 out. The top's A0 ends SIGNOFF
+PASS (29 passed): setup +4.5 ps at SS, hold +1.6 ps at FF, 203.0 mW at TT,
+IR 0.86%, 6,550 placed cells, mutants 29 of 30 and 18 of 20 (survivors
+above). Against release 1.0 (+16.8 and +6.7 ps) the setup margin is 12.3
+ps smaller, on the clip-load path from ``cfg_data[93]`` to
+``cfg_clip[5]`` described above, and the hold margin 5.1 ps smaller, on
+``in_data[94]`` to its input register ``cfg_data[94]``, which sits in the
+south corridor's group 3 and is clocked through the south trunk (the
+next worst are ``cfg_data[73]`` at +6.2 and ``cfg_data[32]`` at +6.9 ps).
+The sign-off checks do not read the 80 ps limit on clock-tree pins, which
+the project's clock slew script does.
+
 Where the run stands
 --------------------
 
-With a partition's B0 failed, scripts/signoff_all.sh runs the top's A0
-sign-off and the own scripts and leaves B0 out. At the end of this
-working session the top's A0 sign-off run had passed every check it had
-reached (23 groups, mutants included), and the run was stopped with the
-session. The two faults above must be mended and the run made again:
-``make signoff`` in the same clone finds every stage whose inputs did not
-change up to date.
+``make -k own-checks`` then ran on the A0 databases: scan shift passes
+at every level, the four-state reset passes on the RTL and netlists of
+every level, cell shares pass (SLVT 13.8%, 7.8% and 10.3% of cells, hold
+buffers 1.87%, 0.83% and 2.29% of cell area; lane, staging, top), and
+flat timing passes (func +4.5 ps setup at SS and +0.4 ps hold at FF,
+shift +3268.3 and +0.4 ps, every loaded driver annotated). Clock slew
+passes in the lane (66.9 ps at SS) and staging (70.9 ps) and fails at the
+top: 96.6 ps at SS, 94.3 ps at TT, on ``clock_south_trunk_1/A`` alone, 1
+of 1,147 tree pins. The run ended at 03:43 with make's status 1: A0 signs
+off at every level, the top's clock slew script fails, and B0 was left
+out because the lane's B0 ECO had failed (8c95a94's script prints that as
+"no A0 top database of this run", which the later script words as it is).
+
+The two faults above must be mended and the run made again. ``make
+signoff`` in the same clone finds every stage whose inputs did not change
+up to date: staging throughout, the lane's A0, and the top up to the stage
+that the clock fix changes.
