@@ -301,3 +301,21 @@ The two faults above must be mended and the run made again. ``make
 signoff`` in the same clone finds every stage whose inputs did not change
 up to date: staging throughout, the lane's A0, and the top up to the stage
 that the clock fix changes.
+
+Tool lines (the run's make log, build/b0_vd_lane.log,
+build/vd_lane/b0/logs/eco.log and build/own_checks.log of the clone):
+
+::
+
+  vd_lane 5_4_repair: 1903 s
+  naos_vd 5_4_repair: 2296 s
+  ERROR B0 ECO: the router left markers (build/vd_lane/b0/route_drc.rpt)
+  B0: a partition's ECO failed (build/b0_vd_lane.log, build/b0_vd_staging.log)
+  vd_lane: SIGNOFF PASS vd_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  vd_staging: SIGNOFF PASS vd_staging: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  naos_vd: SIGNOFF PASS naos_vd: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  FAIL clock_slew naos_vd SS func: worst 96.6 ps at clock_south_trunk_1/A, 1 of 1147 pins over 80 ps (531 sinks, 332 buffers and inverters)
+  own-checks: FAIL (build/own_checks.log)
+
+Pictures of the run's A0 databases: runs/vd_lane_route_1_1.png and
+runs/naos_vd_route_1_1.png.
