@@ -183,8 +183,13 @@ report_step hold
 # Hold endpoints that the resizer left
 # In staging it left u_write.beat_clip[3]/D at -3.8 ps with 36.4 ps of
 # setup. A cell goes in front of each such endpoint, the fastest of the list
-# that brings hold at FF to its margin and keeps setup at SS above its own;
-# an endpoint that none serves is listed and left. Splitting the net drops
+# that brings hold at FF to its margin and keeps setup at SS above its own.
+# Where none serves, the buffers already in front of it are resized
+# (resize_for_hold); an endpoint that neither serves is listed and left.
+# In the 1.1 lane five inputs of the branch-metric unit read -3.3 to -2.0 ps
+# of hold at FF behind their port's BUFx2 and an A0 HB4, their registers
+# clocked 41 ps after the port budgets' reference; a BUFx2 in front took
+# setup under its margin. Splitting the net drops
 # its extraction, so these figures lack its wire: in the grid run a BUFx2
 # estimated at 12.7 ps of setup read -30.2 ps at sign-off, behind an HB2
 # that drove the wire. The Vt swaps on the final wires below correct both
@@ -214,7 +219,15 @@ foreach pin $short {
     $iterm connect $net
   }
   if {$kept eq ""} {
-    puts "B0 hold: $name left, no cell of the list serves it"
+    set resized [resize_for_hold $iterm $pin $hold_margin $setup_margin]
+    if {[llength $resized]} {
+      lassign $resized names cells pin_hold pin_setup
+      puts [format "B0 hold: %s, %s resized to %s, hold %.1f ps, setup %.1f ps" $name \
+        [join $names ", "] [join $cells ", "] $pin_hold $pin_setup]
+      incr mended
+      continue
+    }
+    puts "B0 hold: $name left, no cell of the list serves it, nor a resized buffer"
     continue
   }
   puts [format "B0 hold: %s, %s, hold %.1f ps, setup %.1f ps" $name $kept $pin_hold $pin_setup]

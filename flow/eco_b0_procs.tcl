@@ -660,47 +660,188 @@ proc check_changes {} {
   }
 }
 
+# Hold by resizing the path's buffers
+# The endpoint's driver and that cell's driver, where each is a buffer or
+# delay cell that drives this one net alone, take every pair of the buffers
+# and delay cells below, in all three Vt. The pair kept has the largest
+# smaller margin of the two (hold at FF over its margin, setup at SS over
+# its own), so that neither reading sits at its edge; with no pair
+# meeting both, the cells stay as they were. A resized cell keeps its
+# site until the legalization that follows. In the 1.1 lane's A0 database
+# u_bm_acs.in_last/D read -3.3 ps of hold and 35.8 ps of setup behind
+# input6536 (BUFx2, RVT) and hold6724 (HB4, RVT); HB3 in SLVT for the
+# BUFx2 read +8.3 and 15.6 ps. Returns the cells' names, their new
+# masters, hold and setup, or an empty list.
+set resize_cells {}
+foreach cell {BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67} {
+  foreach vt {SL L R} {
+    lappend resize_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+
+proc path_buffer {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return ""
+  }
+  set driver ""
+  set loads 0
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$driver eq "" || $loads != 1 || [$driver isDoNotTouch]
+      || ![regexp {^(BUFx|HB)[0-9]} [[$driver getMaster] getName]]} {
+    return ""
+  }
+  return $driver
+}
+
+proc resize_for_hold {iterm pin hold_margin setup_margin} {
+  global resize_cells
+  set db [ord::get_db]
+  set first [path_buffer $iterm]
+  if {$first eq ""} {
+    return {}
+  }
+  set chain [list $first]
+  set second [path_buffer [$first findITerm A]]
+  if {$second ne ""} {
+    lappend chain $second
+  }
+  set masters [lmap inst $chain {$inst getMaster}]
+  set choices {{}}
+  foreach inst $chain {
+    set longer {}
+    foreach choice $choices {
+      foreach cell $resize_cells {
+        lappend longer [concat $choice [list $cell]]
+      }
+    }
+    set choices $longer
+  }
+  set best {}
+  set best_score 0.0
+  foreach choice $choices {
+    foreach inst $chain cell $choice {
+      $inst swapMaster [$db findMaster $cell]
+    }
+    set hold [get_property $pin slack_min]
+    set setup [get_property $pin slack_max]
+    set score [expr {min($hold - $hold_margin, $setup - $setup_margin)}]
+    if {$score >= 0.0 && ($best eq {} || $score > $best_score)} {
+      set best [list $choice $hold $setup]
+      set best_score $score
+    }
+  }
+  if {$best eq {}} {
+    foreach inst $chain master $masters {
+      $inst swapMaster $master
+    }
+    return {}
+  }
+  lassign $best choice hold setup
+  foreach inst $chain cell $choice {
+    $inst swapMaster [$db findMaster $cell]
+  }
+  return [list [lmap inst $chain {$inst getName}] $choice $hold $setup]
+}
+
 # Detailed routing that must end without markers
 # Where the router leaves markers, the signal nets named in them lose their
 # wires and are routed once more on guides widened at the partitions'
-# edges; markers after that stop the ECO. The first report is kept as
-# route_drc_first.rpt.
+# edges, together with every signal net that has a pin within a window
+# around a marker: the named nets alone can be drawn the same way again. In
+# the 1.1 lane's B0 ECO one M4 end-of-line keep-out stayed between
+# u_reorder.read_data[13], which leaves the reorder register file's east
+# edge, and the pin of read_data[15], a bit that nothing reads; routing the
+# two named nets again drew the same shapes, since the router met the same
+# neighbours at the same pin. The window is 2 um, then 6 um for a third
+# routing; markers after that stop the ECO. The first report is kept as
+# route_drc_first.rpt, the second as route_drc_second.rpt.
+proc marker_boxes {text} {
+  set boxes {}
+  foreach {all x0 y0 x1 y1} [regexp -all -inline \
+      {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    lappend boxes [lmap value [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $value}]
+  }
+  return $boxes
+}
+
+# Signal nets named in a marker report, and those with a pin within WINDOW
+# um of one of its markers
+proc marker_nets {text window} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach {all name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    dict set nets $name $net
+  }
+  set reach [ord::microns_to_dbu $window]
+  foreach box [marker_boxes $text] {
+    lassign $box x0 y0 x1 y1
+    set x0 [expr {$x0 - $reach}]
+    set y0 [expr {$y0 - $reach}]
+    set x1 [expr {$x1 + $reach}]
+    set y1 [expr {$y1 + $reach}]
+    foreach inst [$block getInsts] {
+      set bbox [$inst getBBox]
+      if {[$bbox xMin] > $x1 || [$bbox xMax] < $x0 || [$bbox yMin] > $y1 || [$bbox yMax] < $y0} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set pin [$iterm getBBox]
+        if {[$pin xMin] > $x1 || [$pin xMax] < $x0 || [$pin yMin] > $y1 || [$pin yMax] < $y0} continue
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return $nets
+}
+
 proc route_clean {} {
   global out level
   file delete -force $out/route_drc.rpt
   detailed_route -output_drc $out/route_drc.rpt -drc_report_iter_step 10 -verbose 1
-  if {![file exists $out/route_drc.rpt]} {
-    puts "ERROR B0 ECO: the router wrote no marker report ($out/route_drc.rpt)"
-    exit 1
-  }
-  if {[file size $out/route_drc.rpt] == 0} {
-    return
-  }
-  set report [open $out/route_drc.rpt]
-  set text [read $report]
-  close $report
-  file rename -force $out/route_drc.rpt $out/route_drc_first.rpt
-  set block [ord::get_db_block]
-  set again {}
-  foreach {all name} [regexp -all -inline {net:(\S+)} $text] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    dict set again $name $net
-  }
-  if {![dict size $again]} {
-    puts "ERROR B0 ECO: the router left markers on no signal net ($out/route_drc_first.rpt)"
-    exit 1
-  }
-  if {$level eq "naos_vd"} {
-    widen_edge_guides
-  }
-  dict for {name net} $again {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  foreach {window kept} {2.0 route_drc_first.rpt 6.0 route_drc_second.rpt} {
+    if {![file exists $out/route_drc.rpt]} {
+      puts "ERROR B0 ECO: the router wrote no marker report ($out/route_drc.rpt)"
+      exit 1
     }
+    if {[file size $out/route_drc.rpt] == 0} {
+      return
+    }
+    set report [open $out/route_drc.rpt]
+    set text [read $report]
+    close $report
+    file rename -force $out/route_drc.rpt $out/$kept
+    set boxes [llength [marker_boxes $text]]
+    if {!$boxes} {
+      puts "ERROR B0 ECO: no marker box read in $out/$kept"
+      exit 1
+    }
+    set again [marker_nets $text $window]
+    if {![dict size $again]} {
+      puts "ERROR B0 ECO: the router left markers on no signal net ($out/$kept)"
+      exit 1
+    }
+    # Guides are widened once: a second pass would widen them again
+    if {$level eq "naos_vd" && $window == 2.0} {
+      widen_edge_guides
+    }
+    dict for {name net} $again {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "B0 router markers: $boxes; [dict size $again] nets named or with a pin within $window um\
+      ([join [lrange [dict keys $again] 0 19]][expr {[dict size $again] > 20 ? " ..." : ""}]): routed once more"
+    detailed_route -output_drc $out/route_drc.rpt -drc_report_iter_step 10 -verbose 1
   }
-  puts "B0 router markers on [dict size $again] nets ([join [dict keys $again]]): routed once more"
-  detailed_route -output_drc $out/route_drc.rpt -drc_report_iter_step 10 -verbose 1
   if {![file exists $out/route_drc.rpt] || [file size $out/route_drc.rpt] > 0} {
     puts "ERROR B0 ECO: the router left markers ($out/route_drc.rpt)"
     exit 1
