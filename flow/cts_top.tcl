@@ -89,8 +89,6 @@ set trunk_y(north) [expr {$north_edge + 0.65 * ($corridor_top - $north_edge)}]
 set branch_y(north) [expr {$north_edge + 0.35 * ($corridor_top - $north_edge)}]
 set trunk_y(south) [expr {0.35 * $south_edge}]
 set branch_y(south) [expr {0.65 * $south_edge}]
-set pin_box [[$block findBTerm clk] getBBox]
-set pin_y [to_um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
 set column_x 7.5
 set stage_length 50.0
 set trunk_stage_length 75.0
@@ -104,8 +102,34 @@ set trunk_stage_length 75.0
 # insertion delay. In LVT at 50 um the goal was 736 ps at SS. Between the
 # corridors there are no rows, and a clock crossing there in the channels
 # between lanes reached 100 ps of slew at TT.
+#
+# The leg from the root to the south trunk crosses that band in the input
+# column, about 93 um with no place for a repeater. In the 1.1 release run
+# the root stood at the pin's height, was legalized 51 um up into the north
+# corridor, and the leg ran on M5 from there to the south trunk's first
+# BUFx16f: 96.6 ps at its input at SS (limit 80), from 1.97 kohm of wire.
+# So the root stands on the north corridor's lowest row and the south
+# trunk's first buffer on the south corridor's highest, the leg's end
+# takes a BUFx6f (1.2 fF of input against 2.3), and the global router
+# moves the leg to M7 (flow/global_route_top.tcl), which has about two
+# thirds of M5's resistance a micron in the extraction rules. On that run's
+# wires with the leg scaled to these lengths and layer, the end read about
+# 66 ps.
 set trunk_master BUFx16f_ASAP7_75t_SL
-set buffer [new_buffer clock_trunk_0 $trunk_master 2.0 $pin_y]
+set leg_end_master BUFx6f_ASAP7_75t_SL
+set north_row_y $corridor_top
+set south_row_y 0.0
+foreach row [$block getRows] {
+  set row_y0 [to_um [[$row getBBox] yMin]]
+  set row_y1 [to_um [[$row getBBox] yMax]]
+  if {$row_y0 >= $north_edge} {
+    set north_row_y [expr {min($north_row_y, $row_y0)}]
+  }
+  if {$row_y1 <= $south_edge} {
+    set south_row_y [expr {max($south_row_y, $row_y0)}]
+  }
+}
+set buffer [new_buffer clock_trunk_0 $trunk_master 2.0 $north_row_y]
 [$buffer findITerm A] connect $clock_net
 set root_net [new_clock_net clock_trunk_net_0]
 drive $buffer $root_net
@@ -115,7 +139,13 @@ foreach corridor {north south} {
   set previous_net $root_net
   for {set index 0} {$index <= $trunk_stages} {incr index} {
     set x [expr {$column_x + $index * $trunk_step}]
-    set buffer [new_buffer clock_${corridor}_trunk_[expr {$index + 1}] $trunk_master $x $trunk_y($corridor)]
+    set master $trunk_master
+    set y $trunk_y($corridor)
+    if {$corridor eq "south" && $index == 0} {
+      set master $leg_end_master
+      set y $south_row_y
+    }
+    set buffer [new_buffer clock_${corridor}_trunk_[expr {$index + 1}] $master $x $y]
     [$buffer findITerm A] connect $previous_net
     set previous_net [new_clock_net clock_${corridor}_trunk_net_[expr {$index + 1}]]
     drive $buffer $previous_net

@@ -46,3 +46,72 @@ if {![llength [$block getObstructions]]} {
 
 # Repair slew margin
 set slew_margin 40
+
+# Clock legs across the band
+# The clock's leg from the root in the north corridor to the south trunk
+# crosses the band in the input column, where no repeater can stand (see
+# flow/cts_top.tcl). On M5, in the 1.1 release run, its end read 96.6 ps at
+# SS against the clock slew limit of 80 ps. M7 has about two thirds of M5's
+# resistance a micron in the extraction rules (1.25 against 1.90 kohm for
+# 100 um, read by OpenRCX on test wires; a non-default rule of double width
+# read the same 1.90 kohm, since the rules hold one width a layer, so a
+# wider wire would not be credited). After each global route, every M5
+# guide of a clock net that spans the band moves to M7, widened by three
+# gcells each side, and each end keeps its gcell on M5 with the vias and
+# M6 up to M7, as the B0 ECO lifts signal crossings. Returns the number of
+# guides moved.
+proc lift_clock_legs {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set die [$block getDieArea]
+  set m5 [$tech findLayer M5]
+  set m6 [$tech findLayer M6]
+  set m7 [$tech findLayer M7]
+  set bottom [$die yMax]
+  set top [$die yMin]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set bottom [expr {min($bottom, [[$inst getBBox] yMin])}]
+      set top [expr {max($top, [[$inst getBBox] yMax])}]
+    }
+  }
+  set lifted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getName] ne "M5"} continue
+      set box [$guide getBox]
+      set x0 [$box xMin]
+      set x1 [$box xMax]
+      set y0 [$box yMin]
+      set y1 [$box yMax]
+      if {$y0 > $bottom || $y1 < $top} continue
+      set gcell [expr {$x1 - $x0}]
+      set wide0 [expr {max([$die xMin], $x0 - 3 * $gcell)}]
+      set wide1 [expr {min([$die xMax], $x1 + 3 * $gcell)}]
+      odb::dbGuide_destroy $guide
+      odb::dbGuide_create $net $m7 $m7 [odb::new_Rect $wide0 $y0 $wide1 $y1] 0
+      foreach {end0 end1} [list $y0 [expr {$y0 + $gcell}] [expr {$y1 - $gcell}] $y1] {
+        odb::dbGuide_create $net $m5 $m5 [odb::new_Rect $x0 $end0 $x1 $end1] 0
+        odb::dbGuide_create $net $m5 $m6 [odb::new_Rect $x0 $end0 $x1 $end1] 0
+        odb::dbGuide_create $net $m6 $m6 [odb::new_Rect $wide0 $end0 $wide1 $end1] 0
+        odb::dbGuide_create $net $m6 $m7 [odb::new_Rect $wide0 $end0 $wide1 $end1] 0
+      }
+      puts [format "Top: clock net %s's M5 guide from %.1f to %.1f um moved to M7" [$net getName] \
+        [ord::dbu_to_microns $y0] [ord::dbu_to_microns $y1]]
+      incr lifted
+    }
+  }
+  return $lifted
+}
+
+# Every global route of the top ends with the lift; the start of an
+# incremental one draws no guides.
+proc lift_after_global_route {command code result op} {
+  if {$code == 0 && ![string match "*-start_incremental*" $command]} {
+    lift_clock_legs
+  }
+}
+if {[lsearch -exact [trace info execution global_route] {leave lift_after_global_route}] < 0} {
+  trace add execution global_route leave lift_after_global_route
+}
