@@ -105,11 +105,76 @@ proc lift_clock_legs {} {
   return $lifted
 }
 
-# Every global route of the top ends with the lift; the start of an
-# incremental one draws no guides.
+# Guides at the partitions' side pins
+# The lanes beside the gaps have M4 pins on the edge that faces the gap. A
+# net routed to one of them can stack its vias up to M6 and M7 in the gcell
+# that straddles the edge, where the lane's M6 supply straps reach the edge.
+# The B0 ECO met six such shorts on three rec_data nets and widens these
+# guides (widen_edge_guides in flow/eco_b0_procs.tcl); the A0 top met them
+# in the second 1.1 run, where detailed routing ended its 64 passes with six
+# M6 shorts at lane 0's east edge (rec_data[6] and rec_data[30], whose
+# guides went up to M7 in the straddling gcell), though the first 1.1 run and
+# release 1.0 routed clean. Every guide on M4 to M7 whose gcell straddles a
+# partition's edge by less than a gcell is widened by two gcells into the
+# opening, short of the next partition, so that the router can step off the
+# edge before it goes up. A widened guide reaches a gcell or more past the
+# edge and is not widened again. Returns the number of guides widened.
+proc widen_side_pin_guides {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set spans {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend spans [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+    }
+  }
+  set spans [lsort -integer -index 0 $spans]
+  set count [llength $spans]
+  set columns [[$block getGCellGrid] getGridX]
+  set gcell [expr {[lindex $columns 1] - [lindex $columns 0]}]
+  set widened 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    foreach guide [$net getGuides] {
+      set layer [$guide getLayer]
+      if {[$layer getName] ni {M4 M5 M6 M7}} continue
+      set box [$guide getBox]
+      set x0 [$box xMin]
+      set x1 [$box xMax]
+      set y0 [$box yMin]
+      set y1 [$box yMax]
+      set new0 $x0
+      set new1 $x1
+      for {set i 0} {$i < $count} {incr i} {
+        lassign [lindex $spans $i] px0 px1 py0 py1
+        if {$y1 <= $py0 || $y0 >= $py1} continue
+        set left [expr {$i > 0 ? [lindex $spans [expr {$i - 1}] 1] : [$die xMin]}]
+        set right [expr {$i < $count - 1 ? [lindex $spans [expr {$i + 1}] 0] : [$die xMax]}]
+        if {$x0 < $px1 && $x1 > $px1 && $x1 - $px1 < $gcell} {
+          set new1 [expr {max($new1, min($x1 + 2 * $gcell, $right))}]
+        }
+        if {$x0 < $px0 && $x1 > $px0 && $px0 - $x0 < $gcell} {
+          set new0 [expr {min($new0, max($x0 - 2 * $gcell, $left))}]
+        }
+      }
+      if {$new0 == $x0 && $new1 == $x1} continue
+      set via_layer [$guide getViaLayer]
+      odb::dbGuide_destroy $guide
+      odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $new0 $y0 $new1 $y1] 0
+      incr widened
+    }
+  }
+  puts "Top: $widened guides at the partitions' side pins widened"
+  return $widened
+}
+
+# Every global route of the top ends with the lift and the widening; the
+# start of an incremental one draws no guides.
 proc lift_after_global_route {command code result op} {
   if {$code == 0 && ![string match "*-start_incremental*" $command]} {
     lift_clock_legs
+    widen_side_pin_guides
   }
 }
 if {[lsearch -exact [trace info execution global_route] {leave lift_after_global_route}] < 0} {
