@@ -753,14 +753,17 @@ proc resize_for_hold {iterm pin hold_margin setup_margin} {
 # Detailed routing that must end without markers
 # Where the router leaves markers, the signal nets named in them lose their
 # wires and are routed once more on guides widened at the partitions'
-# edges, together with every signal net that has a pin within a window
-# around a marker: the named nets alone can be drawn the same way again. In
-# the 1.1 lane's B0 ECO one M4 end-of-line keep-out stayed between
-# u_reorder.read_data[13], which leaves the reorder register file's east
-# edge, and the pin of read_data[15], a bit that nothing reads; routing the
-# two named nets again drew the same shapes, since the router met the same
-# neighbours at the same pin. The window is 2 um, then 6 um for a third
-# routing; markers after that stop the ECO. The first report is kept as
+# edges, together with every signal net that has a pin or a wire within a
+# window around a marker, and the named nets' guides near a marker are
+# widened by two gcells each way, so that the router can reach their pins
+# from another side. In the 1.1 lane's B0 ECO one M4 end-of-line keep-out
+# stayed between u_reorder.read_data[13], which leaves the reorder register
+# file's east edge, and the pin of read_data[15], a bit that nothing reads.
+# Routing the two named nets again drew the same shapes, and so did routing
+# every net with a pin within 2 um (37 nets) and 6 um (135 nets) on
+# unchanged guides. The windows are 2 um, then 6 um for a third routing;
+# markers after that stop the ECO, and the database is written to
+# route_failed.odb for a look at the shapes. The first report is kept as
 # route_drc_first.rpt, the second as route_drc_second.rpt.
 proc marker_boxes {text} {
   set boxes {}
@@ -771,8 +774,43 @@ proc marker_boxes {text} {
   return $boxes
 }
 
-# Signal nets named in a marker report, and those with a pin within WINDOW
-# um of one of its markers
+proc boxes_meet {box x0 y0 x1 y1} {
+  lassign $box bx0 by0 bx1 by1
+  return [expr {$bx0 <= $x1 && $bx1 >= $x0 && $by0 <= $y1 && $by1 >= $y0}]
+}
+
+# Whether a net's wire has a segment, via or end within a box
+proc wire_meets {net box} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set previous ""
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      return 0
+    }
+    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION
+        || $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
+      set previous ""
+      continue
+    }
+    if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} continue
+    lassign [$decoder getPoint] x y
+    set segment [expr {$previous eq "" ? [list $x $y] : $previous}]
+    lassign $segment px py
+    if {[boxes_meet $box [expr {min($x, $px)}] [expr {min($y, $py)}] [expr {max($x, $px)}] [expr {max($y, $py)}]]} {
+      return 1
+    }
+    set previous [list $x $y]
+  }
+}
+
+# Signal nets named in a marker report, and those with a pin or a wire
+# within WINDOW um of one of its markers
 proc marker_nets {text window} {
   set block [ord::get_db_block]
   set nets {}
@@ -782,25 +820,76 @@ proc marker_nets {text window} {
     dict set nets $name $net
   }
   set reach [ord::microns_to_dbu $window]
+  set windows {}
   foreach box [marker_boxes $text] {
     lassign $box x0 y0 x1 y1
-    set x0 [expr {$x0 - $reach}]
-    set y0 [expr {$y0 - $reach}]
-    set x1 [expr {$x1 + $reach}]
-    set y1 [expr {$y1 + $reach}]
-    foreach inst [$block getInsts] {
-      set bbox [$inst getBBox]
-      if {[$bbox xMin] > $x1 || [$bbox xMax] < $x0 || [$bbox yMin] > $y1 || [$bbox yMax] < $y0} continue
+    lappend windows [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]]
+  }
+  foreach inst [$block getInsts] {
+    set bbox [$inst getBBox]
+    foreach area $windows {
+      if {![boxes_meet $area [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]} continue
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
         set pin [$iterm getBBox]
-        if {[$pin xMin] > $x1 || [$pin xMax] < $x0 || [$pin yMin] > $y1 || [$pin yMax] < $y0} continue
+        if {[boxes_meet $area [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [dict exists $nets [$net getName]]} continue
+    foreach area $windows {
+      if {[wire_meets $net $area]} {
         dict set nets [$net getName] $net
+        break
       }
     }
   }
   return $nets
+}
+
+# Guides of the nets named in a marker report that lie within a gcell of a
+# marker grow by two gcells each way, inside the die. Returns the number.
+proc widen_marker_guides {text} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set columns [[$block getGCellGrid] getGridX]
+  set gcell [expr {[lindex $columns 1] - [lindex $columns 0]}]
+  set windows {}
+  foreach box [marker_boxes $text] {
+    lassign $box x0 y0 x1 y1
+    lappend windows [list [expr {$x0 - $gcell}] [expr {$y0 - $gcell}] [expr {$x1 + $gcell}] [expr {$y1 + $gcell}]]
+  }
+  set widened 0
+  set named {}
+  foreach {all name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $named $name]} continue
+    dict set named $name 1
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set near 0
+      foreach area $windows {
+        if {[boxes_meet $area [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+          set near 1
+        }
+      }
+      if {!$near} continue
+      set layer [$guide getLayer]
+      set via_layer [$guide getViaLayer]
+      set grown [odb::new_Rect [expr {max([$die xMin], [$box xMin] - 2 * $gcell)}] \
+        [expr {max([$die yMin], [$box yMin] - 2 * $gcell)}] \
+        [expr {min([$die xMax], [$box xMax] + 2 * $gcell)}] \
+        [expr {min([$die yMax], [$box yMax] + 2 * $gcell)}]]
+      odb::dbGuide_destroy $guide
+      odb::dbGuide_create $net $layer $via_layer $grown 0
+      incr widened
+    }
+  }
+  return $widened
 }
 
 proc route_clean {} {
@@ -833,17 +922,20 @@ proc route_clean {} {
     if {$level eq "naos_vd" && $window == 2.0} {
       widen_edge_guides
     }
+    set grown [widen_marker_guides $text]
     dict for {name net} $again {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    puts "B0 router markers: $boxes; [dict size $again] nets named or with a pin within $window um\
-      ([join [lrange [dict keys $again] 0 19]][expr {[dict size $again] > 20 ? " ..." : ""}]): routed once more"
+    puts "B0 router markers: $boxes; [dict size $again] nets named or with a pin or wire within $window um\
+      ([join [lrange [dict keys $again] 0 19]][expr {[dict size $again] > 20 ? " ..." : ""}]), $grown of\
+      the named nets' guides widened: routed once more"
     detailed_route -output_drc $out/route_drc.rpt -drc_report_iter_step 10 -verbose 1
   }
   if {![file exists $out/route_drc.rpt] || [file size $out/route_drc.rpt] > 0} {
-    puts "ERROR B0 ECO: the router left markers ($out/route_drc.rpt)"
+    write_db $out/route_failed.odb
+    puts "ERROR B0 ECO: the router left markers ($out/route_drc.rpt); the database is $out/route_failed.odb"
     exit 1
   }
 }
