@@ -21,7 +21,9 @@ at 25b0f24 with a second routed round of 656b73f (b0_run.rst). The "full
 run" is one ``make signoff`` of A0 and B0 in a fresh clone
 of fbd8e7c, brought forward to 8983112 before B0 (full_run.rst). The
 "1.1 run" is ``make signoff`` of 8c95a94 in that clone, whose build folder
-kept staging's release 1.0 databases (release_1_1.rst).
+kept staging's release 1.0 databases (release_1_1.rst). The "1.1 second
+run" is the same clone brought forward to 13de380, with the top from its
+tree on and every B0 run again by hand (release_1_1.rst).
 
 ==========  ===========  ==========  =========  ========  =======  ========  =====  =========  =========================
 Level       Stage        BM_W        WNS (ps)   TNS (ps)  Hold     Overflow  DRC    Area um2   Record, commit
@@ -94,4 +96,9 @@ naos_vd     global rt.   6           +2.7       0         +13.1    0         n/a
 naos_vd     Vt ECO       6           +5.7       0         +5.2     0         n/a    788        release_1_1.rst, 1.1 run
 naos_vd     ECO (GDS)    6           +4.5 (so)  0         +1.6     0         0      788        release_1_1.rst, 1.1 run (clock slew 96.6 ps)
 vd_lane     B0 ECO       6           n/a        n/a       n/a      0         n/a    n/a        release_1_1.rst, 1.1 run, stopped on 1 router marker
+naos_vd     global rt.   6           -2.3       -2.3      +11.2    0         n/a    788        release_1_1.rst, 1.1 second run
+naos_vd     Vt ECO       6           +12.5      0         +7.4     0         n/a    788        release_1_1.rst, 1.1 second run
+naos_vd     ECO (GDS)    6           +12 (so)   0         +4.0     0         0      788        release_1_1.rst, 1.1 second run (clock slew 67.4 ps)
+vd_staging  B0 ECO       6           +3.1 (so)  0         +2.5     0         0      3107       release_1_1.rst, 1.1 second run
+vd_lane     B0 ECO       6           n/a        n/a       n/a      0         n/a    n/a        release_1_1.rst, 1.1 second run, stopped on 1 router marker after three retries
 ==========  ===========  ==========  =========  ========  =======  ========  =====  =========  =========================

@@ -7,7 +7,7 @@ unit bench findings of 8c95a94). The top takes or refuses each table beat
 for all four lanes by its input timing, and the lanes' write queues drain
 in reset instead of being cleared at once. The derivation of the rule is in
 doc/interface.rst, Free table cycles. This record gives what was run on the
-change before its physical build.
+change, and its physical build in two runs.
 
 Synthesis
 =========
@@ -317,5 +317,148 @@ build/vd_lane/b0/logs/eco.log and build/own_checks.log of the clone):
   FAIL clock_slew naos_vd SS func: worst 96.6 ps at clock_south_trunk_1/A, 1 of 1147 pins over 80 ps (531 sinks, 332 buffers and inverters)
   own-checks: FAIL (build/own_checks.log)
 
-Pictures of the run's A0 databases: runs/vd_lane_route_1_1.png and
-runs/naos_vd_route_1_1.png.
+The lane's picture of this run's A0 database is runs/vd_lane_route_1_1.png
+(its A0 is unchanged in the second run below); the top's picture was
+drawn again from the second run.
+
+Second run (7ebeefb to 13de380)
+-------------------------------
+
+The same clone, pulled forward, with the stages run by hand in the order
+that ``make signoff`` runs them, so that the partitions' B0 went beside
+the top's A0 flow: ``make final-top THREADS=4``, ``make
+b0-views-vd_lane THREADS=4`` and ``make b0-views-vd_staging THREADS=4``
+side by side, then ``signoff run signoff/naos_vd.toml -j 8 --out
+build/signoff/naos_vd --record``, ``signoff run
+signoff/vd_staging_b0.toml -j 3 --out build/signoff/vd_staging_b0
+--record`` and ``make -k own-checks``. The partitions' A0 databases and
+sign-off runs are the first run's: no input of theirs changed. The top's
+flow was stopped by its id once and both partitions' B0 once, each when
+a fault in a script was found, and started again from the stage that the
+fix changed.
+
+Top clock (7ebeefb). ``cts_top.tcl`` puts the root on the north corridor's
+lowest row and the south trunk's first buffer, now a BUFx6f (1.2 fF of
+input against 2.3), on the south corridor's highest row, and
+``global_route_top.tcl`` moves the leg's M5 guide across the band to M7
+after each global route of the top (``lift_clock_legs``). The extraction
+rules give M7 two thirds of M5's resistance a micron: OpenRCX read 1.25
+against 1.90 kohm for 100 um test wires, and 1.90 kohm for a wire of double
+width, since the rules hold one width a layer, so a wide non-default rule
+would not have been credited. Scaling the first run's extracted leg to the
+new length and layer gave about 71 ps. The root was legalized to (2.8,
+107.2) um again, the rows below it being full, and the south buffer
+stands at (7.5, 9.45) um: the leg is 14.4 fF of wire (18.7 before), and
+``clock_south_trunk_1/A`` reads 39.4 ps at SS and 35.4 ps at TT on the
+final database (96.6 and 94.3 before).
+
+Side-pin shorts at the top (0650a9a). The first attempt of this run's top
+routing ended its 64 passes with six M6 shorts at lane 0's east edge
+(x = 121.56 um; ``rec_data[6]`` and ``rec_data[30]``, whose guides stacked
+to M7 in the gcell straddling the edge, against the lane's supply straps),
+the case the B0 ECO already mends by widening such guides, though the
+first run and release 1.0 had routed clean. Its global route had put the
+clock leg on M7 as planned, and its extraction already read 39.4 ps at the
+leg's end. The top flow was stopped by its id in its post-route ECO and
+started again from global routing, with guides on M4 to M7 that straddle a
+partition's edge widened by two gcells into the opening after each global
+route of the top (``widen_side_pin_guides``; 234 guides, then 235 after
+the repair's incremental route, which writes every guide again). Detailed
+routing then ended clean (2,262 s).
+
+Top A0 (second attempt): overflow 0 at global route; setup -2.3 ps and
+hold +11.2 ps on the global-route estimates, +12.5 and +7.4 ps after the
+Vt ECO (one swap), +11.6 and +4.0 ps at the end (two cells in the
+post-route ECO), against +4.5 and +1.6 ps at the end of the first run.
+
+The lane's B0 hold (7812466). In the first run the lane's B0 ECO left five
+branch-metric inputs (``u_bm_acs.in_last``, ``in_warm``, ``in_align``,
+``in_entry[1]``, ``in_entry[2]``) at -3.3 to -2.0 ps of hold at FF with
+B0's 10 ps of uncertainty: their registers are clocked 41 ps after the
+port budgets' reference, and a BUFx2 in front took setup under its 10 ps
+margin. Where no cell in front serves, the ECO now resizes the port buffer
+and the A0 hold cell in front of the endpoint over BUFx2 and HB1 to HB4
+in three Vt, keeping the pair with the largest smaller margin. In this run
+all five took HB4 (SLVT) and HB4 (LVT): +8.7 to +9.5 ps of hold with 27.6
+to 29.3 ps of setup, and the step report's hold went from -3.3 to +3.3 ps.
+In staging the same step resized five pairs where 1.0 had left endpoints
+to the later Vt swaps.
+
+The lane's B0 routing (7812466, 13de380). The marker came back in this
+run at the same place: an M4 end-of-line keep-out at (65.761, 3.720) to
+(65.761, 3.744) um between ``u_reorder.read_data[13]`` and
+``u_reorder.read_data[15]`` at the reorder register file's east edge.
+Three retries were run on it, each a further detailed routing of about
+25 minutes: (1) the nets named in the marker alone (first run); (2) every
+net with a pin within 2 um, 37 nets, then within 6 um, 135 nets (this run,
+7812466, stopped by its id in the 6 um routing once 13de380 was written);
+(3) every net with a pin or a wire within 2 um, 51 nets, then 6 um, 138
+nets, with the named nets' guides near the marker grown by two gcells
+(13de380). Each left the same one marker, and the ECO stopped with
+``route_failed.odb``. On that database the wires near the marker are:
+``read_data[13]`` on M4 from its pin (y = 3.516 um) east to x = 65.868,
+up on M5 to y = 3.600 and west on M6 over the register file;
+``read_data[14]`` on M4 at y = 3.612 to x = 66.012; ``read_data[16]`` on
+M4 at y = 3.804; ``read_data[15]`` has no wire (nothing reads it), only
+its pin at y = 3.696 to 3.720. No drawn shape of ``read_data[13]`` lies
+within the rule's reach of the marker (the M4 keep-out reaches 48 nm
+ahead of a line end and 24 nm aside), so the marker likely comes from a
+shape the router holds and does not write (a patch or an access shape of
+pin 13), and rerouting nets around it does not change it. The release
+1.0 lane's B0 and this lane's A0 routed the same pins clean, with
+``read_data[13]`` leaving east to x = 66.012 and up to M6 at y = 4.176.
+The next step is to read the router's own view of the marker (its debug
+output for that gcell) rather than to route again; the B0 of the lane,
+and so of the top, stays open.
+
+Staging B0 (13de380): 470 cells added and 119 resized (2.51%), 59 moved
+(0.25%); setup +3.1 ps and hold +2.5 ps in the step report after the
+Vt swaps; routed clean; two further rounds had no pin over the slew limit.
+
+Sign-off, second run
+--------------------
+
+==============  ============  ==========  ==========  ==========  =====  ===============
+Level           Verdict       Setup SS    Hold FF     Power TT    IR     Mutants (all,
+                                                                         control)
+==============  ============  ==========  ==========  ==========  =====  ===============
+naos_vd         SIGNOFF PASS  +11.6 ps    +4.0 ps     203.0 mW    0.86%  29 of 30, 18 of
+                (29 passed)                                              20
+vd_staging_b0   SIGNOFF PASS  +3.1 ps     +2.5 ps     71.5 mW     1.16%  28 of 30, 20 of
+                (29 passed)                                              20
+==============  ============  ==========  ==========  ==========  =====  ===============
+
+The lane and staging in A0 keep the first run's sign-off (above), so every
+A0 level ends SIGNOFF PASS. The top has 6,548 placed cells and no DRC or
+router marker. Its worst setup path runs from ``u_ingress.beat_cfg`` to
+``cfg_clip[4]`` (+11.6 ps), the configuration decode of the clip load,
+and its worst hold path from ``in_data[73]`` to its input register
+``cfg_data[73]`` (+4.0 ps); the first run read +4.5 and +1.6 ps on the
+same decode and on ``cfg_data[94]``. Staging's B0 changed
+2.51% of its A0 cells (limit 4%) and moved 0.25% (limit 1%), 0 DRC
+markers; 1.0's staging B0 read +4.1 and +1.1 ps.
+
+``make -k own-checks`` on the A0 databases passed every script: scan shift
+and the four-state reset at every level; SLVT 13.8%, 7.8% and 9.8% of cells
+and hold buffers 1.87%, 0.83% and 2.32% of cell area (lane, staging, top);
+clock slew 66.9, 70.9 and 67.4 ps at worst at SS (top:
+``clock_chain_u_lane1_2/A``, 0 of 1,147 pins over 80 ps); flat timing func
++11.6 ps setup at SS and +4.5 ps hold at FF, shift +3,283.3 and +4.5 ps,
+every loaded driver annotated. On staging's B0 database scan shift, cell
+shares (SLVT 7.8%, hold buffers 0.90%) and clock slew (71.4 ps at SS)
+pass; the B0 flat timing needs every level's B0 and was not run.
+
+Tool lines (build/final_top.log, the sign-off logs under build/signoff,
+build/vd_lane/b0/logs/eco.log and build/own_checks.log of the clone):
+
+::
+
+  naos_vd 5_2_route: 2262 s
+  Top: clock net clock_trunk_net_0's M5 guide from 10.3 to 107.7 um moved to M7
+  Top: 235 guides at the partitions' side pins widened
+  SIGNOFF PASS naos_vd: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  SIGNOFF PASS vd_staging_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  PASS clock_slew naos_vd SS func: worst 67.4 ps at clock_chain_u_lane1_2/A, 0 of 1147 pins over 80 ps (531 sinks, 332 buffers and inverters)
+  B0 router markers: 1; 51 nets named or with a pin or wire within 2.0 um (...), 4 of the named nets' guides widened: routed once more
+  ERROR B0 ECO: the router left markers (build/vd_lane/b0/route_drc.rpt); the database is build/vd_lane/b0/route_failed.odb
+
