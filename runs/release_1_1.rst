@@ -407,8 +407,17 @@ shape the router holds and does not write (a patch or an access shape of
 pin 13), and rerouting nets around it does not change it. The release
 1.0 lane's B0 and this lane's A0 routed the same pins clean, with
 ``read_data[13]`` leaving east to x = 66.012 and up to M6 at y = 4.176.
-The next step is to read the router's own view of the marker (its debug
-output for that gcell) rather than to route again; the B0 of the lane,
+A probe in a session of its own on ``route_failed.odb``, with only
+``read_data[13]``'s wire taken out and routed again (eight passes, four
+threads), put the same kind of marker just below pin 15, at (65.761,
+3.672) to (65.761, 3.696) um, so the marker follows ``read_data[13]``'s
+way out of its pin and stays on pin 15's ends; that session also read 98
+spacing markers elsewhere (most on M2, between the supply rails and clock
+nets) that the flow's session did not, so it is
+not a faithful copy of the ECO's routing and was stopped by its id. The
+next step is to read the router's own view of the marker (its debug
+output for that gcell), or to keep the reorder register file's output
+nets on their A0 wires, rather than to route again; the B0 of the lane,
 and so of the top, stays open.
 
 Staging B0 (13de380): 470 cells added and 119 resized (2.51%), 59 moved
