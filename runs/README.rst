@@ -96,6 +96,7 @@ naos_vd     global rt.   6           +2.7       0         +13.1    0         n/a
 naos_vd     Vt ECO       6           +5.7       0         +5.2     0         n/a    788        release_1_1.rst, 1.1 run
 naos_vd     ECO (GDS)    6           +4.5 (so)  0         +1.6     0         0      788        release_1_1.rst, 1.1 run (clock slew 96.6 ps)
 vd_lane     B0 ECO       6           n/a        n/a       n/a      0         n/a    n/a        release_1_1.rst, 1.1 run, stopped on 1 router marker
+naos_vd     Vt ECO       6           +12.3      0         +5.9     0         6      788        release_1_1.rst, 1.1 second run, first attempt: 6 router markers (M6 shorts at lane 0), stopped
 naos_vd     global rt.   6           -2.3       -2.3      +11.2    0         n/a    788        release_1_1.rst, 1.1 second run
 naos_vd     Vt ECO       6           +12.5      0         +7.4     0         n/a    788        release_1_1.rst, 1.1 second run
 naos_vd     ECO (GDS)    6           +12 (so)   0         +4.0     0         0      788        release_1_1.rst, 1.1 second run (clock slew 67.4 ps)

@@ -358,9 +358,10 @@ routing ended its 64 passes with six M6 shorts at lane 0's east edge
 to M7 in the gcell straddling the edge, against the lane's supply straps),
 the case the B0 ECO already mends by widening such guides, though the
 first run and release 1.0 had routed clean. Its global route had put the
-clock leg on M7 as planned, and its extraction already read 39.4 ps at the
-leg's end. The top flow was stopped by its id in its post-route ECO and
-started again from global routing, with guides on M4 to M7 that straddle a
+clock leg on M7 as planned, and its extraction after the Vt ECO already
+read 39.4 ps at the leg's end, with +12.3 ps setup and +5.9 ps hold.
+The top flow was stopped by its id in its post-route ECO and started
+again from global routing, with guides on M4 to M7 that straddle a
 partition's edge widened by two gcells into the opening after each global
 route of the top (``widen_side_pin_guides``; 234 guides, then 235 after
 the repair's incremental route, which writes every guide again). Detailed
