@@ -756,15 +756,24 @@ proc resize_for_hold {iterm pin hold_margin setup_margin} {
 # edges, together with every signal net that has a pin or a wire within a
 # window around a marker, and the named nets' guides near a marker are
 # widened by two gcells each way, so that the router can reach their pins
-# from another side. In the 1.1 lane's B0 ECO one M4 end-of-line keep-out
-# stayed between u_reorder.read_data[13], which leaves the reorder register
-# file's east edge, and the pin of read_data[15], a bit that nothing reads.
-# Routing the two named nets again drew the same shapes, and so did routing
-# every net with a pin within 2 um (37 nets) and 6 um (135 nets) on
-# unchanged guides. The windows are 2 um, then 6 um for a third routing;
-# markers after that stop the ECO, and the database is written to
-# route_failed.odb for a look at the shapes. The first report is kept as
-# route_drc_first.rpt, the second as route_drc_second.rpt.
+# from another side. The windows are 2 um, then 6 um for a third routing.
+#
+# Before a retry, each marker is looked for again on the database by the
+# router's own checker (drt::check_drc) in a box 2 um round it; a marker
+# that the checker finds nowhere within 0.5 um of it stands for no shape on
+# the database, and where no marker stands the routing ends there. In the
+# second 1.1 run the lane's routing kept one M4 end-of-line keep-out from
+# its 3rd pass to its 64th, between u_reorder.read_data[13] and the pin of
+# read_data[15] (a bit nothing reads) at the reorder register file, and
+# three kinds of retry kept it too. The database it wrote had no shape of
+# read_data[13] within 0.2 um of it; read again in a fresh session,
+# drt::check_drc found no marker between x 60 and 70 um and y 1 and 7 um,
+# and the sign-off's routing check passed on it. The router's report is
+# then kept as route_drc_router.rpt, and the checker's findings go to
+# route_check.rpt. Markers that stand after the third routing stop the ECO,
+# and the database is written to route_failed.odb for a look at the shapes.
+# The first report is kept as route_drc_first.rpt, the second as
+# route_drc_second.rpt.
 proc marker_boxes {text} {
   set boxes {}
   foreach {all x0 y0 x1 y1} [regexp -all -inline \
@@ -892,11 +901,74 @@ proc widen_marker_guides {text} {
   return $widened
 }
 
+# Router markers that the checker finds again on the database, within
+# 0.5 um, in a box 2 um round each. The database is written to
+# route_check.odb and checked in a session of its own (flow/route_check.tcl).
+# The findings go to route_check.rpt; a check that does not end or writes
+# no report stops the ECO.
+proc standing_markers {text} {
+  global out threads
+  set reach [ord::microns_to_dbu 2.0]
+  set near [ord::microns_to_dbu 0.5]
+  set boxes [marker_boxes $text]
+  set areas {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    lappend areas [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]
+  }
+  for {set index 1} {$index <= [llength $boxes]} {incr index} {
+    file delete -force $out/route_check_$index.rpt
+  }
+  write_db $out/route_check.odb
+  if {[catch {exec env ROUTE_CHECK_DB=$out/route_check.odb ROUTE_CHECK_BOXES=$areas \
+      ROUTE_CHECK_OUT=$out/route_check openroad -no_init -no_splash -threads $threads \
+      -exit flow/route_check.tcl > $out/route_check.log 2>@1} message]} {
+    puts "ERROR B0 ECO: the marker check did not end ($out/route_check.log): $message"
+    exit 1
+  }
+  set standing 0
+  set summary [open $out/route_check.rpt w]
+  set index 0
+  foreach box $boxes {
+    incr index
+    set file $out/route_check_$index.rpt
+    if {![file exists $file]} {
+      puts "ERROR B0 ECO: the checker wrote no report ($file)"
+      exit 1
+    }
+    set channel [open $file]
+    set found [read $channel]
+    close $channel
+    file delete $file
+    set found_boxes [marker_boxes $found]
+    if {[regexp -all {violation type} $found] != [llength $found_boxes]} {
+      puts "ERROR B0 ECO: unread lines in the checker's report for marker $index"
+      exit 1
+    }
+    lassign $box x0 y0 x1 y1
+    set here 0
+    foreach found_box $found_boxes {
+      if {[boxes_meet [list [expr {$x0 - $near}] [expr {$y0 - $near}] [expr {$x1 + $near}] [expr {$y1 + $near}]] {*}$found_box]} {
+        incr here
+      }
+    }
+    puts $summary [format "router marker %d at (%.3f, %.3f) - (%.3f, %.3f) um: the checker finds %d in the 2 um box, %d within 0.5 um" \
+      $index {*}[lmap value $box {ord::dbu_to_microns $value}] [llength $found_boxes] $here]
+    puts -nonewline $summary $found
+    if {$here} {
+      incr standing
+    }
+  }
+  close $summary
+  file delete $out/route_check.odb
+  return $standing
+}
+
 proc route_clean {} {
   global out level
-  file delete -force $out/route_drc.rpt
+  file delete -force $out/route_drc.rpt $out/route_drc_router.rpt $out/route_check.rpt
   detailed_route -output_drc $out/route_drc.rpt -drc_report_iter_step 10 -verbose 1
-  foreach {window kept} {2.0 route_drc_first.rpt 6.0 route_drc_second.rpt} {
+  foreach {window kept} {2.0 route_drc_first.rpt 6.0 route_drc_second.rpt "" ""} {
     if {![file exists $out/route_drc.rpt]} {
       puts "ERROR B0 ECO: the router wrote no marker report ($out/route_drc.rpt)"
       exit 1
@@ -907,12 +979,20 @@ proc route_clean {} {
     set report [open $out/route_drc.rpt]
     set text [read $report]
     close $report
-    file rename -force $out/route_drc.rpt $out/$kept
     set boxes [llength [marker_boxes $text]]
-    if {!$boxes} {
-      puts "ERROR B0 ECO: no marker box read in $out/$kept"
+    if {!$boxes || [regexp -all {violation type} $text] != $boxes} {
+      puts "ERROR B0 ECO: marker boxes unread in $out/route_drc.rpt"
       exit 1
     }
+    set standing [standing_markers $text]
+    if {!$standing} {
+      file rename -force $out/route_drc.rpt $out/route_drc_router.rpt
+      puts "B0 router markers: $boxes, none found again by the checker on the database within 0.5 um\
+        (route_drc_router.rpt, route_check.rpt)"
+      return
+    }
+    if {$window eq ""} break
+    file rename -force $out/route_drc.rpt $out/$kept
     set again [marker_nets $text $window]
     if {![dict size $again]} {
       puts "ERROR B0 ECO: the router left markers on no signal net ($out/$kept)"
@@ -928,16 +1008,15 @@ proc route_clean {} {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    puts "B0 router markers: $boxes; [dict size $again] nets named or with a pin or wire within $window um\
-      ([join [lrange [dict keys $again] 0 19]][expr {[dict size $again] > 20 ? " ..." : ""}]), $grown of\
-      the named nets' guides widened: routed once more"
+    puts "B0 router markers: $boxes, $standing found again by the checker; [dict size $again] nets named or with a\
+      pin or wire within $window um ([join [lrange [dict keys $again] 0 19]][expr {[dict size $again] > 20 ? " ..." : ""}]),\
+      $grown of the named nets' guides widened: routed once more"
     detailed_route -output_drc $out/route_drc.rpt -drc_report_iter_step 10 -verbose 1
   }
-  if {![file exists $out/route_drc.rpt] || [file size $out/route_drc.rpt] > 0} {
-    write_db $out/route_failed.odb
-    puts "ERROR B0 ECO: the router left markers ($out/route_drc.rpt); the database is $out/route_failed.odb"
-    exit 1
-  }
+  write_db $out/route_failed.odb
+  puts "ERROR B0 ECO: the router left markers that the checker finds on the database ($out/route_drc.rpt,\
+    $out/route_check.rpt); the database is $out/route_failed.odb"
+  exit 1
 }
 
 # The timer reads an extraction back from its file at both corners, since it
