@@ -130,6 +130,18 @@ proc size_up_slew_drivers {target {buffers 1} {in_place 0}} {
         $inst_name $master_name [get_full_name $net] [load_slew $net]]
       continue
     }
+    if {![llength $variants] && [string match BUF* $master_name]} {
+      # A buffer of the strongest size: a copy of it takes the half of its
+      # loads away from it (split_loads).
+      set before [load_slew $net]
+      set copy [split_loads $inst [sta::sta_to_db_net $net] slew_${::buffer_prefix}_[incr ::slew_buffers]]
+      puts [format "Slew: %s %.1f ps, %s split with %s, which takes %d loads: %.1f and %.1f ps before routing" \
+        [get_full_name $net] $before $master_name [$copy getName] \
+        [llength [get_pins -of_objects [get_nets -of_objects [get_pins [$copy getName]/Y]] -filter "direction==input"]] \
+        [load_slew $net] [net_slew [get_nets -of_objects [get_pins [$copy getName]/Y]]]]
+      lappend resized $copy
+      continue
+    }
     if {![llength $variants]} {
       # No stronger variant (AOI21x1, say): a buffer beside the driver
       # takes its loads.
@@ -190,6 +202,53 @@ proc buffer_loads {driver net name} {
   $buffer setLocation {*}[$driver getLocation]
   $buffer setPlacementStatus PLACED
   return $buffer
+}
+
+# A copy of the buffer DRIVER, fed from the same net, takes the loads of
+# NET (a net without ports) that lie on the far side of their median from
+# the driver, along the longer side of the loads' spread, and stands at
+# their centre until legalized. In the lane's B0 of the third 1.1 run,
+# net5926's BUFx24 read 110.6 ps at its loads after the second routing;
+# buffer_loads put a BUFx4 in front of all of them, which read 111.8 ps
+# before routing and would only have been sized up again. The driver's net
+# loses its wires, so that both nets are routed again. Returns the copy.
+proc split_loads {driver net name} {
+  set block [ord::get_db_block]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list $iterm {*}[[$iterm getInst] getLocation]]
+    }
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  set low [lrange $sorted 0 [expr {$half - 1}]]
+  set high [lrange $sorted $half end]
+  set driver_at [lindex [$driver getLocation] [expr {$axis - 1}]]
+  set low_mean [expr {[tcl::mathop::+ {*}[lmap load $low {lindex $load $axis}]] / double([llength $low])}]
+  set high_mean [expr {[tcl::mathop::+ {*}[lmap load $high {lindex $load $axis}]] / double([llength $high])}]
+  set far [expr {abs($high_mean - $driver_at) >= abs($low_mean - $driver_at) ? $high : $low}]
+  set copy [odb::dbInst_create $block [$driver getMaster] $name]
+  set new_net [odb::dbNet_create $block ${name}_net]
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  [$copy findITerm Y] connect $new_net
+  foreach load $far {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  set x [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / double([llength $far]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / double([llength $far]))}]
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  return $copy
 }
 
 # Vt swaps in place
