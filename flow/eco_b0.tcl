@@ -110,6 +110,17 @@ set ::env(MIN_CLK_ROUTING_LAYER) M4
 source $platform_dir/fastroute.tcl
 if {$level eq "naos_vd"} {
   source flow/global_route_top.tcl
+  # The top's A0 guides hold the widening at the partitions' side pins and
+  # the clock leg lifted to M7 (flow/global_route_top.tcl), boxes wider than
+  # a gcell that the global router does not read back as routes: in the
+  # third 1.1 run the first repair stopped on them (RSZ-0074, a route to 2
+  # of 3 pins of tbl_data[4]'s register output, whose M5 guide was three
+  # gcells wide). The top is routed globally afresh, without the lift and
+  # the widening, so that the incremental routing starts from the router's
+  # own routes; its end draws them again (the trace in that file).
+  trace remove execution global_route leave lift_after_global_route
+  global_route -congestion_report_file $out/congestion_start.rpt
+  trace add execution global_route leave lift_after_global_route
 }
 global_route -start_incremental
 
