@@ -110,17 +110,6 @@ set ::env(MIN_CLK_ROUTING_LAYER) M4
 source $platform_dir/fastroute.tcl
 if {$level eq "naos_vd"} {
   source flow/global_route_top.tcl
-  # The top's A0 guides hold the widening at the partitions' side pins and
-  # the clock leg lifted to M7 (flow/global_route_top.tcl), boxes wider than
-  # a gcell that the global router does not read back as routes: in the
-  # third 1.1 run the first repair stopped on them (RSZ-0074, a route to 2
-  # of 3 pins of tbl_data[4]'s register output, whose M5 guide was three
-  # gcells wide). The top is routed globally afresh, without the lift and
-  # the widening, so that the incremental routing starts from the router's
-  # own routes; its end draws them again (the trace in that file).
-  trace remove execution global_route leave lift_after_global_route
-  global_route -congestion_report_file $out/congestion_start.rpt
-  trace add execution global_route leave lift_after_global_route
 }
 global_route -start_incremental
 
@@ -134,7 +123,17 @@ global_route -start_incremental
 # register is the one nearest the mean at both, so port paths read a few ps
 # off the one-corner figures of sign-off, which the hold margin covers.
 suppress_message EST 26
-estimate_parasitics -global_routing
+# The top's resizer estimates by placement: in the third 1.1 run its first
+# repair stopped on a global route that missed a pin (RSZ-0074 on
+# tbl_data[4]'s register output, which runs to lane 0's edge: "found route
+# to 2 pins, expected 3"), with the A0 guides and again after a fresh
+# global route of the top. The top's repairs after its clock tree estimate
+# by placement too (flow/cts_top.tcl).
+if {$level eq "naos_vd"} {
+  estimate_parasitics -placement
+} else {
+  estimate_parasitics -global_routing
+}
 read_spef -corner SS $source/final.spef
 read_spef -corner FF $source/final.spef
 set ::clock_tree_built 1
