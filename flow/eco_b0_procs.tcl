@@ -120,6 +120,20 @@ proc size_up_slew_drivers {target {buffers 1} {in_place 0}} {
     lassign $driven inst net
     set master_name [[$inst getMaster] getName]
     set variants [drive_variants $master_name]
+    if {[[$inst getMaster] isBlock] && $buffers && $::round > 1 && ![$inst isDoNotTouch]
+        && ![llength [[sta::sta_to_db_net $net] getBTerms]]} {
+      # A partition's output, from the second routed round on: a buffer at
+      # its pin takes the loads (partition_pin_buffer). The first session
+      # leaves it: in the third 1.1 run that session had run before this
+      # repair was written, and the second round mended the pin.
+      set before [load_slew $net]
+      set buffer [partition_pin_buffer $inst [sta::sta_to_db_net $net] slew_${::buffer_prefix}_[incr ::slew_buffers]]
+      puts [format "Slew: %s %.1f ps from %s (%s), %s at the pin takes its loads: %.1f ps before routing" \
+        [get_full_name $net] $before $inst_name $master_name [[$buffer getMaster] getName] \
+        [net_slew [get_nets -of_objects [get_pins [$buffer getName]/Y]]]]
+      lappend resized $buffer
+      continue
+    }
     if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
       puts [format "Slew: %s (%s) drives %s at %.1f ps, don't touch or a partition, left" \
         $inst_name $master_name [get_full_name $net] [load_slew $net]]
@@ -249,6 +263,35 @@ proc split_loads {driver net name} {
     odb::dbWire_destroy [$net getWire]
   }
   return $copy
+}
+
+# A BUFx16f at the output pin of the partition PARTITION takes every load
+# of NET (a net without ports), so that the partition drives only the
+# buffer; it stands at the pin until legalized. In the top's B0 of the
+# third 1.1 run, lane_data[58] from lane 2 read 102.1 ps at its loads
+# after routing, which the ECO left ("a partition"). The net loses its
+# wires, so that both nets are routed again. Returns the buffer.
+proc partition_pin_buffer {partition net name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R] $name]
+  set new_net [odb::dbNet_create $block ${name}_net]
+  set pin_box ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $partition} {
+      set pin_box [$iterm getBBox]
+    } elseif {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $new_net
+  $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  return $buffer
 }
 
 # Vt swaps in place
