@@ -23,7 +23,9 @@ of fbd8e7c, brought forward to 8983112 before B0 (full_run.rst). The
 "1.1 run" is ``make signoff`` of 8c95a94 in that clone, whose build folder
 kept staging's release 1.0 databases (release_1_1.rst). The "1.1 second
 run" is the same clone brought forward to 13de380, with the top from its
-tree on and every B0 run again by hand (release_1_1.rst).
+tree on and every B0 run again by hand (release_1_1.rst). The "1.1 third
+run" is that clone at d30da4c to 3900c05, which made every level's B0
+(release_1_1.rst).
 
 ==========  ===========  ==========  =========  ========  =======  ========  =====  =========  =========================
 Level       Stage        BM_W        WNS (ps)   TNS (ps)  Hold     Overflow  DRC    Area um2   Record, commit
@@ -102,4 +104,9 @@ naos_vd     Vt ECO       6           +12.5      0         +7.4     0         n/a
 naos_vd     ECO (GDS)    6           +12 (so)   0         +4.0     0         0      788        release_1_1.rst, 1.1 second run (clock slew 67.4 ps)
 vd_staging  B0 ECO       6           +3.1 (so)  0         +2.5     0         0      3107       release_1_1.rst, 1.1 second run
 vd_lane     B0 ECO       6           n/a        n/a       n/a      0         n/a    n/a        release_1_1.rst, 1.1 second run, stopped on 1 router marker after three retries
+vd_lane     B0 ECO       6           +9.8 (so)  0         +3.2     0         0      3152       release_1_1.rst, 1.1 third run (router marker not on the database; net5926 split)
+vd_staging  B0 ECO       6           +3.1 (so)  0         +2.5     0         0      3107       release_1_1.rst, 1.1 third run (as the second)
+naos_vd     B0 ECO       6           n/a        n/a       n/a      n/a       n/a    n/a        release_1_1.rst, 1.1 third run, stopped at the first repair (RSZ-0074), twice
+naos_vd     B0 ECO       6           +4.6       0         +8.5     0         n/a    n/a        release_1_1.rst, 1.1 third run, rounds before 3900c05: lane_data[58] at 102.1 ps, left
+naos_vd     B0 ECO       6           +4.7 (so)  0         +6.8     0         0      800        release_1_1.rst, 1.1 third run, SIGNOFF PASS
 ==========  ===========  ==========  =========  ========  =======  ========  =====  =========  =========================

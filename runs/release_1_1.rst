@@ -472,3 +472,198 @@ build/vd_lane/b0/logs/eco.log and build/own_checks.log of the clone):
   B0 router markers: 1; 51 nets named or with a pin or wire within 2.0 um (...), 4 of the named nets' guides widened: routed once more
   ERROR B0 ECO: the router left markers (build/vd_lane/b0/route_drc.rpt); the database is build/vd_lane/b0/route_failed.odb
 
+Third run (d30da4c to 3900c05)
+------------------------------
+
+The same clone, pulled forward to d30da4c: ``make b0 THREADS=4
+B0_TOP_THREADS=8`` ran the lane's and staging's B0 side by side
+(staging's again, since flow/eco_b0_procs.tcl had changed), with the A0
+release runs beside them (below).
+
+The lane's router marker (d30da4c). Before a retry, ``route_clean`` now
+writes the database and looks for each router marker on it with the
+router's own checker, ``drt::check_drc``, in a session of its own
+(flow/route_check.tcl), in a box 2 um round the marker; a marker stands
+where the checker finds one within 0.5 um of it. The probe that led
+there: on the second run's ``route_failed.odb`` (after three routings),
+read in a fresh session, ``drt::check_drc`` found no marker between x =
+60 and 70 um and y = 1 and 7 um, and ``signoff run
+signoff/vd_lane_b0.toml --only routing`` on a copy of the build folder
+whose B0 database was that file passed (1 passed). scripts/route_check_probe.tcl
+is the check's probe on that database: it finds nothing standing at the
+marker, and finds the marker standing once an M4 wire of a net of its own
+is drawn 18 nm east of pin 15 (eight markers in the box: spacing and
+end-of-line keep-out against ``read_data[15]``); both answers as
+expected (PROBE PASS). In this run the first routing of the lane's ECO
+(21,636 nets) ended as before with the one marker, and the checker found
+it too on the database then written (one marker in the box, the same
+rule at the same place), so a shape was there. After the retry with the
+2 um window (51 nets routed again, 4 guides grown) the router reported
+the same marker once more, and the checker found nothing within 0.5 um
+of it on the written database, so the routing ended there; the routing
+after the routed slew repair (995 nets) ended the same way. The router
+keeps reporting a marker whose shape its own checker no longer finds on
+the database it wrote; the sign-off's routing check and DRC deck judge
+the database and the GDS (below). Each call of ``route_clean`` starts by
+deleting the last call's route_drc_router.rpt and route_check.rpt, and
+each check writes route_check.log afresh, so the files left are the last
+call's; the first check's route_check.rpt, read while the run went on,
+held the one marker, the same rule in the same box.
+
+The lane's B0 slew (ea1d38f). With its routing through, the lane's B0
+reached its routed rounds for the first time in 1.1: after the second
+routing (995 nets) 28 pins were over 97 ps, and after the Vt swaps 22,
+every one a load of net5926, whose BUFx24 (the strongest buffer, already
+SLVT) read 110.6 ps there. The repair's answer for a driver with no
+stronger variant was a BUFx4 in front of all its loads, which read 111.8
+ps before routing and which the next round would only have sized up
+again. A buffer of the strongest size now gets a copy of itself that
+takes the half of its loads away from it (split_loads). The second round
+was stopped by its id while it was routing, before it wrote its database,
+the change was committed and pulled, and the lane's rounds 2 and 3 and
+its finish ran again from the first session's database with the commands
+of flow/b0.mk. In the second round net5926's copy ``slew_b0_2_1`` took
+32 of the BUFx24's loads; after the routing of the 59 nets
+round them (clean), 21 pins read over 97 ps, which two Vt swaps
+(net5929 and net5857, to BUFx5 SLVT) brought under, and the third round
+found no pin over the limit. b0/eco_steps.rpt holds the stopped round's
+first two rows (start_2 and a slew_routed_2 of 66 pins) before the
+rows of the round that stands.
+
+The lane's first session and staging's B0 were not run again after
+ea1d38f: the changed branch is taken only for a buffer of the strongest
+size, and their logs show none (the drivers buffered there are AOI211x1,
+AOI21x1, OA22x2 and OAI21x1). Make does not know that, so every later
+make call in the clone names ``-o flow/eco_b0_procs.tcl``; the first
+such call, ``make -o flow/eco_b0_procs.tcl b0``, started staging's B0
+again all the same, since ``-o`` does not pass to the sub-makes that the
+b0 target calls, and it was stopped by its id two minutes in; its
+session had already written staging's b0/eco_steps.rpt and
+b0/eco_changes.rpt afresh and its logs/eco.log, so the two reports were
+written back from the lines that make had printed from them in the run
+that stands (its log is kept outside the clone), and that session's
+log is kept as logs/eco_killed_1232.log; staging's own B0 ECO log of this
+run is lost. The top's B0 then ran with ``make -o flow/eco_b0_procs.tcl``
+on its own files.
+
+The top's B0 (42f441d, 3ab3c0c). Its first start stopped at the first
+repair, 45 s in: "RSZ-0074 Failed to build tree from global routes for
+pin '_1590_/Y' and net 'tbl_data\[4\]$_DFFE_PP_.Q' ... found route to 2
+pins, expected 3". The net runs from the register to lane 0's edge. The
+A0 top's guides are no longer all the router's own (since the second run
+flow/global_route_top.tcl widens guides at the partitions' side pins and
+lifts the clock leg to M7, and that net's M5 guide was three gcells
+wide), so 42f441d routed the top globally afresh before the incremental
+start, with the widening and the lift taken off for that route; the
+second start stopped at the same place (its log kept as
+logs/eco_rsz0074_fresh_grt.log), so the widened guides were not the
+cause, and 42f441d was taken out again. With 3ab3c0c the top's resizer
+estimates the nets it changes by placement, as the top's own repairs
+after its clock tree do (flow/cts_top.tcl); the partitions keep the
+global-route estimates, so their databases stand (make called with
+``-o flow/eco_b0.tcl`` as well).
+
+Lane B0 (third run): the first session sized, buffered and repaired
+hold as in the second run (step report: setup +10.5 ps, hold -3.3 to
++3.3 ps before routing, 440 cells added or resized, 7 moved), routed
+every net again (21,636), then the routed slew repair (19 drivers sized,
+3 buffered) and the routing of the 995 nets round them; rounds 2 and 3
+as above. The end: 396 cells added and 73 resized (2.17% of the A0
+cells), 17 moved (0.08%); the flow's timing reads setup +9.8 ps at SS and
+hold +3.2 ps at FF with no pin over 100 ps (worst data slew 96.8 ps).
+Staging's B0 ran again at d30da4c and read the second run's figures line
+for line (470 added and 119 resized, 2.51%, 59 moved, 0.25%; +3.1 and
++2.5 ps).
+
+The top's B0 slew at a partition pin (3900c05). The top's first session
+(2,892 s) ended with two pins over 97 ps that it could not touch:
+``lane_data[58]`` at 102.1 ps and ``lane_data[50]`` at 97.1 ps, both
+driven by lane 2's output pins ("a partition, left"), so rounds 2 and 3
+changed nothing and the B0 limit of 100 ps was broken on one net. From
+the second routed round on, a partition's output over the limit now gets
+a BUFx16f at its pin that takes the loads (partition_pin_buffer); the
+first session still leaves it, as it did in this run before the repair
+was written. The top's rounds 2 and 3 and its finish ran again by hand
+from the database of the first session (with its swaps applied, as
+round 2 applies them), with the commands of flow/b0.mk; the logs of the
+rounds before are kept as ``logs/*_before_3900c05.log``, and b0/eco_steps.rpt
+holds their rows before the rows of the rounds that stand. In the new
+round 2 the buffer went 1.4 um from lane 2's pin and two nets were routed
+again.
+After that routing ``lane_data[50]``, whose wire had not changed, read
+108.5 ps (97.1 before; the new nets run beside it), and round 3 put a
+BUFx16f at its pin as well (four nets routed again); after that no pin
+was over 97 ps. The top's B0 then read setup +4.7 ps at SS and hold
++6.8 ps at FF in the flow's timing, worst data slew 96.9 ps; 68 cells
+added and 141 resized (3.19% of the A0 cells), 17 moved (0.26%).
+
+Sign-off, third run
+-------------------
+
+The partitions' B0 runs (``signoff run signoff/LEVEL_b0.toml -j 3 --out
+build/signoff/LEVEL_b0 --record``) and the six release runs (``signoff
+run signoff/LEVEL.toml --release``, each with its own folder under
+build/release, 3 cores a partition, 6 and 12 for the top's A0 and B0) ran
+on the clone's build. The top's B0 figures were recorded by ``signoff
+run signoff/naos_vd_b0.toml --only
+size,structure,placement,frozen,slack,exceptions,constrained,clocks,bench,power,routing,goals
+--record -j 12`` (12 passed, 114 s) ahead of its release run, in place of
+a whole run with ``--record``.
+
+==============  ============  =================  ==========  ==========  ==========  =====  ===============
+Level           Release run   Checks (record)    Setup SS    Hold FF     Power TT    IR     Mutants (all,
+                                                                                            control)
+==============  ============  =================  ==========  ==========  ==========  =====  ===============
+vd_lane         SIGNOFF PASS  29 (16 of 16)      +14.0 ps    +1.7 ps     31.5 mW     0.96%  27 of 30, 19 of
+                                                                                            20
+vd_staging      SIGNOFF PASS  29 (16 of 16)      +4.5 ps     +0.9 ps     71.3 mW     1.34%  as release 1.0
+naos_vd         SIGNOFF PASS  30 (16 of 16)      +11.6 ps    +4.0 ps     203.0 mW    0.86%  29 of 30, 18 of
+                                                                                            20
+vd_lane_b0      SIGNOFF PASS  30 (20 of 20)      +9.8 ps     +3.2 ps     31.7 mW     0.96%  27 of 30, 19 of
+                                                                                            20
+vd_staging_b0   SIGNOFF PASS  30 (20 of 20)      +3.1 ps     +2.5 ps     71.5 mW     1.16%  28 of 30, 20 of
+                                                                                            20
+naos_vd_b0      SIGNOFF PASS  31 (20 of 20)      +4.7 ps     +6.8 ps     203.8 mW    0.86%  29 of 30, 18 of
+                                                                                            20
+==============  ============  =================  ==========  ==========  ==========  =====  ===============
+
+The partitions' B0 runs without ``--release`` ended SIGNOFF PASS with 29
+checks each. Sign-off's routing check passed on the lane's B0 database
+(6 of 6 items, router_violations 0), and its DRC deck, which ran on 36 of
+the die's 110 windows, passed on its GDS; whether a sampled window held
+the marker's place was not read. The lane's B0 changed 2.17% of its A0 cells (limit 4%) and
+moved 0.08% (limit 1%); staging's 2.51% and 0.25%; the top's 3.19% and
+0.26%.
+
+``make -k own-checks-b0`` (run level by level with ``-o``, the top's
+after its B0) passed every script on the B0 databases: scan shift at
+every level (the top through its 22 chains); SLVT 13.8%, 7.8% and 9.9%
+of cells and hold buffers 1.90%, 0.90% and 2.34% of cell area (lane,
+staging, top); clock slew at most 67.5, 71.4 and 67.3 ps at SS, 0 pins
+over 80 ps at every corner and mode; flat timing of the B0 hierarchy
+func +11.1 ps setup at SS and +2.5 ps hold at FF, shift +3,335.5 and
++2.5 ps, every loaded driver annotated. ``make handoff`` then wrote the
+hand-off views of every level, A0 and B0, under build/handoff.
+
+Tool lines (the clone's build/vd_lane/b0/logs, build/naos_vd/b0/logs,
+the release logs under build/release, and the make and own-check logs
+kept beside the clone):
+
+::
+
+  B0 router markers: 1, 1 found again by the checker; 51 nets named or with a pin or wire within 2.0 um (...), 4 of the named nets' guides widened: routed once more
+  B0 router markers: 1, none found again by the checker on the database within 0.5 um (route_drc_router.rpt, route_check.rpt)
+  Slew: net5926 110.6 ps, BUFx24_ASAP7_75t_SL split with slew_b0_2_1, which takes 32 loads: 49.4 and 26.7 ps before routing
+  [ERROR RSZ-0074] Failed to build tree from global routes for pin '_1590_/Y' and net 'tbl_data\[4\]$_DFFE_PP_.Q' at grid (136515, 105165): found route to 2 pins, expected 3
+  Slew: lane_data[58] 102.1 ps from u_lane2 (vd_lane), BUFx16f_ASAP7_75t_R at the pin takes its loads: 13.0 ps before routing
+  Slew: lane_data[50] 108.5 ps from u_lane2 (vd_lane), BUFx16f_ASAP7_75t_R at the pin takes its loads: 13.2 ps before routing
+  vd_lane b0 eco: 6745 s
+  naos_vd b0 eco: 2892 s
+  SIGNOFF PASS vd_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS vd_staging: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS naos_vd: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS vd_lane_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS vd_staging_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS naos_vd_b0: 31 passed; not applicable: antenna, rebuilt, faults
+  PASS flat_timing func SS setup: WNS 11.1 ps, TNS 0.0 ps
+  PASS flat_timing func FF hold: WNS 2.5 ps, TNS 0.0 ps
