@@ -608,7 +608,10 @@ on the clone's build. The top's B0 figures were recorded by ``signoff
 run signoff/naos_vd_b0.toml --only
 size,structure,placement,frozen,slack,exceptions,constrained,clocks,bench,power,routing,goals
 --record -j 12`` (12 passed, 114 s) ahead of its release run, in place of
-a whole run with ``--record``.
+a whole run with ``--record``. The release runs read signoff/pending as
+it stood in the clone, with the b0_eco row, a key of the project's own
+that sign-off does not judge; the row is removed in the commit of these
+records.
 
 ==============  ============  =================  ==========  ==========  ==========  =====  ===============
 Level           Release run   Checks (record)    Setup SS    Hold FF     Power TT    IR     Mutants (all,
