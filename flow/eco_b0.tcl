@@ -114,9 +114,10 @@ if {$level eq "naos_vd"} {
 global_route -start_incremental
 
 # Parasitics, then constraints
-# The global-route estimates come first only to make them the resizer's
-# source: every net it changes is estimated again from its new global
-# route, and every other net keeps the A0 extraction read over them. The
+# The estimates come first only to make them the resizer's source (global
+# routes in a partition, placement at the top, below): every net it
+# changes is estimated again, and every other net keeps the A0 extraction
+# read over them. The
 # guides miss the pins of many nets, which the extraction covers (EST-0026).
 # The SDC follows the parasitics, because the port budgets pick their
 # reference register when it is read. With both corners loaded, that

@@ -144,9 +144,11 @@ proc size_up_slew_drivers {target {buffers 1} {in_place 0}} {
         $inst_name $master_name [get_full_name $net] [load_slew $net]]
       continue
     }
-    if {![llength $variants] && [string match BUF* $master_name]} {
-      # A buffer of the strongest size: a copy of it takes the half of its
-      # loads away from it (split_loads).
+    if {![llength $variants] && [string match BUF* $master_name]
+        && [llength [get_pins -of_objects $net -filter "direction==input"]] > 1} {
+      # A buffer of the strongest size with loads to share: a copy of it
+      # takes the half of its loads away from it (split_loads). One with a
+      # single load gets a buffer in front, below.
       set before [load_slew $net]
       set copy [split_loads $inst [sta::sta_to_db_net $net] slew_${::buffer_prefix}_[incr ::slew_buffers]]
       puts [format "Slew: %s %.1f ps, %s split with %s, which takes %d loads: %.1f and %.1f ps before routing" \
