@@ -630,6 +630,17 @@ naos_vd_b0      SIGNOFF PASS  31 (20 of 20)      +4.7 ps     +6.8 ps     203.8 m
                                                                                             20
 ==============  ============  =================  ==========  ==========  ==========  =====  ===============
 
+Worst paths in the B0 release runs: the lane's setup from
+``u_bm_acs.g_survivor[0].in_bank0`` to ``u_bm_acs.g_state[0].cost[0]``
+(+9.8 ps at SS), its hold from ``g_survivor[0].u_memory.write_data[42]``
+to the survivor memory's ``wd_in[42]`` (+3.2 ps at FF); staging's setup
+at its output ``rec0_data[69]`` (+3.1 ps) and hold from
+``rec0_data_reg[38]`` to the scan input of ``rec0_data_reg[39]`` (+2.5
+ps); the top's setup from ``merge_valid[0]`` to ``out_data_reg[20]``
+(+4.7 ps; the A0 worst, the clip-load decode, reads +281.5 ps at TT and
+is no longer the worst at SS) and hold from ``in_cfg`` to
+``u_ingress.beat_cfg`` (+6.8 ps).
+
 The partitions' B0 runs without ``--release`` ended SIGNOFF PASS with 29
 checks each. Sign-off's routing check passed on the lane's B0 database
 (6 of 6 items, router_violations 0), and its DRC deck, which ran on 36 of
@@ -647,6 +658,12 @@ over 80 ps at every corner and mode; flat timing of the B0 hierarchy
 func +11.1 ps setup at SS and +2.5 ps hold at FF, shift +3,335.5 and
 +2.5 ps, every loaded driver annotated. ``make handoff`` then wrote the
 hand-off views of every level, A0 and B0, under build/handoff.
+
+After the release runs (not run again since): the one comment above the
+estimates in flow/eco_b0.tcl now names the top's placement estimates,
+and split_loads is taken only for a buffer with more than one load (one
+with a single load gets a buffer in front, as before ea1d38f); neither
+branch was taken differently in this run.
 
 Tool lines (the clone's build/vd_lane/b0/logs, build/naos_vd/b0/logs,
 the release logs under build/release, and the make and own-check logs
