@@ -193,10 +193,28 @@ module vd_reorder (
     dec_data <= beat;
   end
 
+  // macro clocks, each gated by its port's enable
+  logic write_clk;
+  logic read_clk;
+
+  vd_clock_gate u_write_gate (
+    .clk     (clk),
+    .en      (write),
+    .test_en (scan_en),
+    .gclk    (write_clk)
+  );
+
+  vd_clock_gate u_read_gate (
+    .clk     (clk),
+    .en      (read_q),
+    .test_en (scan_en),
+    .gclk    (read_clk)
+  );
+
   // write masks are tied to ones
   fakeregfile_64x64 u_ram (
-    .wclk      (clk),
-    .rclk      (clk),
+    .wclk      (write_clk),
+    .rclk      (read_clk),
     .waddr_in  (write_address),
     .raddr_in  (read_address_q),
     .wen_in    (write),

@@ -104,13 +104,14 @@ module vd_staging
   );
 
   vd_sample_buffer u_buffer (
-    .clk   (clk),
-    .wen   (buf_wen),
-    .waddr (buf_waddr),
-    .wdata (buf_wdata),
-    .ren   (buf_ren),
-    .raddr (buf_raddr),
-    .rdata (buf_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .wen     (buf_wen),
+    .waddr   (buf_waddr),
+    .wdata   (buf_wdata),
+    .ren     (buf_ren),
+    .raddr   (buf_raddr),
+    .rdata   (buf_rdata)
   );
 
   // lanes, window entry {region, lane}

@@ -119,8 +119,18 @@ module vd_subset_table (
     data_q <= queue_data[head];
   end
 
-  fakeram7_256x32 u_ram (
+  // macro clock, gated by the registered chip enable
+  logic ram_clk;
+
+  vd_clock_gate u_ram_gate (
     .clk     (clk),
+    .en      (enable_q),
+    .test_en (scan_en),
+    .gclk    (ram_clk)
+  );
+
+  fakeram7_256x32 u_ram (
+    .clk     (ram_clk),
     .ce_in   (enable_q),
     .we_in   (write_q),
     .addr_in (address_q),
