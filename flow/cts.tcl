@@ -6,20 +6,32 @@ bar_hold_cells
 # SRAM clock pins leave the clock net
 # The tree builder would put the SRAMs on a macro tree of their own, far
 # from the registers' arrival. They join the register tree after it is
-# built instead.
+# built instead. A pin behind its port's clock gate stays on the gate, and
+# the gate's clock pin leaves the net in its place.
 set block [ord::get_db_block]
 set sram_clock_pins {}
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$iterm isInputSignal] && [[$iterm getMTerm] getName] in {clk rclk wclk}} {
-      lappend sram_clock_pins $iterm
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
+    set gate ""
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set gate [$driver getInst]
+      }
+    }
+    lappend sram_clock_pins $iterm
+    lappend sram_gates $gate
+    if {$gate eq ""} {
       $iterm disconnect
+    } else {
+      [$gate findITerm CLK] disconnect
     }
   }
 }
-puts "SRAM clock pins off the tree: [llength $sram_clock_pins]"
+puts "SRAM clock pins off the tree: [llength $sram_clock_pins], [llength [lsearch -all -not $sram_gates {}]] of them behind a gate"
 
 # Register tree
 # Clusters are small enough for 60 ps at the register clock pins at TT,
@@ -83,9 +95,13 @@ proc clock_taps {block} {
 
 # An SRAM clock pin is 25 fF. A BUFx4 drove it at 106 ps at SS, over the
 # 80 ps clock limit, so the tap buffer is a BUFx12f.
+# A gated pin gets the chain tap, gate, BUFx12f beside the pin: the ICGx1
+# alone would give about 330 ps of slew at SS into the pin. The tap then
+# drives only the gate's clock pin and moves up the tree by the gate's and
+# buffer's delay, which the passes below measure.
 set tap_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set tap_buffers {}
-foreach iterm $sram_clock_pins {
+foreach iterm $sram_clock_pins gate $sram_gates {
   set inst [$iterm getInst]
   set pin_box [$iterm getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -93,19 +109,39 @@ foreach iterm $sram_clock_pins {
   set macro_box [$inst getBBox]
   if {abs($pin_x - [$macro_box xMin]) < abs($pin_x - [$macro_box xMax])} {
     set buffer_x [expr {[$macro_box xMin] - [ord::microns_to_dbu 3.0]}]
+    set outward -1
   } else {
     set buffer_x [expr {[$macro_box xMax] + [ord::microns_to_dbu 3.0]}]
+    set outward 1
   }
   set index [llength $tap_buffers]
   set buffer [odb::dbInst_create $block $tap_master sram_clock_tap_$index]
   set tap_net [odb::dbNet_create $block sram_clock_tap_net_$index]
   $tap_net setSigType CLOCK
   [$buffer findITerm Y] connect $tap_net
-  $iterm connect $tap_net
-  $buffer setLocation $buffer_x $pin_y
+  if {$gate eq ""} {
+    $iterm connect $tap_net
+    $buffer setLocation $buffer_x $pin_y
+    set tap_delay($buffer) 40.0
+  } else {
+    set drive [odb::dbInst_create $block $tap_master sram_clock_drive_$index]
+    set drive_net [odb::dbNet_create $block sram_clock_drive_net_$index]
+    $drive_net setSigType CLOCK
+    [$iterm getNet] setSigType CLOCK
+    [$drive findITerm A] connect [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $drive_net
+    [$drive findITerm Y] connect $drive_net
+    [$gate findITerm CLK] connect $tap_net
+    $drive setLocation $buffer_x $pin_y
+    $drive setPlacementStatus PLACED
+    $gate setLocation [expr {$buffer_x + $outward * [ord::microns_to_dbu 2.0]}] $pin_y
+    $gate setPlacementStatus PLACED
+    $buffer setLocation [expr {$buffer_x + $outward * [ord::microns_to_dbu 4.0]}] $pin_y
+    set tap_delay($buffer) 100.0
+  }
   $buffer setPlacementStatus PLACED
   lappend tap_buffers $buffer
-  set tap_delay($buffer) 40.0
 }
 global_connect
 

@@ -11,10 +11,11 @@ FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,SS FF,flat-timing-$(mode
 OPENROAD_CHECK = openroad -no_init -no_splash -exit
 
 .PHONY: own-checks flat-timing $(FLAT_RUNS) \
-  $(foreach level,$(LEVELS),scan-shift-$(level) reset-x-$(level) cell-shares-$(level) clock-slew-$(level))
+  $(foreach level,$(LEVELS),scan-shift-$(level) reset-x-$(level) cell-shares-$(level) clock-slew-$(level)) \
+  $(foreach block,$(PARTITIONS),gated-clocks-$(block)) gated-clocks-probe
 
 own-checks: $(foreach level,$(LEVELS),scan-shift-$(level) reset-x-$(level) cell-shares-$(level) clock-slew-$(level)) \
-  flat-timing
+  $(foreach block,$(PARTITIONS),gated-clocks-$(block)) gated-clocks-probe flat-timing
 
 # Cell models for the netlist simulations
 $(CELL_MODELS): scripts/cell_models.sh
@@ -33,6 +34,22 @@ reset-x-naos_vd: $(CELL_MODELS) $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_sy
 # SLVT share and hold buffer area
 $(foreach level,$(LEVELS),$(eval cell-shares-$(level): ; \
   LEVEL=$(level) DATABASE=$(BUILD)/$(level)/$(CHECK_STAGE).odb $(OPENROAD_CHECK) scripts/cell_shares.tcl))
+
+# SRAM clock pins behind their gates and buffers
+$(foreach block,$(PARTITIONS),$(eval gated-clocks-$(block): ; \
+  LEVEL=$(block) DATABASE=$(BUILD)/$(block)/$(CHECK_STAGE).odb $(OPENROAD_CHECK) scripts/gated_clocks.tcl))
+
+# The same check on a lane database with one gated pin moved off its gate
+# must fail
+gated-clocks-probe:
+	@if PROBE=ungate LEVEL=vd_lane DATABASE=$(BUILD)/vd_lane/$(CHECK_STAGE).odb $(OPENROAD_CHECK) scripts/gated_clocks.tcl \
+	    > $(BUILD)/vd_lane/logs/gated_clocks_probe.log 2>&1; then \
+	  echo "FAIL gated-clocks-probe: the check passed a lane with a pin off its gate"; exit 1; \
+	fi
+	@grep "^probe:\|^FAIL\|^ERROR" $(BUILD)/vd_lane/logs/gated_clocks_probe.log
+	@grep -q "^FAIL gated_clocks" $(BUILD)/vd_lane/logs/gated_clocks_probe.log \
+	  || { echo "FAIL gated-clocks-probe: the check stopped without judging"; exit 1; }
+	@echo "PASS gated-clocks-probe: the check fails the probed lane"
 
 # Clock tree slew, every corner and mode in a session of its own
 # Arguments: target, level, database stage, stepping (a0 or b0), log folder
@@ -64,13 +81,17 @@ $(foreach mode,func shift,$(foreach corner,SS FF,$(eval flat-timing-$(mode)-$(co
 # and the synthesized netlists, which B0 shares with A0.
 FLAT_RUNS_B0 := $(foreach mode,func shift,$(foreach corner,SS FF,flat-timing-b0-$(mode)-$(corner)))
 .PHONY: own-checks-b0 flat-timing-b0 $(FLAT_RUNS_B0) \
-  $(foreach level,$(LEVELS),scan-shift-b0-$(level) cell-shares-b0-$(level) clock-slew-b0-$(level))
+  $(foreach level,$(LEVELS),scan-shift-b0-$(level) cell-shares-b0-$(level) clock-slew-b0-$(level)) \
+  $(foreach block,$(PARTITIONS),gated-clocks-b0-$(block))
 
 own-checks-b0: $(foreach level,$(LEVELS),scan-shift-b0-$(level) cell-shares-b0-$(level) clock-slew-b0-$(level)) \
-  flat-timing-b0
+  $(foreach block,$(PARTITIONS),gated-clocks-b0-$(block)) flat-timing-b0
 
 $(foreach level,$(LEVELS),$(eval scan-shift-b0-$(level): $(CELL_MODELS) ; \
   scripts/scan_shift.sh $(level) b0/final))
+
+$(foreach block,$(PARTITIONS),$(eval gated-clocks-b0-$(block): ; \
+  LEVEL=$(block) DATABASE=$(BUILD)/$(block)/b0/final.odb $(OPENROAD_CHECK) scripts/gated_clocks.tcl))
 
 $(foreach level,$(LEVELS),$(eval cell-shares-b0-$(level): ; \
   LEVEL=$(level) DATABASE=$(BUILD)/$(level)/b0/final.odb $(OPENROAD_CHECK) scripts/cell_shares.tcl))

@@ -14,9 +14,13 @@ $(foreach block,$(PARTITIONS),$(eval final-$(block): $(BUILD)/$(block)/final.gds
 STAGE_COMMON := flow/corners.tcl $(PNR_COMMON)
 
 # Clock tree, SRAM taps and repair
-$(BUILD)/%/4_cts.odb: $(BUILD)/%/3_place.odb flow/cts.tcl $(STAGE_COMMON)
+# A tree that leaves a gated SRAM clock pin off its gate does not stand
+$(BUILD)/%/4_cts.odb: $(BUILD)/%/3_place.odb flow/cts.tcl scripts/gated_clocks.tcl $(STAGE_COMMON)
 	$(call run_stage,4_cts,flow/cts.tcl)
 	@head -n 6 $(BUILD)/$*/4_cts_timing.rpt
+	@LEVEL=$* DATABASE=$@ $(OPENROAD_CHECK) scripts/gated_clocks.tcl > $(BUILD)/$*/logs/4_cts_gated_clocks.log 2>&1 \
+	  || { grep "^FAIL\|^ERROR" $(BUILD)/$*/logs/4_cts_gated_clocks.log; mv -f $@ $(BUILD)/$*/4_cts_failed.odb; exit 1; }
+	@grep "^PASS" $(BUILD)/$*/logs/4_cts_gated_clocks.log
 
 # Global route and repair; detailed routing starts only from a global
 # route without overflow, which global_route itself refuses to pass.

@@ -1,8 +1,9 @@
 # Feed points of the top's supply for the sign-off IR check
 # The chip's M8 straps cross the slice every 21.6 um, VDD and VSS 10.8 um
 # apart, and each crossing with one of our M7 straps of the same net is a
-# feed point. Writes the [power] table of signoff/naos_vd.toml between its
-# marker lines, from DATABASE (default build/naos_vd/2_floorplan.odb).
+# feed point. Writes the sources of the [power] table of signoff/naos_vd.toml
+# between its marker lines, which follow the table's header, from DATABASE
+# (default build/naos_vd/2_floorplan.odb).
 source flow/pnr_common.tcl
 set database $build/2_floorplan.odb
 if {[info exists ::env(DATABASE)]} {
@@ -58,7 +59,7 @@ if {$first < 0 || $last < $first} {
   puts "ERROR power_sources: no marker lines in $config"
   exit 1
 }
-set table "$begin\n\[power\]\n[join $lines \n]\n"
+set table "$begin\n[join $lines \n]\n"
 set text "[string range $text 0 [expr {$first - 1}]]$table[string range $text $last end]"
 set file [open $config w]
 puts -nonewline $file $text

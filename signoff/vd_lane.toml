@@ -51,3 +51,14 @@ input_pct = [0, 40]
 output_pct = [0, 50]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# Full-rate window of the workload run
+[power]
+from_ns = 856.026                    # first output beat of the workload run
+to_ns = 4855.626                     # last data beat of the workload run
+
+# Power recovery: at least 4.0 mW below release 1.1 in the same window,
+# where release 1.1 read 33.46 mW
+[[goal]]
+figure = "power_mw"
+max = 29.46

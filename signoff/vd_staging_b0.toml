@@ -75,3 +75,14 @@ max = 4.0
 figure = "b0_cells_moved_pct"
 value = "100.0 * cells_moved / (placed_cells - cells_added + cells_removed)"
 max = 1.0
+
+# Full-rate window of the workload run
+[power]
+from_ns = 856.026                    # first output beat of the workload run
+to_ns = 4855.626                     # last data beat of the workload run
+
+# Power recovery: at least 20.0 mW below release 1.1 in the same window,
+# where release 1.1 read 73.04 mW
+[[goal]]
+figure = "power_mw"
+max = 53.03
