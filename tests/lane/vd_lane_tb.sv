@@ -128,6 +128,40 @@ module vd_lane_tb;
     end
   end
 
+  // Gated macro ports. A port enabled at a rising edge must see a rising
+  // edge on its own clock pin; edges are counted from one falling edge to
+  // the next, so the order of events inside a time step does not matter.
+  int   table_edges = 0;
+  int   write_edges = 0;
+  int   read_edges = 0;
+  logic table_asked = 1'b0;
+  logic write_asked = 1'b0;
+  logic read_asked = 1'b0;
+
+  always @(posedge dut.u_subset_table.u_ram.clk) begin
+    if (dut.u_subset_table.u_ram.clk === 1'b1) begin
+      table_edges++;
+    end
+  end
+
+  always @(posedge dut.u_reorder.u_ram.wclk) begin
+    if (dut.u_reorder.u_ram.wclk === 1'b1) begin
+      write_edges++;
+    end
+  end
+
+  always @(posedge dut.u_reorder.u_ram.rclk) begin
+    if (dut.u_reorder.u_ram.rclk === 1'b1) begin
+      read_edges++;
+    end
+  end
+
+  always @(posedge clk) begin
+    table_asked <= dut.u_subset_table.u_ram.ce_in === 1'b1;
+    write_asked <= dut.u_reorder.u_ram.wen_in === 1'b1;
+    read_asked <= dut.u_reorder.u_ram.ren_in === 1'b1;
+  end
+
   // checks
   int errors;
   int released;
@@ -138,6 +172,13 @@ module vd_lane_tb;
   int pull_index;
   int answered;
   int probes_seen;
+  int table_seen;
+  int write_seen;
+  int read_seen;
+  int table_accesses;
+  int write_accesses;
+  int read_accesses;
+  string closed;
 
   initial begin
     errors = 0;
@@ -146,6 +187,12 @@ module vd_lane_tb;
     pull_index = 0;
     answered = 0;
     probes_seen = 0;
+    table_seen = 0;
+    write_seen = 0;
+    read_seen = 0;
+    table_accesses = 0;
+    write_accesses = 0;
+    read_accesses = 0;
     next_pull = 0;
     cycle = 0;
     rst_n = 1'b0;
@@ -207,6 +254,35 @@ module vd_lane_tb;
         answered++;
       end
 
+      // gated macro ports
+      closed = "";
+      if (table_asked) begin
+        table_accesses++;
+        if (table_edges == table_seen) begin
+          closed = "subset table";
+        end
+      end
+      if (write_asked) begin
+        write_accesses++;
+        if (write_edges == write_seen) begin
+          closed = "reorder write";
+        end
+      end
+      if (read_asked) begin
+        read_accesses++;
+        if (read_edges == read_seen) begin
+          closed = "reorder read";
+        end
+      end
+      table_seen = table_edges;
+      write_seen = write_edges;
+      read_seen = read_edges;
+      if (closed != "") begin
+        $display("cycle %0d: %s access with its clock gate closed", cycle, closed);
+        $display("BENCH FAIL");
+        $finish;
+      end
+
       // write queue, looked at inside the lane
       if (dut.u_subset_table.port_write === 1'b1 && dut.u_subset_table.count === 4'd8) begin
         $display("cycle %0d: a table write finds the queue full", cycle);
@@ -238,6 +314,12 @@ module vd_lane_tb;
           $display("%0d of %0d beats answered", answered, pulls);
           errors++;
         end
+        if (table_accesses == 0 || write_accesses == 0 || read_accesses == 0) begin
+          $display("a gated port was never accessed");
+          errors++;
+        end
+        $display("gated clocks: %0d subset table, %0d reorder write, %0d reorder read accesses checked",
+                 table_accesses, write_accesses, read_accesses);
         $display("FIGURE cycles %0d", cycle);
         $display("blocks %0d beats %0d errors %0d", released, answered, errors);
         if (errors == 0) begin

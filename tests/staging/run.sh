@@ -2,12 +2,13 @@
 # Staging unit bench on Verilator and on Icarus (four-state), every case
 # checked against the reference model
 set -e
-root=$(cd "$(dirname "$0")/../.." && pwd)
-work=$root/build/staging_dev/bench
-cases="python3 $root/tests/staging/staging_cases.py"
-sources="$root/rtl/vd_pkg.sv $root/rtl/vd_clock_gate.sv $root/rtl/models/ICGx1_ASAP7_75t_R.sv
-  $root/rtl/models/fakeregfile_128x64.sv $root/rtl/vd_sample_buffer.sv $root/rtl/vd_stage_write.sv
-  $root/rtl/vd_stage_read.sv $root/rtl/vd_preslicer.sv $root/rtl/vd_staging.sv $root/tests/staging/staging_tb.sv"
+cd "$(dirname "$0")/../.."
+work=${OUT:-build/staging_dev/bench}
+rtl=${RTL_DIR:-rtl}
+cases="python3 tests/staging/staging_cases.py"
+sources="$rtl/vd_pkg.sv $rtl/vd_clock_gate.sv $rtl/models/ICGx1_ASAP7_75t_R.sv
+  $rtl/models/fakeregfile_128x64.sv $rtl/vd_sample_buffer.sv $rtl/vd_stage_write.sv
+  $rtl/vd_stage_read.sv $rtl/vd_preslicer.sv $rtl/vd_staging.sv tests/staging/staging_tb.sv"
 mkdir -p "$work/verilator" "$work/icarus"
 $cases gen "$work"
 

@@ -353,6 +353,8 @@ class Record:
 def read_log(path):
     records = []
     unknown = []
+    gated = []
+    accesses = None
     end = None
     with open(path) as log:
         for line in log:
@@ -363,9 +365,13 @@ def read_log(path):
                 records.append(Record(fields))
             elif fields[0] == "X":
                 unknown.append(int(fields[1]))
+            elif fields[0] == "G":
+                gated.append((int(fields[1]), fields[2], int(fields[3])))
+            elif fields[0] == "A":
+                accesses = [int(field) for field in fields[1:]]
             elif fields[0] == "E":
                 end = int(fields[1])
-    return records, unknown, end
+    return records, unknown, gated, accesses, end
 
 
 def segment_bounds(cycles):
@@ -387,10 +393,23 @@ def segment_bounds(cycles):
 def check(directory, name):
     cycles = pins_cycles(name)
     lay = vd.layout(cycles)
-    records, unknown, end = read_log(os.path.join(directory, name + ".log"))
+    records, unknown, gated, accesses, end = read_log(os.path.join(directory, name + ".log"))
+
+    # The bench stops at the first gated access, so the records after it are missing.
+    if gated:
+        cycle, kind, buffer = min(gated)
+        print("ERROR %s: %s port of buffer %d enabled in cycle %d with its clock gate closed"
+              % (name, kind, buffer, cycle))
+        print("FAIL %s: stopped at a gated access" % name)
+        return False
+
     errors = []
     if end is None:
         errors.append("log has no end line")
+    if accesses is None or len(accesses) != 16:
+        errors.append("log has no access counts of the 16 gated ports")
+        accesses = [0] * 16
+    used = set()
     if unknown:
         errors.append("unknown control outputs in %d cycles, first %d" % (len(unknown), unknown[0]))
 
@@ -455,6 +474,12 @@ def check(directory, name):
                             errors.append("%s: warm flag %d" % (label, record.warm))
                     if not exact and len(got) < len(want):
                         truncated = True
+                    # word j of a window sits in buffer j mod 2
+                    for buffer in range(2):
+                        if window.k > 2 * buffer:
+                            used.add(2 * lane + buffer)
+                            if exact:
+                                used.add(8 + 2 * lane + buffer)
                     if got:
                         windows_seen += 1
                         first = got[0]
@@ -492,6 +517,11 @@ def check(directory, name):
             errors.append("segment %d G=%d opens %d cycles after the last read of G=%d"
                           % (window.segment, window.g, margin, window.g - 16))
 
+    for port in sorted(used):
+        if accesses[port] == 0:
+            errors.append("%s port of buffer %d used by the case, no access checked at its gate"
+                          % ("write" if port < 8 else "read", port % 8))
+
     reasons = {}
     for close in lay.closes:
         reasons[close.reason] = reasons.get(close.reason, 0) + 1
@@ -506,6 +536,8 @@ def check(directory, name):
         if checked_latency else "not measured")
     if reuse_margin is not None:
         summary += ", entry reuse margin %d" % reuse_margin
+    summary += ", gated accesses checked: %d writes and %d reads on %d ports" % (
+        sum(accesses[:8]), sum(accesses[8:]), sum(1 for count in accesses if count))
     for error in errors[:20]:
         print("ERROR " + name + ": " + error)
     print(("PASS " if not errors else "FAIL ") + summary)

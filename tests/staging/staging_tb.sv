@@ -73,12 +73,65 @@ module staging_tb;
     forever #500 clk = ~clk;
   end
 
+  // Gated buffer ports, write ports 0 to 7 and read ports 8 to 15. A port
+  // enabled at a rising edge must see a rising edge on the macro's own clock
+  // pin. Edges are counted from one falling edge to the next, so the order
+  // of events inside a time step does not matter.
+  int                log_file;
+  logic [15:0]       port_closed;
+  logic [15:0][31:0] port_accesses;
+
+  for (genvar port = 0; port < 16; port++) begin : g_port
+    logic enable;
+    logic pin;
+    logic asked = 1'b0;
+    logic closed = 1'b0;
+    int   cycle = -1;
+    int   edges = 0;
+    int   edges_seen = 0;
+    int   accesses = 0;
+
+    if (port < 8) begin : g_write
+      assign enable = dut.u_buffer.g_ram[port].u_ram.wen_in;
+      assign pin = dut.u_buffer.g_ram[port].u_ram.wclk;
+    end else begin : g_read
+      assign enable = dut.u_buffer.g_ram[port - 8].u_ram.ren_in;
+      assign pin = dut.u_buffer.g_ram[port - 8].u_ram.rclk;
+    end
+
+    always @(posedge pin) begin
+      if (pin === 1'b1) begin
+        edges++;
+      end
+    end
+
+    // Cycles are numbered as in the main loop. They are counted on rising
+    // edges, because Icarus sees a falling edge when clk leaves x at time 0.
+    always @(posedge clk) begin
+      asked <= enable === 1'b1;
+      cycle <= cycle + 1;
+    end
+
+    always @(negedge clk) begin
+      if (asked) begin
+        accesses++;
+        if (edges == edges_seen && !closed) begin
+          closed = 1'b1;
+          $fdisplay(log_file, "G %0d %s %0d", cycle, port < 8 ? "write" : "read", port % 8);
+        end
+      end
+      edges_seen = edges;
+    end
+
+    assign port_closed[port] = closed;
+    assign port_accesses[port] = accesses;
+  end
+
   // Outputs are sampled and the next inputs applied at the falling edge, so
   // that line n of the stimulus sits on the ports in cycle n.
   initial begin
     string stim_path;
     string log_path;
-    int    log_file;
     int    cycle;
     int    unknown;
     int    records;
@@ -128,7 +181,9 @@ module staging_tb;
         end
       end
 
-      if (stimulus[cycle][131]) begin
+      // A gated access found at this falling edge stops the run here or at
+      // the next one, as the port checks run in any order with this loop.
+      if (stimulus[cycle][131] || port_closed != '0) begin
         break;
       end
       rst_n = stimulus[cycle][130];
@@ -140,6 +195,11 @@ module staging_tb;
       smp_data = stimulus[cycle][95:0];
     end
 
+    $fdisplay(log_file, "A %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d",
+              port_accesses[0], port_accesses[1], port_accesses[2], port_accesses[3],
+              port_accesses[4], port_accesses[5], port_accesses[6], port_accesses[7],
+              port_accesses[8], port_accesses[9], port_accesses[10], port_accesses[11],
+              port_accesses[12], port_accesses[13], port_accesses[14], port_accesses[15]);
     $fdisplay(log_file, "E %0d %0d %0d", cycle, records, unknown);
     $fclose(log_file);
     $finish;

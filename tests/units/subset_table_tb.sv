@@ -62,6 +62,37 @@ module subset_table_tb;
     end
   end
 
+  // Gated macro clock: every cycle whose rising edge finds ce_in high must
+  // bring a rising edge on the macro's own clock pin. Edges are counted
+  // between falling edges, so the order of events inside a time step does
+  // not matter.
+  int   table_edges = 0;
+  int   table_edges_seen = 0;
+  int   table_accesses = 0;
+  logic table_asked = 1'b0;
+
+  always @(posedge dut.u_ram.clk) begin
+    if (dut.u_ram.clk === 1'b1) begin
+      table_edges++;
+    end
+  end
+
+  always @(posedge clk) begin
+    table_asked <= dut.u_ram.ce_in === 1'b1;
+  end
+
+  always @(negedge clk) begin
+    if (table_asked) begin
+      table_accesses++;
+      if (table_edges == table_edges_seen) begin
+        $display("ERROR cycle %0d: macro enabled, no edge on its gated clock pin", cycle);
+        $display("FAIL subset_table_tb: table access with its clock gate closed");
+        $finish;
+      end
+    end
+    table_edges_seen = table_edges;
+  end
+
   // the table as it should be, and the writes a case expects at the macro
   logic [31:0] model [256];
   logic        model_valid [256];
@@ -370,6 +401,11 @@ module subset_table_tb;
     read_back("after the scan states");
 
     $display("subset table: %0d cases, %0d macro writes", cases, macro_writes);
+    $display("gated clock: %0d table accesses checked", table_accesses);
+    if (table_accesses == 0) begin
+      $display("ERROR no table access reached the gated clock check");
+      errors++;
+    end
     if (unknown_at_power_up != 0) begin
       $display("note: macro enable unknown in %0d cycles after the power-up reset", unknown_at_power_up);
     end
