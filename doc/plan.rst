@@ -179,9 +179,16 @@ runs one step in two cycles, the credit is the number of cycles that the
 window's last step can still wait for input, and ``E`` is the latency margin
 derived below.
 
-A full window holds its lane slot for 256 cycles, so any eight consecutive
-window openings must span at least 256 cycles, or a window waits for its
-slot and the output of a full-rate stream loses cycles. Within a stream
+A full window holds its lane slot for 256 cycles, and a window closed early
+holds it only for the steps it has. A window must not open before the window
+eight openings earlier, which used the same slot, has run its remaining
+steps, or it waits for its slot and the output of a full-rate stream loses
+cycles. While a stream runs on, this means that any eight consecutive
+openings span at least 256 cycles. After a credit close the span can be
+shorter (226 cycles in the 1.1 simulations), because the closed window has
+fewer steps to run, and only the rule in steps holds there. Simulation found
+it kept in every case, and a proof of it did not converge (Naos-VD design
+review, SR-7). Within a stream
 blocks open 32 cycles apart, except blocks 0 and 1, which open 26 apart
 because block 0 has no warm-up. A restart must make up those 6 cycles. So
 after a flush beat the next data beat must come at least ``R = 38`` cycles
@@ -405,7 +412,9 @@ west branches, so lanes 0 and 3, and lanes 1 and 2, see the same delay. Each
 partition builds its own tree from its clock pin, and the top balances the
 partitions' insertion delays from their timing views. SRAM clock pins join
 the register tree, tapped about 40 ps early, which gives their inputs hold
-margin and their reads the same 40 ps.
+margin and their reads the same 40 ps. From release 1.2 every SRAM clock pin
+but the survivor memories' is behind a clock gate on its port's enable, and
+its tap feeds the gate (Power, Gated SRAM clocks).
 
 The top's clock is built by script (flow/cts_top.tcl). The trunk runs from
 the pin up the input column and along the north corridor to the split above
@@ -454,6 +463,9 @@ time their scan ports in func at the crossing budget, which they meet.
 Power
 =====
 
+Supply grid
+-----------
+
 Partitions route signals and supply on M1 to M6, with rails on M1 and M2 and
 straps on M5 and M6, and have their supply pins on the M6 straps. The top
 adds M7 straps over the whole die that join the partitions' pins, 0.544 um
@@ -469,6 +481,199 @@ every 21.6 um, and the static drop is computed with feeds at those points
 only. The drop limit of 3% per rail is shared as 2% inside each partition and
 1% in the top. The SRAMs draw 2.5 mW (256x64, 128x64) or 1.5 mW (256x32,
 64x64).
+
+Consumption
+-----------
+
+Sign-off's power check (TT, activity of the workload run, extracted
+parasitics) read release 1.1 as below, in mW. The first figure of each level
+is over the whole run, the second over its full-rate part, from the first
+output beat (856.026 ns) to the last data beat (4855.626 ns), which is 3600
+cycles. The whole run also holds reset, 256 table beats and about 765 idle
+cycles at its end, where a gated clock costs nothing, so it would credit
+gating with cycles the chip does not have in service. Power is judged in the
+full-rate window from release 1.2 on. Leakage is also counted in the groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Total, whole run
+     - Total, window
+     - Macros
+     - Combinational
+     - Sequential
+     - Clock
+     - Leakage
+   * - vd_lane
+     - 31.5
+     - 33.46
+     - 20.70
+     - 8.74
+     - 2.61
+     - 1.41
+     - 0.55
+   * - vd_staging
+     - 71.3
+     - 72.86
+     - 59.85
+     - 7.25
+     - 3.87
+     - 1.89
+     - 1.06
+   * - naos_vd, own logic
+     - 5.7
+     - 6.33
+     - 0
+     - 3.86
+     - 0.76
+     - 1.72
+     - 0.02
+   * - naos_vd
+     - 203.0
+     - 213.04
+     - staging and 4 lanes
+     -
+     -
+     -
+     -
+
+The window figures come from ``signoff run --only power`` on the 1.1
+databases with the window set (runs/power_1_2.rst). The top's window total is
+the sum of its own figure, staging's and four lanes', since a ``--only`` run
+of a partition is not one that the top takes its partitions' power from.
+
+Most of the power is in the SRAMs. The macro group of a level is the fixed
+allowance of the limits (2.5 mW for a 256x64 or 128x64 macro, 1.5 mW for a
+256x32 or 64x64 one: 8.0 mW in a lane, 20.0 mW in staging), which nothing
+here moves, plus what the kit's views charge. Those views charge 1.345 pJ on
+each edge of each clock pin whatever the enables, and almost nothing per
+access. Each clock pin of a 1.1 macro read 2.43 mW of internal power in the
+window (4.85 mW for a register file with its two pins), leakage 0.13 mW a
+macro and switching under 0.02 mW. So 12.70 mW of a lane's macro group and
+39.85 mW of staging's are clock edges and leakage. The clock tree itself is
+1.4 mW in a lane and 1.9 mW in staging.
+
+Port duties
+-----------
+
+The share of window cycles in which each SRAM port is enabled, from the RTL
+on the workload run (the same in every lane within 0.3%):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Macro
+     - Port
+     - Enabled cycles
+     - Duty
+   * - vd_staging
+     - 8 x fakeregfile_128x64 (sample buffers)
+     - write (``wen_in``)
+     - 896 to 908 of 3600
+     - 25%
+   * - vd_staging
+     - 8 x fakeregfile_128x64
+     - read (``ren_in``)
+     - 1800 of 3600
+     - 50%
+   * - vd_lane
+     - fakeregfile_64x64 (reorder buffer)
+     - write and read
+     - 336 to 342 of 3600
+     - 9.4%
+   * - vd_lane
+     - fakeram7_256x32 (subset table)
+     - ``ce_in``
+     - 2696 to 2704 of 3600
+     - 75%
+   * - vd_lane
+     - 2 x fakeram_256x64 (survivor memories)
+     - ``ce_in``
+     - 3354 to 3362 of 3600, ACS and traceback alternating
+     - 93%
+
+Measures
+--------
+
+Gating each SRAM clock pin with a clock gate on that port's own enable saves
+2.43 mW times the port's idle share. The survivor memories are used in
+nearly every cycle and stay on the free clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Gated pins
+     - Expected saving
+     - Target
+   * - vd_lane
+     - reorder write and read, subset table
+     - 2 x 2.43 x 0.906 + 2.43 x 0.251 = 5.0 mW
+     - 4.0 mW
+   * - vd_staging
+     - 8 writes, 8 reads
+     - 8 x 2.43 x (0.75 + 0.50) = 24.3 mW
+     - 20.0 mW
+   * - naos_vd
+     - those of staging and four lanes
+     - 24.3 + 4 x 5.0 = 44.3 mW
+     - 36.0 mW
+
+Against this, each gated pin adds a gate and a BUFx12f. The gate's clock pin
+toggles in every cycle and the buffer only in enabled ones, while the tap
+buffer ahead of the gate now drives a small gate pin in place of the 25 fF
+macro pin, so the tree's own power should stay about the same. The gains
+meet every target, the lane's with the least margin (1.0 mW). Other
+measures are not taken in this release, and the report shows where they
+would come from: the lane's combinational group (8.7 mW), where records and
+metric buses toggle when not valid, register banks that share an enable and
+that synthesis left ungated, Vt and size recovery on paths with slack after
+routing (leakage is only 0.55 mW in a lane at TT), and the clock tree
+(1.4 mW). The gain rests on the kit's views. A production SRAM's views,
+which charge mainly per access, would give a smaller one.
+
+Each measure is judged after the clock tree by the project's script
+scripts/stage_power.sh (TT, the same window, activity from the workload run
+on that stage's netlist, parasitics estimated from placement), named as that
+script's figure, and confirmed on the routed database by sign-off (review
+PR-4).
+
+Gated SRAM clocks
+-----------------
+
+Each gated pin is driven by the chain tap, gate, buffer. The gate is the
+project's clock gate wrapper (vd_clock_gate, an ICGx1 with ``scan_en`` as
+test enable, so scan shift clocks every macro as before). Its enable is the
+port's own (``wen_in``, ``ren_in`` or the registered ``ce_in``), which a
+register drives in the cycle before the access. An ICGx1 into the 25 fF pin
+would give about 330 ps of slew at SS and 170 ps of delay (review PR-2), so
+it drives a BUFx12f placed 3 um from the macro's edge at the pin's height,
+which drives the pin. The gate sits 2 um further out, and the tap buffer
+beside it.
+
+flow/cts.tcl used to take every SRAM clock pin off its net before the tree
+and feed it from an early tap, which would have left each gate driving
+nothing (review PR-1). A gated pin now stays behind its gate, and the gate's
+clock pin leaves the net in its place. After the register tree is built, the
+tap passes choose, for each tap, the tree net that brings the macro pin
+nearest 40 ps before the registers' mean arrival at SS, as in release 1.1,
+with the measured delay from the tap through gate and buffer to the pin. The
+tap so moves up the tree by the gate's and buffer's delay (about 60 ps), and
+hold at the SRAM inputs (DR-7) and the read paths keep their 1.1 margins.
+The enable is timed against the gate's early clock, so it has about a cycle
+less 100 ps from its register, which drives it directly.
+
+scripts/gated_clocks.tcl checks after the tree, where a fault stops the
+flow, and on the final databases of both steppings that every gated pin
+(16 in staging, 3 in a lane) is driven by a buffer whose input comes from
+its own gate, that the gate's clock pin hangs on the ungated tree and that
+its enables are driven, and that the survivor memories' pins are on the
+ungated tree. It is seen to fail on a lane database with one pin moved onto
+its tap net (``make gated-clocks-probe``). scripts/clock_slew.tcl follows
+the clock through every gate, so the worst slew at each gate output and
+gated pin is read at SS, TT and FF in both modes.
 
 Timing budget and margins
 =========================
@@ -508,3 +713,10 @@ admission of table beats in vd_config (fed by vd_ingress) and the write
 queue's reset in vd_subset_table. Staging's netlist comes out the same, so
 staging keeps its release 1.0 layouts. The lane and the top are built
 again.
+
+Release 1.2 changes the RTL once, in bab3e48, for power (Power,
+Consumption): a clock gate on each SRAM clock pin but the survivor
+memories', in vd_sample_buffer, vd_reorder and vd_subset_table. Synthesis
+gives 19,781 cells for the lane (1.1: 19,945), 20,281 for staging (20,356)
+and an unchanged top netlist of 1,886 cells. Every level is built again,
+the top for its partitions' new views.

@@ -102,3 +102,17 @@ flat-timing-b0: $(FLAT_RUNS_B0)
 
 $(foreach mode,func shift,$(foreach corner,SS FF,$(eval flat-timing-b0-$(mode)-$(corner): ; \
   STEPPING=b0 OUT=$(BUILD)/naos_vd/b0/flat_timing scripts/flat_timing.sh $(corner) $(mode))))
+
+# Post-tree power of each level at TT over the workload's full-rate window
+# (scripts/stage_power.sh), the top's from its partitions' runs of the same
+# stage. POWER_STAGE picks the database.
+POWER_STAGE ?= 4_cts
+.PHONY: stage-power $(foreach level,$(LEVELS),stage-power-$(level))
+
+stage-power: $(foreach level,$(LEVELS),stage-power-$(level))
+
+$(foreach block,$(PARTITIONS),$(eval stage-power-$(block): $(CELL_MODELS) ; \
+  scripts/stage_power.sh $(block) $(BUILD)/$(block)/$(POWER_STAGE).odb))
+
+stage-power-naos_vd: $(CELL_MODELS) $(foreach block,$(PARTITIONS),stage-power-$(block))
+	scripts/stage_power.sh naos_vd $(BUILD)/naos_vd/$(POWER_STAGE).odb

@@ -655,9 +655,28 @@ every level (the top through its 22 chains); SLVT 13.8%, 7.8% and 9.9%
 of cells and hold buffers 1.90%, 0.90% and 2.34% of cell area (lane,
 staging, top); clock slew at most 67.5, 71.4 and 67.3 ps at SS, 0 pins
 over 80 ps at every corner and mode; flat timing of the B0 hierarchy
-func +11.1 ps setup at SS and +2.5 ps hold at FF, shift +3,335.5 and
-+2.5 ps, every loaded driver annotated. ``make handoff`` then wrote the
-hand-off views of every level, A0 and B0, under build/handoff.
+func +4.7 ps setup at SS and +2.5 ps hold at FF, shift +3,282.4 and
++2.5 ps, every loaded driver annotated (corrected, see below). ``make
+handoff`` then wrote the hand-off views of every level, A0 and B0, under
+build/handoff.
+
+Correction. This record first gave the B0 flat setup as +11.1 ps at SS
+(shift +3,335.5 ps). That run of scripts/flat_timing.sh (the clone's
+own_b0_top.log, 14:56) read the top from build/signoff/naos_vd_b0, which
+still held release 1.0's top B0 export: the top's final B0 database had
+been signed off into build/signoff/naos_vd_b0_record and
+build/release/naos_vd_b0, which the script does not read. Its +11.1 ps
+path, ``cfg_data[93]`` to ``cfg_clip[4]``, is release 1.0's top B0 worst
+path, and the 1.1 top has no such register path. The four flat runs were
+made again on the final 1.1 B0 hierarchy (the top from
+build/release/naos_vd_b0, the partitions from their B0 sign-off exports):
+func SS setup +4.7 ps (``merge_valid[0]`` to ``out_data_reg[20]``, the
+top's own path and sign-off's figure), func FF hold +2.5 ps (staging
+``rec0_data_reg[38]`` to ``[39]``), shift SS +3,282.4 ps and shift FF
++2.5 ps. A clean ``make signoff`` of ad62e16 read the same +4.7 ps. The
+hold figures stand. The script takes each level from the sign-off export
+of that name and does not check that the export is of the current
+database.
 
 After the release runs (not run again since): the one comment above the
 estimates in flow/eco_b0.tcl now names the top's placement estimates,
@@ -685,5 +704,5 @@ kept beside the clone):
   SIGNOFF PASS vd_lane_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
   SIGNOFF PASS vd_staging_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
   SIGNOFF PASS naos_vd_b0: 31 passed; not applicable: antenna, rebuilt, faults
-  PASS flat_timing func SS setup: WNS 11.1 ps, TNS 0.0 ps
+  PASS flat_timing func SS setup: WNS 11.1 ps, TNS 0.0 ps   (release 1.0's top, see the correction above)
   PASS flat_timing func FF hold: WNS 2.5 ps, TNS 0.0 ps
