@@ -71,6 +71,36 @@ if {[llength $missing]} {
   exit 1
 }
 
+# Each sign-off export must be of the level's current database: a run once
+# timed release 1.0's top, left in build/signoff/naos_vd_b0, with the 1.1
+# partitions. The run's report gives the database's checksum.
+if {$netlist_dir eq ""} {
+  package require json
+  set stale 0
+  foreach level $levels {
+    set report build/signoff/$level$run_suffix/report.json
+    set database [expr {$stepping eq "b0" ? "build/$level/b0/final.odb" : "build/$level/final.odb"}]
+    if {![file exists $report] || ![file exists $database]} {
+      puts "ERROR flat_timing: $report or $database is missing"
+      set stale 1
+      continue
+    }
+    set file [open $report]
+    set inputs [dict get [json::json2dict [read $file]] inputs]
+    close $file
+    if {![dict exists $inputs $database]} {
+      puts "ERROR flat_timing: $report was not made from $database"
+      set stale 1
+    } elseif {[dict get $inputs $database] ne [lindex [exec sha256sum $database] 0]} {
+      puts "ERROR flat_timing: $report was made from another $database than the current one"
+      set stale 1
+    }
+  }
+  if {$stale} {
+    exit 1
+  }
+}
+
 # Cells and macros only: the partitions' own Liberty views are not read,
 # so that they link as modules from their netlists
 foreach lib [concat [corner_libs $corner] $macro_libs] {
