@@ -153,6 +153,75 @@ proc mend_hold {margin prefix} {
   return $mended
 }
 
+# A buffer of the driver's flavour beside DRIVER takes every load of NET
+# (a net without ports), which keeps only the buffer. Returns the buffer.
+proc buffer_loads {driver net name} {
+  set block [ord::get_db_block]
+  regexp {_ASAP7_75t_([A-Z]+)$} [[$driver getMaster] getName] -> flavour
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_$flavour] $name]
+  set new_net [odb::dbNet_create $block ${name}_net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $new_net
+  $buffer setLocation {*}[$driver getLocation]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Setup endpoints short after the last reroute of a stage
+# A reroute round a crowded channel can lengthen a net that the repair had
+# fixed: an output net of staging went 80 um round its north-west corner,
+# behind a scan flop's weak QN, and its path came out 137 ps short. On each
+# path under 0 ps the driver whose loads read the worst slew, if over SLEW
+# ps, gets a buffer beside it that takes its loads. Odb edits only, so that
+# it runs inside the global router's incremental mode.
+proc mend_setup {slew prefix} {
+  set ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max 0 -sort_by_slack]
+  set drivers {}
+  foreach end $ends {
+    set worst $slew
+    set driver ""
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] ne "SIGNAL"} continue
+      set net_worst [net_slew $net]
+      if {$net_worst > $worst} {
+        set worst $net_worst
+        set driver $pin
+      }
+    }
+    if {$driver ne ""} {
+      dict set drivers [get_full_name $driver] [list $driver $worst [get_property $end slack]]
+    }
+  }
+  set mended 0
+  dict for {name entry} $drivers {
+    lassign $entry pin worst slack
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set inst [$iterm getInst]
+    if {[llength [$net getBTerms]] || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
+      puts [format "Setup: %s at %.1f ps on a path at %.1f ps, left (port, macro or fixed cell)" $name $worst $slack]
+      continue
+    }
+    buffer_loads $inst $net setup_${prefix}_[incr ::mended_setup_buffers]
+    puts [format "Setup: %s at %.1f ps on a path at %.1f ps, a buffer takes its loads" $name $worst $slack]
+    incr mended
+  }
+  puts "Setup paths mended with a buffer: $mended"
+  global_connect
+  detailed_placement
+  return $mended
+}
+
 # Worst slew at the loads of a net (an object of the timer), at whichever
 # corner reads slower
 proc net_slew {net} {

@@ -98,8 +98,11 @@ proc clock_taps {block} {
 # A gated pin gets the chain tap, gate, BUFx12f beside the pin: the ICGx1
 # alone would give about 330 ps of slew at SS into the pin. The tap then
 # drives only the gate's clock pin and moves up the tree by the gate's and
-# buffer's delay, which the passes below measure.
+# buffer's delay, which the passes below measure. The three stand in one
+# column beside the pin: spread out from the macro, they crowded staging's
+# north-west channel, where an output net then went 80 um round.
 set tap_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set tap_buffers {}
 foreach iterm $sram_clock_pins gate $sram_gates {
   set inst [$iterm getInst]
@@ -109,10 +112,8 @@ foreach iterm $sram_clock_pins gate $sram_gates {
   set macro_box [$inst getBBox]
   if {abs($pin_x - [$macro_box xMin]) < abs($pin_x - [$macro_box xMax])} {
     set buffer_x [expr {[$macro_box xMin] - [ord::microns_to_dbu 3.0]}]
-    set outward -1
   } else {
     set buffer_x [expr {[$macro_box xMax] + [ord::microns_to_dbu 3.0]}]
-    set outward 1
   }
   set index [llength $tap_buffers]
   set buffer [odb::dbInst_create $block $tap_master sram_clock_tap_$index]
@@ -135,9 +136,9 @@ foreach iterm $sram_clock_pins gate $sram_gates {
     [$gate findITerm CLK] connect $tap_net
     $drive setLocation $buffer_x $pin_y
     $drive setPlacementStatus PLACED
-    $gate setLocation [expr {$buffer_x + $outward * [ord::microns_to_dbu 2.0]}] $pin_y
+    $gate setLocation $buffer_x [expr {$pin_y + $row_height}]
     $gate setPlacementStatus PLACED
-    $buffer setLocation [expr {$buffer_x + $outward * [ord::microns_to_dbu 4.0]}] $pin_y
+    $buffer setLocation $buffer_x [expr {$pin_y - $row_height}]
     set tap_delay($buffer) 100.0
   }
   $buffer setPlacementStatus PLACED

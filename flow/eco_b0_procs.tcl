@@ -200,26 +200,6 @@ proc size_up_slew_drivers {target {buffers 1} {in_place 0}} {
   return $resized
 }
 
-# A buffer of the driver's flavour beside DRIVER takes every load of NET
-# (a net without ports), which keeps only the buffer. Returns the buffer.
-proc buffer_loads {driver net name} {
-  set block [ord::get_db_block]
-  regexp {_ASAP7_75t_([A-Z]+)$} [[$driver getMaster] getName] -> flavour
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_$flavour] $name]
-  set new_net [odb::dbNet_create $block ${name}_net]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $new_net
-    }
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $new_net
-  $buffer setLocation {*}[$driver getLocation]
-  $buffer setPlacementStatus PLACED
-  return $buffer
-}
-
 # A copy of the buffer DRIVER, fed from the same net, takes the loads of
 # NET (a net without ports) that lie on the far side of their median from
 # the driver, along the longer side of the loads' spread, and stands at

@@ -59,6 +59,16 @@ mend_hold 12 grt
 global_route -end_incremental -congestion_report_file $build/congestion_repair.rpt
 check_placement -verbose
 
+# Setup paths that the reroute took short, once more on the new routes
+global_route -start_incremental
+estimate_parasitics -global_routing
+if {[mend_setup 120.0 grt]} {
+  global_route -end_incremental -congestion_report_file $build/congestion_setup.rpt
+} else {
+  global_route -end_incremental
+}
+check_placement -verbose
+
 estimate_parasitics -global_routing
 report_stage 5_1_grt
 save_stage $build/5_1_grt.odb
