@@ -304,6 +304,33 @@ and both ends of its M6 pin straps, which is how the analysis joins a
 hardened block to the grid. The M7 pitch of 2.7 um keeps every such point
 within 1.35 um of a via.
 
+Power consumption
+-----------------
+
+Power is given at TT over the workload run's full-rate part, from the
+first output beat to the last data beat (856.026 to 4855.626 ns), with
+the activity of the gate-level run and extracted parasitics, as sign-off
+measures it. Release 1.2 gates every SRAM clock pin but the survivor
+memories' by its port's enable:
+
+==========  ===========  ===========  =====================================
+Level       Release 1.1  Release 1.2  Run
+==========  ===========  ===========  =====================================
+vd_lane     33.46 mW     open         1.1: runs/power_1_2.rst
+vd_staging  72.86 mW     open
+naos_vd     213.04 mW    open         the top's own, staging and 4 lanes
+==========  ===========  ===========  =====================================
+
+These figures rest on the kit's SRAM views, which charge 1.345 pJ on every
+edge of a clock pin and almost nothing per access, and on the
+specification's fixed allowance per macro (table below). A production
+SRAM charges mainly per access, so with its views the gain of the gates
+would be smaller, and the chip's budget should be set from those views.
+Behind its gate a macro's clock pin toggles only in cycles in which its
+port is enabled (a sample buffer's write port in about 25% of full-rate
+cycles and its read port in 50%, a lane's reorder buffer in 9.4% and its
+subset table in 75%). Scan shift clocks every macro, as before.
+
 SRAMs
 =====
 

@@ -130,3 +130,83 @@ gated-clocks-probe CHECK_STAGE=4_cts``)::
   FAIL gated_clocks: 2 gated SRAM clock pins, 3 expected
   FAIL gated_clocks: 3 free SRAM clock pins, 2 expected
   PASS gated-clocks-probe: the check fails the probed lane
+
+First run: staging's output paths after global route
+=====================================================
+
+``make signoff`` in a fresh clone of 1cf4af9 (4 threads, started 20:47)
+was stopped by its process group at 21:42, during detailed routing, once
+staging's global-route stage read -137.4 ps (1.1: -19.8 ps)::
+
+  Startpoint: rec0_data_reg[222] (rising edge-triggered flip-flop clocked by clk)
+  Endpoint: rec0_data[222] (output port clocked by clk)
+       2   19.36  309.58  208.42  476.66 ^ rec0_data_reg[222]/QN (SDFHx1_ASAP7_75t_R)
+       1    1.81   79.29   91.04  567.71 v _29357_/Y (INVx1_ASAP7_75t_R)
+                                  -137.39   slack (VIOLATED)
+
+The flop, its inverter and its added buffer lie within 6 um of each other
+near the north-west corner, but the net's guides ran from y = 81 um down to
+58 um, over to x = 30 um on M6, up to the north edge and back: about 80 um.
+The stage's setup repair had reached +15.1 ps. The detour came in the
+incremental reroute after the hold cells, where nothing repairs setup. The
+channel between the die's west edge and g_ram[0] had about 8% more guides
+than in 1.1 (M2 to M5), among them the tap and gate nets of g_ram[0]'s two
+gated pins and the long tree net (``delaynet_2_clk``) that their taps now
+hang from.
+
+Two changes (7e5f242), judged at the same stage:
+
+=========================================================  ==============  ==========================
+Stage run                                                  Staging WNS     Worst path
+=========================================================  ==============  ==========================
+1cf4af9 (gate 2 um and tap 4 um further out from the pin)  -137.4 ps       rec0_data_reg[222]/QN
+gate and tap in one column with the pin's buffer           -95.0 ps        rec0_data_reg[219]/QN
+and a buffer behind each slow driver after the reroute     -35.3 ps        rec0_data_reg[208]
+=========================================================  ==============  ==========================
+
+The second change (``mend_setup`` in flow/corners.tcl) takes, on each path
+under 0 ps after the reroute, the driver whose loads read over 120 ps and
+puts a BUFx4 beside it that takes its loads, in one more incremental round.
+It works by database edits, like the hold cells' round, because the
+resizer stopped with ``EST-0104 inconsistent parasitics state`` after the
+incremental route, and again after a fresh global route in the same
+session. Staging took two buffers (``rec0_data_reg[219]/QN`` at 291.5 ps on
+a path at -95.0 ps, ``rec0_data_reg[208]/QN`` at 128.7 ps), the lane none.
+The remaining -35.3 ps is of the kind that the post-route swaps close in
+1.1 (staging's record registers on the output paths).
+
+The top's B0 setup from 1.0 to 1.1
+==================================
+
+Release 1.0's top B0 read +11.2 ps of setup and release 1.1's +4.7 ps. The
+two figures are on different paths: 1.0's worst was the clip-load decode
+(``cfg_data[93]`` to ``cfg_clip[4]``), while ``merge_valid[0]`` to
+``out_data_reg[20]``, 1.1's worst, had +63.6 ps in 1.0's B0. Its stages,
+from read-only OpenSTA sessions on each database (each within 0.06 ps of
+its sign-off's worst slack), in ps at SS:
+
+==========================================  =======  =======  =======  =======
+Stage                                       1.0 A0   1.0 B0   1.1 A0   1.1 B0
+==========================================  =======  =======  =======  =======
+launch clock at ``merge_valid[0]/CLK``      552.5    548.8    574.1    581.3
+data path, CLK to D                         917.2    919.8    930.1    968.8
+cells after the flop                        21       21       25       26
+capture clock at ``out_data_reg[20]``       475.4    474.1    491.9    491.2
+setup time (flop flavour)                   24.2 R   24.2 R   25.1 R   19.6 L
+slack                                       +63.9    +63.6    +45.7    +4.7
+==========================================  =======  =======  =======  =======
+
+The path lost 17.9 ps in 1.1's A0. The lane's insertion delay grew from
+214.1 to 220.6 ps, which raised the top's balancing goal, and the
+south-corridor group that launches ``merge_valid[0]`` took a ninth delay
+stage, so the launch arrives 25.3 ps later against 17.8 ps for the capture;
+the rebuilt top's data path is also 10.3 ps longer (25 cells against 21).
+It lost another 41.0 ps in the B0 ECO. The path's corridor crossing
+(``net8934``, 93.8 um) was lifted to M7, between two other lifted
+crossings, which gave it 22.7 fF of coupling and 105.5 ps of slew, so the
+ECO sized its driver up to BUFx24 and added a foot repeater (about +35 ps
+with its wire). The west-column crossing ``net8579`` was lifted onto the M7
+track beside the top's clock leg, which slowed ``clock_south_trunk_1`` by
+11.2 ps and the launch by 7.2 ps. Vt swaps on the path won back 13.7 ps.
+The clock leg still meets its slew limit (64.7 ps at SS), but a lifted
+crossing can land next to it, which the frozen check does not see.
