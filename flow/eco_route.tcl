@@ -167,9 +167,10 @@ foreach buffer $added {
 }
 
 # Pins that the router lost access to on its pass over the routed level
-# (DRT-1231 on staging in three runs, far from any delay cell): their nets
-# are routed again too, which let the router finish
-set lost_access(vd_lane) {}
+# (DRT-1231 on staging in three runs, and on the lane in release 1.2, far
+# from any delay cell): their nets are routed again too, which let the
+# router finish
+set lost_access(vd_lane) [list {u_reorder.q1_valid/SE}]
 set lost_access(vd_staging) [list {u_write.alpha_now\[22\]/D}]
 set lost_access(naos_vd) {}
 foreach name $lost_access($level) {
