@@ -169,13 +169,16 @@ foreach buffer $added {
 # Pins that the router lost access to on its pass over the routed level
 # (DRT-1231 on staging in three runs, and on the lane in release 1.2, far
 # from any delay cell): their nets are routed again too, which let the
-# router finish
+# router finish. Only when the router runs, since a net that loses its
+# wires otherwise stays open (staging's alpha_now[22] in release 1.2).
 set lost_access(vd_lane) [list {u_reorder.q1_valid/SE}]
 set lost_access(vd_staging) [list {u_write.alpha_now\[22\]/D}]
 set lost_access(naos_vd) {}
-foreach name $lost_access($level) {
-  set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
-  dict set touched [$net getName] $net
+if {[llength $added]} {
+  foreach name $lost_access($level) {
+    set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+    dict set touched [$net getName] $net
+  }
 }
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {

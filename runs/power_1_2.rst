@@ -210,3 +210,60 @@ track beside the top's clock leg, which slowed ``clock_south_trunk_1`` by
 11.2 ps and the launch by 7.2 ps. Vt swaps on the path won back 13.7 ps.
 The clock leg still meets its slew limit (64.7 ps at SS), but a lifted
 crossing can land next to it, which the frozen check does not see.
+
+Second run: the partitions to their final databases
+===================================================
+
+``make signoff`` in a fresh clone of 7e5f242 (4 threads, started 22:46).
+The stage reports, flow constraints, setup at SS and hold at FF:
+
+==========  ====================  =======================  ==========================
+Level       Tree (4_cts)          Global route (5_1_grt)   After the swaps (5_3_eco)
+==========  ====================  =======================  ==========================
+vd_lane     -5.4 / +0.8 ps        -3.6 / -3.9 ps           +1.7 / -2.6 ps
+vd_staging  -5.6 / +10.4 ps       -35.3 / +2.9 ps          +5.0 / +6.8 ps
+==========  ====================  =======================  ==========================
+
+Staging's record-register output paths closed with the post-route Vt
+swaps as in 1.1 (-33.6 ps before them on the extracted routing, 1.1:
+-28.2 ps), and its final database read +4.8 ps and +7.2 ps. The lane's
+post-route ECO added two hold delay cells, and the router's pass over the
+level then stopped::
+
+  [ERROR DRT-1231] Pin u_reorder.q1_valid/SE does not have access point
+  Error: eco_route.tcl, 192 DRT-1231
+
+The pin lies 18 um from either new cell, as staging's
+``u_write.alpha_now[22]/D`` did in 1.0. f828411 adds it to the pins whose
+nets are routed again, and ``make signoff`` was started again in the same
+clone after pulling f828411 (00:12), which ran the post-route ECO of both
+partitions again and went on from there. This run is the build of record
+for what follows. It is not the release run, which must be one ``make
+signoff`` of one commit from an empty build folder.
+
+Post-tree power
+---------------
+
+scripts/stage_power.sh on each partition's tree database of this run (TT,
+full-rate window, placement estimates, this script's figures and not
+sign-off's; they leave out the limits' fixed allowance per macro, 8.0 mW
+in a lane and 20.0 mW in staging, which sign-off adds):
+
+===========  ============  ============  =====================================
+Level        1.1 (4_cts)   1.2 (4_cts)   Gated macro clock pins, toggles in
+                                         3600 cycles (1.1: 7200 each)
+===========  ============  ============  =====================================
+vd_lane      25.30 mW      20.25 mW      reorder wclk 674, rclk 684; subset
+                                         table 5392; survivors 7200
+vd_staging   52.61 mW      28.36 mW      sample buffer wclk 1792 to 1816,
+                                         rclk 3600
+===========  ============  ============  =====================================
+
+Each gated register file reads 0.46 mW of internal power in the lane (1.1:
+4.85) and 1.82 mW in staging (1.1: 4.85), the subset table 1.83 mW (1.1:
+2.43). The logic groups move by under 0.1 mW: sequential 2.63 and 3.87 mW,
+combinational 8.51 and 7.00 mW, clock 1.44 and 1.90 mW (lane, staging;
+1.1: 2.64 and 3.87, 8.54 and 7.02, 1.46 and 1.91). So the gates, their
+buffers and the moved taps cost next to nothing, and the post-tree saving
+is 5.05 mW a lane and 24.25 mW in staging, as the duties predicted (5.0
+and 24.3).
