@@ -316,8 +316,8 @@ memories' by its port's enable:
 ==========  ===========  ===========  =====================================
 Level       Release 1.1  Release 1.2  Run
 ==========  ===========  ===========  =====================================
-vd_lane     33.46 mW     open         1.1: runs/power_1_2.rst
-vd_staging  72.86 mW     open
+vd_lane     33.46 mW     28.45 mW     runs/power_1_2.rst, second 1.2 run
+vd_staging  72.86 mW     48.64 mW     the same run, before its open net
 naos_vd     213.04 mW    open         the top's own, staging and 4 lanes
 ==========  ===========  ===========  =====================================
 

@@ -25,7 +25,10 @@ kept staging's release 1.0 databases (release_1_1.rst). The "1.1 second
 run" is the same clone brought forward to 13de380, with the top from its
 tree on and every B0 run again by hand (release_1_1.rst). The "1.1 third
 run" is that clone at d30da4c to 3900c05, which made every level's B0
-(release_1_1.rst).
+(release_1_1.rst). The "first 1.2 run" is ``make signoff`` in a fresh
+clone of 1cf4af9, stopped in detailed routing, and the "second 1.2 run"
+the same in a fresh clone of 7e5f242, started again after f828411
+(power_1_2.rst).
 
 ==========  ===========  ==========  =========  ========  =======  ========  =====  =========  =========================
 Level       Stage        BM_W        WNS (ps)   TNS (ps)  Hold     Overflow  DRC    Area um2   Record, commit
@@ -109,4 +112,9 @@ vd_staging  B0 ECO       6           +3.1 (so)  0         +2.5     0         0  
 naos_vd     B0 ECO       6           n/a        n/a       n/a      n/a       n/a    n/a        release_1_1.rst, 1.1 third run, stopped at the first repair (RSZ-0074), twice
 naos_vd     B0 ECO       6           +4.6       0         +8.5     0         n/a    n/a        release_1_1.rst, 1.1 third run, rounds before 3900c05: lane_data[58] at 102.1 ps, left
 naos_vd     B0 ECO       6           +4.7 (so)  0         +6.8     0         0      800        release_1_1.rst, 1.1 third run, SIGNOFF PASS
+vd_staging  global rt.   6           -137.4     -209.3    +3.2     0         n/a    3069       power_1_2.rst, first 1.2 run (1cf4af9): an output net 80 um round the north-west channel, stopped
+vd_staging  global rt.   6           -35.3      -76.2     +2.9     0         n/a    3064       power_1_2.rst, second 1.2 run (7e5f242): gates in one column, two setup buffers after the reroute
+vd_lane     global rt.   6           -3.6       -6.5      -3.9     0         n/a    3085       power_1_2.rst, second 1.2 run
+vd_lane     ECO (GDS)    6           +1.9 (so)  0         +2.1     0         0      3085       power_1_2.rst, second 1.2 run after f828411, SIGNOFF PASS, 28.45 mW
+vd_staging  ECO (GDS)    6           +4.8 (so)  0         +7.2     0         0      3064       power_1_2.rst, second 1.2 run, 48.64 mW, SIGNOFF FAIL: one net left open (mended in f3a29b1)
 ==========  ===========  ==========  =========  ========  =======  ========  =====  =========  =========================

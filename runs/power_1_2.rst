@@ -267,3 +267,63 @@ combinational 8.51 and 7.00 mW, clock 1.44 and 1.90 mW (lane, staging;
 buffers and the moved taps cost next to nothing, and the post-tree saving
 is 5.05 mW a lane and 24.25 mW in staging, as the duties predicted (5.0
 and 24.3).
+
+Partition sign-off, A0
+----------------------
+
+``signoff run`` of each partition in that build (5 cores each, with
+``--record``), against release 1.1's release runs and its window figures:
+
+==============  ============  ==================  ============  ===========  ==========================
+Level           Verdict       Setup SS (1.1)      Hold FF       Power TT     Power 1.1 in the window
+                                                  (1.1)         (goal)
+==============  ============  ==================  ============  ===========  ==========================
+vd_lane         SIGNOFF PASS  +1.9 ps (+14.0)     +2.1 (+1.7)   28.45 mW     33.46 mW: 5.01 mW lower
+                28 passed                                       (29.46)
+vd_staging      SIGNOFF FAIL  +4.8 ps (+4.5)      +7.2 (+0.9)   48.64 mW     72.86 mW: 24.22 mW lower
+                24 passed                                       (52.86)
+==============  ============  ==================  ============  ===========  ==========================
+
+The power groups, in mW, window figures (1.1 beside them):
+
+==========  =============  =============  =============  ===========  ===========
+Level       Macro          Combinational  Sequential     Clock        Leakage
+==========  =============  =============  =============  ===========  ===========
+vd_lane     15.71 (20.70)  8.75 (8.74)    2.60 (2.61)    1.39 (1.41)  0.55 (0.55)
+vd_staging  35.64 (59.85)  7.27 (7.25)    3.86 (3.87)    1.86 (1.89)  1.06 (1.06)
+==========  =============  =============  =============  ===========  ===========
+
+The whole saving is in the macro group: 4.99 mW in the lane and 24.21 mW
+in staging, as the post-tree script and the duties gave. The logic groups
+and the clock tree are within 0.03 mW of 1.1.
+
+Staging failed routing, LVS, parasitics and electrical on one net::
+
+  fail opens: 1 of 24053 signal nets open: _03431_ (u_write.alpha_now[22]/D on V1 at 25.893 42.507 um does not reach _32787_/Y)
+
+Its post-route ECO had added no cell, so the router did not run, but the
+net of ``u_write.alpha_now[22]/D``, listed as a lost-access pin, had its
+wires destroyed all the same. f3a29b1 takes the listed nets only when
+cells went in. Run on this build's staging 5_3_eco database, the mended
+stage leaves no signal net without wires (the run's left ``_03431_``).
+Every other check of staging passed, its power among them.
+
+The lane's setup fell from +14.0 to +1.9 ps. Its worst path is now an
+input port path, ``tbl_data[2]`` to ``u_subset_table.port_data[2]``,
+which read +29.5 ps in 1.1 (flow timing of each final database at SS):
+hold repair padded it with one HB4 (105.5 ps) where 1.1 had a BUFx4 and an
+HB2 (86.5 ps), and its capture clock arrives 9.6 ps earlier (1325.1
+against 1334.7 ps) in the rebuilt tree. 1.1's worst, ``dec_pull``, reads
++16.1 ps (1.1: +14.0 ps). Staging's hold rose from +0.9 to +7.2 ps.
+
+Mutants: the lane 27 of 30 and 19 of 20 in control logic (survivors 3,
+the queue entry gate's ``tail == 3'(entry)``, which the unit benches
+catch as s13 in 1.1; 5 and 7, the survivor memory read register that SBY
+proves (SR-8); control 90, ``u_traceback.park[1]``), staging 28 of 30 and
+20 of 20 (survivors 10 and 13, SR-7). The top's mutant run in CI (7e5f242)
+caught 28 of 30 and 18 of 20: survivors 5 (``data_q[29]`` of lane 0's
+table queue stuck at 0, a stored table bit that nothing reads, as in 1.1),
+18 (bit 1 of lane 3's reorder read data inverted in the register file
+model, which the lane bench catches: the same inversion in its lane gives
+194 errors, ``cycle 4257: beat 522 is 105228, expected 105328``), and
+control 95 and 99 (99 as in 1.1). No survivor is in a new gate enable.
