@@ -327,3 +327,25 @@ table queue stuck at 0, a stored table bit that nothing reads, as in 1.1),
 model, which the lane bench catches: the same inversion in its lane gives
 194 errors, ``cycle 4257: beat 522 is 105228, expected 105328``), and
 control 95 and 99 (99 as in 1.1). No survivor is in a new gate enable.
+
+Gated clock slew
+----------------
+
+scripts/clock_slew.tcl (which now also prints the worst slew at the gates'
+outputs and at the pins behind them) on the run's final partition
+databases, every corner and mode, in a session each; every run passes:
+
+==========  ======  ===============================  ================================  ==========================
+Level       Corner  Gate outputs (worst)             Gated SRAM clock pins (worst)     Worst tree pin (limit 80)
+==========  ======  ===============================  ================================  ==========================
+vd_lane     SS      41.4 ps, u_reorder write gate    27.0 ps, u_reorder.u_ram/wclk     70.2 ps, clkbuf_0_clk/A
+vd_lane     TT      27.4 ps                          19.4 ps                           54.4 ps
+vd_lane     FF      20.4 ps                          15.5 ps                           52.2 ps
+vd_staging  SS      43.9 ps, g_ram[6] write gate     29.7 ps, g_ram[6].u_ram/rclk      63.8 ps, clkbuf_0_clk/A
+vd_staging  TT      29.0 ps                          22.3 ps                           53.6 ps
+vd_staging  FF      21.5 ps                          18.6 ps                           52.9 ps
+==========  ======  ===============================  ================================  ==========================
+
+Shift reads the same as func at each corner. An ICGx1 into the 25 fF pin
+would have given about 330 ps at SS (review PR-2); behind the BUFx12f the
+pins read under 30 ps.

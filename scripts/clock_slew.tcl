@@ -131,6 +131,8 @@ set worst_pin ""
 set over 0
 set over_pins {}
 set unread {}
+set gated(gate) {0.0 "" 0}
+set gated(macro) {0.0 "" 0}
 foreach iterm $pins {
   set name [$iterm getName]
   set pin [get_pins -quiet $name]
@@ -142,6 +144,29 @@ foreach iterm $pins {
   if {![string is double -strict $slew]} {
     lappend unread $name
     continue
+  }
+
+  # Gated SRAM clocks: each gate's output and each pin behind a gate
+  set kind ""
+  if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    foreach load [[$iterm getNet] getITerms] {
+      if {[string match sram_clock_drive_* [[$load getInst] getName]]} {
+        set kind gate
+      }
+    }
+  } elseif {[[[$iterm getInst] getMaster] isBlock]} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match sram_clock_drive_* [[$driver getInst] getName]]} {
+      set kind macro
+    }
+  }
+  if {$kind ne ""} {
+    lassign $gated($kind) kind_worst kind_pin kind_count
+    if {$slew > $kind_worst} {
+      set kind_worst $slew
+      set kind_pin [string map {\\ {}} $name]
+    }
+    set gated($kind) [list $kind_worst $kind_pin [incr kind_count]]
   }
   if {$slew > $max_slew} {
     incr over
@@ -159,6 +184,12 @@ if {[llength $unread]} {
 
 foreach entry [lrange [lsort -real -decreasing -index 1 $over_pins] 0 9] {
   puts [format "  %-60s %7.1f ps" [string map {\\ {}} [lindex $entry 0]] [lindex $entry 1]]
+}
+foreach {kind label} {gate "gate outputs" macro "gated SRAM clock pins"} {
+  lassign $gated($kind) kind_worst kind_pin kind_count
+  if {$kind_count} {
+    puts [format "%s: worst %.1f ps at %s, %d pins" $label $kind_worst $kind_pin $kind_count]
+  }
 }
 if {$over == 0} {
   set verdict PASS
