@@ -71,6 +71,28 @@ proc block_views {build corner} {
   return [list $lefs $libs]
 }
 
+# A level's database for the project's own scripts, with the LEFs it needs
+# (at the top, the partitions' routed abstracts). CHECK names the script
+# in the errors.
+proc read_level_database {level database check} {
+  global tech_lef cell_lefs macro_lefs
+  set block_lefs {}
+  if {$level eq "naos_vd"} {
+    set block_lefs [lindex [block_views build SS] 0]
+  }
+  foreach file [concat [list $database] $block_lefs] {
+    if {![file exists $file]} {
+      puts "ERROR $check: $file is missing"
+      exit 1
+    }
+  }
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs $block_lefs] {
+    read_lef $lef
+  }
+  read_db $database
+}
+
 # Cells kept out
 # The platform bars the small xp cells to ease congestion. DFFHQx4 has no
 # scan twin, so every flop is mapped to DFFHQNx1 and swapped for SDFHx1.

@@ -10,24 +10,7 @@ source flow/common.tcl
 set max_slvt_pct 35.0
 set max_hold_pct 8.0
 
-if {![file exists $database]} {
-  puts "ERROR cell_shares: $database is missing"
-  exit 1
-}
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-if {$level eq "naos_vd"} {
-  foreach lef [lindex [block_views build SS] 0] {
-    if {![file exists $lef]} {
-      puts "ERROR cell_shares: $lef is missing"
-      exit 1
-    }
-    read_lef $lef
-  }
-}
-read_db $database
+read_level_database $level $database cell_shares
 set block [ord::get_db_block]
 
 set cells 0

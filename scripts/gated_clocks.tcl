@@ -20,24 +20,7 @@ if {![dict exists $expected $level]} {
   puts "ERROR gated_clocks: no pin counts for level $level"
   exit 1
 }
-if {![file exists $database]} {
-  puts "ERROR gated_clocks: $database is missing"
-  exit 1
-}
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-if {$level eq "naos_vd"} {
-  foreach lef [lindex [block_views build SS] 0] {
-    if {![file exists $lef]} {
-      puts "ERROR gated_clocks: $lef is missing"
-      exit 1
-    }
-    read_lef $lef
-  }
-}
-read_db $database
+read_level_database $level $database gated_clocks
 set block [ord::get_db_block]
 
 proc driver_of {net} {

@@ -6,24 +6,7 @@ set database $::env(DATABASE)
 set out $::env(OUT)
 source flow/common.tcl
 
-if {![file exists $database]} {
-  puts "ERROR scan_shift: $database is missing"
-  exit 1
-}
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-if {$level eq "naos_vd"} {
-  foreach lef [lindex [block_views build SS] 0] {
-    if {![file exists $lef]} {
-      puts "ERROR scan_shift: $lef is missing"
-      exit 1
-    }
-    read_lef $lef
-  }
-}
-read_db $database
+read_level_database $level $database scan_shift
 set block [ord::get_db_block]
 
 # Netlist without the cells that have no signal pins (taps, end caps, fill)
