@@ -349,3 +349,35 @@ vd_staging  FF      21.5 ps                          18.6 ps                    
 Shift reads the same as func at each corner. An ICGx1 into the 25 fF pin
 would have given about 330 ps at SS (review PR-2); behind the BUFx12f the
 pins read under 30 ps.
+
+B0 and the top, at the session's stop
+-------------------------------------
+
+The same build went on with each partition's B0 ECO and the top's A0
+flow side by side, and was still running when this record was written.
+The steps so far (setup at SS, hold at FF, pins over the slew limit, in
+ps, from each level's b0/logs/eco.log and the top's flow):
+
+============  ===========================================================  ====================================
+Level         Step                                                         Setup / hold / slew pins
+============  ===========================================================  ====================================
+vd_lane B0    A0 database under the B0 limits                              +2.2 / -2.7 / 1096
+vd_lane B0    slew, setup and hold repair, placed                          +10.6 / +3.4 / 3
+vd_lane B0    first routing (2.06% added or resized, 0.01% moved)          +2.3 / -12.0 / 31
+vd_lane B0    routed slew repair (2.21%, 0.07%), routing again             running
+vd_staging B0 A0 database under the B0 limits                              +5.2 / +2.2 / 1088
+vd_staging B0 slew, setup and hold repair, placed (2.19%, 0.20%)           +7.5 / +3.2 / 0
+vd_staging B0 first routing                                                running
+naos_vd A0    global route, against the 1.2 partition views                +9.4 / +19.5
+naos_vd A0    detailed route and post-route swaps                          +15.0 / +5.0
+naos_vd A0    post-route ECO                                               running
+============  ===========================================================  ====================================
+
+The lane's B0 goes through the same rounds as in 1.1 (its later rounds
+repair the hold misses that routing leaves). None of these is a
+sign-off figure.
+
+To go on: the release run is one ``make signoff`` of the current commit
+in a fresh clone with an empty build folder, which takes all of the mends
+above (f828411, f3a29b1), then ``signoff run --release`` at every level,
+records and the tag.
