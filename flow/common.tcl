@@ -93,6 +93,25 @@ proc read_level_database {level database check} {
   read_db $database
 }
 
+# The block's netlist without the cells that have no signal pins (taps,
+# end caps, fill), for the netlist simulations
+proc write_signal_netlist {file} {
+  set physical {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set signals 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        incr signals
+      }
+    }
+    if {$signals == 0 && [lsearch -exact $physical [$master getName]] < 0} {
+      lappend physical [$master getName]
+    }
+  }
+  write_verilog -remove_cells $physical $file
+}
+
 # Cells kept out
 # The platform bars the small xp cells to ease congestion. DFFHQx4 has no
 # scan twin, so every flop is mapped to DFFHQNx1 and swapped for SDFHx1.

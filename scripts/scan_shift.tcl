@@ -9,21 +9,7 @@ source flow/common.tcl
 read_level_database $level $database scan_shift
 set block [ord::get_db_block]
 
-# Netlist without the cells that have no signal pins (taps, end caps, fill)
-set physical {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set signals 0
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] ni {POWER GROUND}} {
-      incr signals
-    }
-  }
-  if {$signals == 0 && [lsearch -exact $physical [$master getName]] < 0} {
-    lappend physical [$master getName]
-  }
-}
-write_verilog -remove_cells $physical $out/netlist.v
+write_signal_netlist $out/netlist.v
 puts "scan_shift: wrote $out/netlist.v"
 
 # Chain files

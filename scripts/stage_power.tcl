@@ -16,24 +16,10 @@ if {![file exists $database]} {
   fail "$database is missing"
 }
 
-# Netlist without the cells that have no signal pins (taps, end caps, fill)
+# Netlist of the level
 if {$step eq "netlist"} {
   read_db $database
-  set block [ord::get_db_block]
-  set physical {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set signals 0
-    foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] ni {POWER GROUND}} {
-        incr signals
-      }
-    }
-    if {$signals == 0 && [lsearch -exact $physical [$master getName]] < 0} {
-      lappend physical [$master getName]
-    }
-  }
-  write_verilog -remove_cells $physical $::env(NETLIST)
+  write_signal_netlist $::env(NETLIST)
   puts "stage_power: wrote $::env(NETLIST)"
   exit 0
 }
