@@ -318,7 +318,8 @@ Level       Release 1.1  Release 1.2  Run
 ==========  ===========  ===========  =====================================
 vd_lane     33.46 mW     28.45 mW     runs/power_1_2.rst, second 1.2 run
 vd_staging  72.86 mW     48.64 mW     the same run, before its open net
-naos_vd     213.04 mW    open         the top's own, staging and 4 lanes
+naos_vd     213.04 mW    168.81 mW    the top's own, staging and 4 lanes
+                                      (sign-off's power check alone)
 ==========  ===========  ===========  =====================================
 
 These figures rest on the kit's SRAM views, which charge 1.345 pJ on every

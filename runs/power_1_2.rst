@@ -370,8 +370,21 @@ vd_staging B0 slew, setup and hold repair, placed (2.19%, 0.20%)           +7.5 
 vd_staging B0 first routing                                                running
 naos_vd A0    global route, against the 1.2 partition views                +9.4 / +19.5
 naos_vd A0    detailed route and post-route swaps                          +15.0 / +5.0
-naos_vd A0    post-route ECO                                               running
+naos_vd A0    final database (flow timing)                                 +14.7 / +5.5
 ============  ===========================================================  ====================================
+
+The top's A0 flow then ended (clock slew at most 64.3 ps at TT at any tree
+pin), and ``signoff run signoff/naos_vd.toml --only power`` with its own
+``--out`` read the slice at 168.81 mW in the window::
+
+  note: each vd_staging counts with the 48.64 mW of its own run
+  note: each vd_lane counts with the 28.45 mW of its own run
+  figures: power_mw=168.81
+
+That is 44.23 mW under release 1.1's 213.04 mW (target 36.0 mW, goal
+177.04 mW). The top's own part is 6.37 mW (1.1: 6.33): combinational
+3.93, sequential 0.75, clock 1.69 mW. Staging's figure is from its failed
+run, whose power check passed. It is a ``--only`` figure, not a sign-off.
 
 The lane's B0 goes through the same rounds as in 1.1 (its later rounds
 repair the hold misses that routing leaves). None of these is a
