@@ -173,50 +173,39 @@ proc buffer_loads {driver net name} {
   return $buffer
 }
 
-# Setup endpoints short after the last reroute of a stage
+# Nets that the last reroute of a stage took long
 # A reroute round a crowded channel can lengthen a net that the repair had
-# fixed: an output net of staging went 80 um round its north-west corner,
-# behind a scan flop's weak QN, and its path came out 137 ps short. On each
-# path under 0 ps the driver whose loads read the worst slew, if over SLEW
-# ps, gets a buffer beside it that takes its loads. Odb edits only, so that
-# it runs inside the global router's incremental mode.
-proc mend_setup {slew prefix} {
-  set ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
-    -slack_max 0 -sort_by_slack]
+# fixed: in staging's north-west corner an output net behind a scan flop's
+# weak QN went 80 um round and its path came out 137 ps short, and a scan
+# net there, 140 um of guides for 20 um of span, read 338 ps of slew once
+# routed. Each driver whose loads read over SLEW ps gets a buffer beside it
+# that takes its loads. Odb edits only, so that it runs inside the global
+# router's incremental mode, where the resizer stops (EST-0104).
+proc mend_reroute {slew prefix} {
   set drivers {}
-  foreach end $ends {
-    set worst $slew
-    set driver ""
-    foreach point [get_property $end points] {
-      set pin [get_property $point pin]
-      if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
-      set net [get_nets -quiet -of_objects $pin]
-      if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] ne "SIGNAL"} continue
-      set net_worst [net_slew $net]
-      if {$net_worst > $worst} {
-        set worst $net_worst
-        set driver $pin
-      }
-    }
-    if {$driver ne ""} {
-      dict set drivers [get_full_name $driver] [list $driver $worst [get_property $end slack]]
+  foreach net [get_nets *] {
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] ne "SIGNAL"} continue
+    set worst [net_slew $net]
+    if {$worst > $slew} {
+      lappend drivers [list $db_net $worst]
     }
   }
   set mended 0
-  dict for {name entry} $drivers {
-    lassign $entry pin worst slack
-    set iterm [sta::sta_to_db_pin $pin]
-    set net [$iterm getNet]
-    set inst [$iterm getInst]
-    if {[llength [$net getBTerms]] || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
-      puts [format "Setup: %s at %.1f ps on a path at %.1f ps, left (port, macro or fixed cell)" $name $worst $slack]
+  foreach entry $drivers {
+    lassign $entry net worst
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getBTerms]] || [[$driver getInst] isDoNotTouch]
+        || [[[$driver getInst] getMaster] isBlock]} {
+      puts [format "Reroute: %s at %.1f ps, left (port, macro or fixed cell)" [$net getName] $worst]
       continue
     }
-    buffer_loads $inst $net setup_${prefix}_[incr ::mended_setup_buffers]
-    puts [format "Setup: %s at %.1f ps on a path at %.1f ps, a buffer takes its loads" $name $worst $slack]
+    buffer_loads [$driver getInst] $net reroute_${prefix}_[incr ::mended_reroute_buffers]
+    puts [format "Reroute: %s/%s at %.1f ps, a buffer takes its loads" \
+      [[$driver getInst] getName] [[$driver getMTerm] getName] $worst]
     incr mended
   }
-  puts "Setup paths mended with a buffer: $mended"
+  puts "Nets mended with a buffer after the reroute: $mended"
   global_connect
   detailed_placement
   return $mended

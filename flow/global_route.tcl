@@ -59,14 +59,11 @@ mend_hold 12 grt
 global_route -end_incremental -congestion_report_file $build/congestion_repair.rpt
 check_placement -verbose
 
-# Setup paths that the reroute took short, once more on the new routes
+# Nets that the reroute took long, once more on the new routes
 global_route -start_incremental
 estimate_parasitics -global_routing
-if {[mend_setup 120.0 grt]} {
-  global_route -end_incremental -congestion_report_file $build/congestion_setup.rpt
-} else {
-  global_route -end_incremental
-}
+mend_reroute 120.0 grt
+global_route -end_incremental -congestion_report_file $build/congestion_reroute.rpt
 check_placement -verbose
 
 estimate_parasitics -global_routing

@@ -116,5 +116,6 @@ vd_staging  global rt.   6           -137.4     -209.3    +3.2     0         n/a
 vd_staging  global rt.   6           -35.3      -76.2     +2.9     0         n/a    3064       power_1_2.rst, second 1.2 run (7e5f242): gates in one column, two setup buffers after the reroute
 vd_lane     global rt.   6           -3.6       -6.5      -3.9     0         n/a    3085       power_1_2.rst, second 1.2 run
 vd_lane     ECO (GDS)    6           +1.9 (so)  0         +2.1     0         0      3085       power_1_2.rst, second 1.2 run after f828411, SIGNOFF PASS, 28.45 mW
-vd_staging  ECO (GDS)    6           +4.8 (so)  0         +7.2     0         0      3064       power_1_2.rst, second 1.2 run, 48.64 mW, SIGNOFF FAIL: one net left open (mended in f3a29b1)
+vd_staging  ECO (GDS)    6           +4.8 (so)  0         +7.2     0         0      3064       power_1_2.rst, second 1.2 run, 48.64 mW, SIGNOFF FAIL: one net left open (mended in f3a29b1), one scan net at 337.7 ps (mend_reroute)
+naos_vd     ECO (GDS)    6           +14.7      0         +5.5     0         n/a    n/a        power_1_2.rst, second 1.2 run, flow timing; power check alone 168.81 mW
 ==========  ===========  ==========  =========  ========  =======  ========  =====  =========  =========================

@@ -297,16 +297,40 @@ The whole saving is in the macro group: 4.99 mW in the lane and 24.21 mW
 in staging, as the post-tree script and the duties gave. The logic groups
 and the clock tree are within 0.03 mW of 1.1.
 
-Staging failed routing, LVS, parasitics and electrical on one net::
+Staging failed routing, LVS and parasitics on one open net, and
+electrical on the slew of another::
 
   fail opens: 1 of 24053 signal nets open: _03431_ (u_write.alpha_now[22]/D on V1 at 25.893 42.507 um does not reach _32787_/Y)
+  slew/func/SS: 16 pins over; worst _32234_/A 0.3377 ns (at most 0.16), _32408_/B 0.3377 ns (at most 0.16)
 
 Its post-route ECO had added no cell, so the router did not run, but the
 net of ``u_write.alpha_now[22]/D``, listed as a lost-access pin, had its
 wires destroyed all the same. f3a29b1 takes the listed nets only when
 cells went in. Run on this build's staging 5_3_eco database, the mended
 stage leaves no signal net without wires (the run's left ``_03431_``).
-Every other check of staging passed, its power among them.
+
+The slew miss is the scan net from ``u_write.beat_data[19]/QN`` (an
+SDFHx1) to a neighbour's SI and two gates, in the same north-west corner:
+its four pins span about 5 by 16 um, but the global route gave it 140 um
+of guides, and the routed net read 337.7 ps at SS (limit 160). The detour
+came in the last incremental reroute again, on a net that meets setup, so
+``mend_setup`` (which looked only at failing paths) left it. The round is
+now ``mend_reroute``: every driver whose loads read over 120 ps after the
+reroute gets the buffer, whatever its paths' slack; it covers the output
+nets that ``mend_setup`` took too, since those read 129 and 292 ps. It has
+been judged at staging's global route only: the stage of the current flow
+read -31.9 ps setup and +3.7 ps hold (the second run's: -35.3 and +2.9) and
+printed::
+
+  Reroute: rec0_data_reg\[219\]/QN at 291.5 ps, a buffer takes its loads
+  Reroute: rec0_data_reg\[208\]/QN at 128.7 ps, a buffer takes its loads
+  Reroute: u_write.beat_data\[19\]/QN at 343.9 ps, a buffer takes its loads
+  Nets mended with a buffer after the reroute: 18
+
+so the scan net that failed sign-off is among the 18 drivers buffered
+(the others read 121 to 193 ps). Every other check of
+staging passed, its power among them, and signoff/pending lists the four
+failed checks until a run shows them mended.
 
 The lane's setup fell from +14.0 to +1.9 ps. Its worst path is now an
 input port path, ``tbl_data[2]`` to ``u_subset_table.port_data[2]``,
