@@ -205,13 +205,14 @@ Reset
 register at the west edge, and each partition registers it twice more. The
 slice has no synchronizer, so the chip drives ``rst_n`` from a register on
 ``clk``, within the input budget above. It must be held low for at least 10
-cycles of ``clk``. The first beat sampled in the cycle after ``rst_n`` returns high is
-taken, and no beat is taken while it is low. Reset clears the windows, α,
-the clip level and the merge, and lets the lanes' queued table writes land
-before it clears their queues, but does not clear the subset table, which
-the chip must write before the first data beat (Naos-VD detector slice
-plan, Reset and Configuration). Scan shift leaves the table undefined, so
-the chip writes it again after test.
+cycles of ``clk``. A beat sampled while ``rst_n`` is low is ignored, and the
+beat sampled with the first high ``rst_n`` is taken. ``out_valid`` may carry
+one more beat in the cycle after ``rst_n`` is first sampled low, and none
+after it until decisions of data taken after the reset. Reset clears the
+windows, α, the clip level and the merge, and lets the lanes' queued table
+writes land before it clears their queues, but does not clear the subset
+table, which the chip must write before the first data beat (Naos-VD
+detector slice plan, Reset and Configuration).
 
 Subset table writes
 ===================
@@ -245,8 +246,10 @@ enable, so each register shifts while it is high. To shift, the chip holds
 so it must change at least one scan period (10 ns) before the first capture
 edge, and again before the first shift edge after capture. The reset is
 synchronous and passes through the flops' D path, so its level does not
-disturb a shift. The scan shift
-simulation held ``rst_n`` and every other input low.
+disturb a shift. The other inputs are free during shift, and the chip
+resets the slice and writes the table after it, since shift leaves the
+subset table undefined. The scan shift simulation held ``rst_n`` and the
+other inputs low.
 
 The lengths below were counted by tracing each chain from ``scan_in`` to
 ``scan_out`` in the release run's netlists, through the repeaters and hold

@@ -141,7 +141,7 @@ first record carried ``rec_align``. A complete window with warm-up is ready
 exactly at its release cycle. So every block is released on the same grid,
 6 cycles (the time by which a warm-up precedes its first decided beat) being the
 difference between a window with and without warm-up, and the output has
-no gap at full rate. A block with no decision still gives ``dec_ready`` with
+no gap at full rate (Naos-VD detector slice plan, Pipeline and latency). A block with no decision still gives ``dec_ready`` with
 ``dec_beats = 0``. The merge pulls a block's beats one per cycle with
 ``dec_pull``, never more than ``dec_beats`` and only after ``dec_ready``.
 Each pull gives ``dec_valid`` with the next beat exactly 3 cycles later, at

@@ -192,9 +192,10 @@ review, SR-7). Within a stream
 blocks open 32 cycles apart, except blocks 0 and 1, which open 26 apart
 because block 0 has no warm-up. A restart must make up those 6 cycles. So
 after a flush beat the next data beat must come at least ``R = 38`` cycles
-later, and ``F`` is 37, so that the first data beat after a timeout comes at
-least 38 cycles after the last opening too. Every restart then adds at least
-6 cycles to its eight-window span and every stream start takes at most 6.
+later, unless a reset comes between them. ``F`` is 37, so that the first
+data beat after a timeout comes at least 38 cycles after the last opening
+too. Every restart then adds at least 6 cycles to its eight-window span and
+every stream start takes at most 6.
 With ``R = 32`` a stream stopped two beats into a window's warm-up and
 restarted at full rate left one block up to 4 cycles late (bench
 ``restart``). A credit close comes at least 40 cycles after the opening of a
@@ -223,11 +224,11 @@ Code    Operation    Payload
 5-15    none         ignored
 ======  ===========  ===========================================
 
-After reset α is 0 for every dimension and the clip level is
-``2^BM_W - 1``. A window uses the α and clip level in force when its first
-symbol is sampled, so a change applies from the next window opened after the
-beat. The subset table is not cleared by reset and must be written before
-the first data beat.
+Bits outside an operation's payload are ignored. After reset α is 0 for
+every dimension and the clip level is ``2^BM_W - 1``. A window uses the α
+and clip level in force when its first symbol is sampled, so a change
+applies from the next window opened after the beat. The subset table is
+not cleared by reset and must be written before the first data beat.
 
 Table writes go to all four lanes, and the top decides once for all of
 them whether a table beat is taken, by its timing at the input alone. A
@@ -260,13 +261,15 @@ That covers these 3 stages, the 5-cycle path of a beat already in flight
 from the pins to staging and from the lanes to the merge, and the table
 writes still queued in the lanes, which go to the tables while reset holds
 the tracebacks, one per cycle, before the queues clear after 9 cycles of
-reset. While ``rst_n`` is low, and in the cycles it takes to reach each
-unit, no beat is taken. The first beat sampled in the cycle after ``rst_n``
-returns high is taken. Reset clears every window, the block counter, α, the
-clip level, the admission of table beats and the merge, and empties the
-write queues into the tables. It does not clear the memories, whose
-contents are never read before they are written. Scan shift leaves the
-subset table undefined, so it is written again after scan as after power-up.
+reset. A beat sampled while ``rst_n`` is low is ignored, and the beat
+sampled with the first high ``rst_n`` is taken. Reset clears every window,
+the block counter, α, the clip level, the admission of table beats and the
+merge, and empties the write queues into the tables. It does not clear the
+memories, whose contents are never read before they are written.
+``out_valid`` may carry one more beat in the cycle after ``rst_n`` is first
+sampled low, and none after it until decisions of data taken after the
+reset. Scan shift leaves the subset table undefined, so it is written again
+after scan as after power-up.
 
 Pipeline and latency
 ====================
@@ -283,8 +286,12 @@ add-compare-select over 128 steps                              256
 traceback to the decision of symbol 96n                        228
 reorder buffer to output pins                                  10
 slot alignment                                                 1
-latency of every symbol at full rate, at most                  500
+total                                                          500
 =============================================================  ======
+
+At full rate, that is with a stream's data beats in consecutive cycles
+whatever came before it, every symbol's latency is at most 500 cycles and
+the output has no gap.
 
 Each lane releases a block's decisions on a fixed grid from its first
 record (Naos-VD interface, Decisions). A block without warm-up, whose
