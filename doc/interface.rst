@@ -132,18 +132,31 @@ Decisions
 ---------
 
 The lane pulses ``dec_ready`` with ``dec_beats`` once per block, in the
-order of the blocks it received, in the later of two cycles: the cycle after
-the traceback has written the block's last decision, and the block's release
-cycle. The release cycle is a fixed number of cycles ``H`` after the block's
-first record, where ``H`` is the ready cycle of a complete window with
-warm-up (128 steps), less 6 for a window without warm-up, plus 1 when the
-first record carried ``rec_align``. A complete window with warm-up is ready
-exactly at its release cycle. So every block is released on the same grid,
-6 cycles (the time by which a warm-up precedes its first decided beat) being the
-difference between a window with and without warm-up, and the output has
-no gap at full rate (Naos-VD detector slice plan, Pipeline and latency). A block with no decision still gives ``dec_ready`` with
-``dec_beats = 0``. The merge pulls a block's beats one per cycle with
-``dec_pull``, never more than ``dec_beats`` and only after ``dec_ready``.
+order of the blocks it received. A block with decisions is released in the
+later of two cycles: the cycle after the traceback has written the block's
+last decision, and the block's release cycle. The release cycle is a fixed
+number of cycles ``H`` after the block's first record, where ``H`` is the
+ready cycle of a complete window with warm-up (128 steps), less 6 for a
+window without warm-up, plus 1 when the first record carried ``rec_align``.
+A complete window with warm-up is ready exactly at its release cycle. So
+every block is released on the same grid, 6 cycles (the time by which a
+warm-up precedes its first decided beat) being the difference between a
+window with and without warm-up, and the output has no gap at full rate
+(Naos-VD detector slice plan, Pipeline and latency). A block with no
+decision is released with ``dec_beats = 0`` in the cycle after its close, or
+once the blocks before it are out, without waiting for its release cycle.
+
+The lane holds four blocks, each in a region of its own (its bookkeeping and
+16 words of the reorder buffer), and every first record takes the next
+region in rotation. A region is taken only from a released block. When a
+first record finds the block four windows back still unreleased, that block
+is released in the same cycle, ahead of its release cycle. Its last decision
+must be written by then, and its beats pulled before the new block's first
+decision word. The top's pace of openings provides both, since the fourth
+window of a lane after a block is the sixteenth opening of the slice after
+it.
+The merge pulls a block's beats one per cycle with ``dec_pull``, never more
+than ``dec_beats`` and only after ``dec_ready``.
 Each pull gives ``dec_valid`` with the next beat exactly 3 cycles later, at
 the lane's ports.
 
@@ -277,7 +290,9 @@ write
 subset table write queue, full             never: the top refuses table
                                            beats that could fill it
 reorder buffer, traceback write and merge  different regions: four regions of
-read                                       16 words, one per block of a lane
+read                                       16 words, one per block of a lane,
+                                           each taken only after its previous
+                                           block is released and fetched
 configuration beat against windows         α and clip apply from the next
                                            window opened
 merge pull order                           strictly by ``G``, one block at a

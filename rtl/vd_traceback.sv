@@ -6,7 +6,10 @@
 // word every other cycle, on the phase opposite to that slot's ACS writes,
 // turns each decided point into its label by a subset table read, and packs
 // eight labels per reorder word, last symbol first. Blocks are released in
-// order, on the later of their last decision and their grid cycle.
+// order, on the later of their last decision and their grid cycle. A block
+// without decisions leaves as soon as it is closed, and a block whose region
+// is taken by the next window of the lane leaves in that cycle, so that a
+// late first record never holds a region past its reuse.
 module vd_traceback
   import vd_pkg::*;
 (
@@ -432,10 +435,12 @@ module vd_traceback
   logic [3:0][3:0] region_words;
   logic [3:0][2:0] region_pad;
   logic            allocate;
+  logic            reuse;
   logic            fire;
 
   assign allocate = step_valid && step_first;
-  assign fire = live[head] && done[head] && countdown[head] == 9'd0;
+  assign reuse = allocate && next_region == head;
+  assign fire = live[head] && done[head] && (countdown[head] == 9'd0 || region_beats[head] == 6'd0 || reuse);
 
   always_ff @(posedge clk) begin
     for (int r = 0; r < 4; r++) begin

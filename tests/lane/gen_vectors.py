@@ -34,6 +34,11 @@ import vd_model as vd  # noqa: E402
 RELEASE = 484
 LEAD_NO_WARM = 6
 
+# four regions a lane; a window's first record takes its region this many
+# cycles after it reaches the ports
+REGIONS = 4
+REUSE = 3
+
 # reset at the lane's ports, and the lane's own two stages behind them
 RESET_CYCLES = 10
 RESET_STAGES = 2
@@ -124,6 +129,16 @@ def plan():
         Block(23, 16, 128),
         Block(24, 16, 128, delay=5),
         Block(25, 16, 70),
+        Block(26, 16, 1, spacing=600),           # one record, sent at its close
+        Block(27, 16, 128, spacing=91),          # a new stream at full rate
+        Block(28, 16, 128),
+        Block(29, 16, 128),
+        Block(30, 16, 128),                      # takes block 26's region
+        Block(31, 16, 22, spacing=600),          # closed short, decided early
+        Block(32, 16, 128, spacing=64),
+        Block(33, 16, 40, spacing=64),
+        Block(34, 16, 128, spacing=64),
+        Block(35, 16, 128, spacing=64),          # takes block 31's region before its grid
     ]
     return [first, second]
 
@@ -150,7 +165,7 @@ def schedule(blocks, start):
 
     engine_last = {0: -10, 1: -10}
     previous_ready = 0
-    for block in blocks:
+    for number, block in enumerate(blocks):
         steps = block.symbols
         close = block.last_cycle + 3
         if block.decided == 0:
@@ -163,7 +178,17 @@ def schedule(blocks, start):
             engine_last[block.slot] = block.extractions[-1]
             done = block.extractions[-1] + 4
         grid = block.first_cycle + RELEASE - (0 if block.warm else LEAD_NO_WARM) + block.align
-        block.ready = max(done, grid, previous_ready + 1)
+        block.done = done
+        block.grid = grid
+        # a block without decisions leaves once closed, and any block leaves
+        # when the lane's next window takes its region
+        hold = done if block.decided == 0 else grid
+        if number + REGIONS < len(blocks):
+            taken = blocks[number + REGIONS].first_cycle + REUSE
+            if taken < done:
+                raise SystemExit("block %d: its region is taken before its last decision" % block.number)
+            hold = min(hold, taken)
+        block.ready = max(done, hold, previous_ready + 1)
         previous_ready = block.ready
         block.decided_reads = block.extractions[len(block.extractions) - block.decided:]
 

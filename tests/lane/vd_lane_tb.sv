@@ -162,6 +162,16 @@ module vd_lane_tb;
     read_asked <= dut.u_reorder.u_ram.ren_in === 1'b1;
   end
 
+  // a traceback, running or waiting, reads this half of the slot
+  function automatic logic traced_half(int slot, logic half);
+    if (slot == 0) begin
+      return (dut.u_traceback.g_engine_state[0].active_q && dut.u_traceback.g_engine_state[0].job_q.half == half)
+          || (dut.u_traceback.g_engine_state[0].pending_valid_q && dut.u_traceback.g_engine_state[0].pending_q.half == half);
+    end
+    return (dut.u_traceback.g_engine_state[1].active_q && dut.u_traceback.g_engine_state[1].job_q.half == half)
+        || (dut.u_traceback.g_engine_state[1].pending_valid_q && dut.u_traceback.g_engine_state[1].pending_q.half == half);
+  endfunction
+
   // checks
   int errors;
   int released;
@@ -281,6 +291,29 @@ module vd_lane_tb;
         $display("cycle %0d: %s access with its clock gate closed", cycle, closed);
         $display("BENCH FAIL");
         $finish;
+      end
+
+      // regions and survivor halves are taken in rotation, each only after
+      // the block before it in that place has let it go
+      if (dut.u_traceback.allocate === 1'b1 && dut.u_traceback.live[dut.u_traceback.next_region] === 1'b1
+          && !(dut.u_traceback.fire === 1'b1 && dut.u_traceback.head == dut.u_traceback.next_region)) begin
+        $display("cycle %0d: a window takes region %0d before its block is released", cycle,
+                 dut.u_traceback.next_region);
+        errors++;
+      end
+      if (dut.u_reorder.write === 1'b1 && dut.u_reorder.released != 3'd0
+          && 3'(2'(dut.u_reorder.write_address[5:4] - dut.u_reorder.fetch_region)) < dut.u_reorder.released) begin
+        $display("cycle %0d: a decision word lands in region %0d before its block is fetched", cycle,
+                 dut.u_reorder.write_address[5:4]);
+        errors++;
+      end
+      for (int slot = 0; slot < 2; slot++) begin
+        if (dut.u_traceback.memory_write[slot] === 1'b1
+            && traced_half(slot, dut.u_traceback.memory_address[slot][7])) begin
+          $display("cycle %0d: slot %0d writes survivor half %0d under its traceback", cycle, slot,
+                   dut.u_traceback.memory_address[slot][7]);
+          errors++;
+        end
       end
 
       // write queue, looked at inside the lane
