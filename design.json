@@ -59,7 +59,9 @@
       "+test=reset",
       "+test=noise",
       "+test=metrics",
-      "+test=writes"
+      "+test=writes",
+      "+test=emptytimeout",
+      "+test=emptycredit"
     ]
   },
   "spec": "doc/plan.rst",

@@ -86,6 +86,11 @@ FLIGHT_CASES = 6                # the beat comes 1 to 6 cycles before rst_n fall
 RANDOM_SEGMENTS = 4
 RANDOM_CYCLES = 1500
 
+# streams stopped at the first symbol of block 1
+OPENING_BEATS = 27      # beat 26 carries symbol 80, the first of block 1's window
+SLOW_PERIOD = 7         # block 0's credit loses one in each period
+RESUMED_BEATS = 1000    # full rate to G = 33, past G = 17 in window 1's slot and buffer slot
+
 # shaped window endings
 SHAPED_PAIRS = [(state, 0) for state in range(1, 8)] + [(7, state) for state in range(1, 7)]
 SHAPE_SPAN = 64
@@ -237,6 +242,56 @@ def run_restart():
     schedule.data(64)
     schedule.idle(END_IDLE)
     return schedule, lambda cycle: ALPHA_MAIN, 2.0
+
+
+def single_symbol_check(name, reason, close_offset):
+    """Window G=1 holds one symbol and closes empty, and the next stream passes G=17 at full rate."""
+    def check(decoded):
+        lay = decoded.layout
+        first, resumed = lay.streams[0], lay.streams[1]
+        window = lay.windows[1]
+        if (window.k, window.decided, window.end_reason) != (1, 0, reason):
+            raise vd.ModelError("run %s: window G=1 has k=%d, D=%d and closes by %s" % (
+                name, window.k, window.decided, window.end_reason))
+        if window.end_cycle != first.beats[0] + close_offset or resumed.beats[0] != window.end_cycle + 1:
+            raise vd.ModelError("run %s: window G=1 closes in cycle %d, %d after the first beat, and data resumes in cycle %d"
+                                % (name, window.end_cycle, window.end_cycle - first.beats[0], resumed.beats[0]))
+        if not any(w.g == 17 and w.end_reason == "complete" for w in resumed.windows):
+            raise vd.ModelError("run %s: the second stream does not complete window G=17" % name)
+    return check
+
+
+def run_emptytimeout():
+    schedule = Schedule()
+    start(schedule)
+
+    # The timeout closes block 0 and block 1, which holds one symbol and no
+    # decision, and full-rate data follows in the next cycle.
+    stream_with_gap(schedule, OPENING_BEATS, vd.FLUSH_GAP)
+    schedule.data(RESUMED_BEATS)
+    schedule.flush()
+    schedule.idle(END_IDLE)
+    check = single_symbol_check("emptytimeout", "timeout", OPENING_BEATS - 1 + vd.FLUSH_GAP)
+    return Case(schedule, lambda cycle: ALPHA_MAIN, 2.0, check=check)
+
+
+def run_emptycredit():
+    schedule = Schedule()
+    start(schedule)
+
+    # Block 0's credit is 14 at the last slow beat and runs out 14 cycles
+    # later, which closes block 1 with its one symbol too.
+    for _ in range(OPENING_BEATS - 1):
+        schedule.data(1)
+        schedule.idle(SLOW_PERIOD - 1)
+    schedule.data(1)
+    schedule.idle(vd.CREDIT_START - (OPENING_BEATS - 1))
+    schedule.data(RESUMED_BEATS)
+    schedule.flush()
+    schedule.idle(END_IDLE)
+    close = SLOW_PERIOD * (OPENING_BEATS - 1) + vd.CREDIT_START - (OPENING_BEATS - 1)
+    check = single_symbol_check("emptycredit", "credit", close)
+    return Case(schedule, lambda cycle: ALPHA_MAIN, 2.0, check=check)
 
 
 def run_config():
@@ -944,6 +999,8 @@ RUNS = [
     ("noise", 10, run_noise),
     ("metrics", 11, run_metrics),
     ("writes", 12, run_writes),
+    ("emptytimeout", 13, run_emptytimeout),
+    ("emptycredit", 14, run_emptycredit),
 ]
 
 
@@ -1107,11 +1164,11 @@ def generate(name, seed, build, out, admit_all=False):
         closes[close.reason] = closes.get(close.reason, 0) + 1
     lay = decoded.layout
     closes = " ".join("%s %d" % item for item in sorted(closes.items()))
-    print("%-10s cycles %5d  beats %5d  decisions %6d  windows %4d  segments %2d  table beats %d taken %d refused  "
+    print("%-12s cycles %5d  beats %5d  decisions %6d  windows %4d  segments %2d  table beats %d taken %d refused  "
           "closes %s" % (name, len(cycles), beats, 3 * beats, len(lay.windows), len(decoded.segments),
                          len(lay.taken), len(lay.refused), closes))
     if decoded.ambiguous:
-        print("%-10s %d entries read by a window while a beat lands, taken as new" % (name, len(decoded.ambiguous)))
+        print("%-12s %d entries read by a window while a beat lands, taken as new" % (name, len(decoded.ambiguous)))
     return decoded
 
 
