@@ -55,8 +55,11 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence vt_swap -match_cell_footprint \
   -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -skip_size_down
 
-# Every change must be a Vt swap in place
+# Every change must be a Vt swap in place. The resizer can still size a
+# buffer up within the Liberty footprint (BUFx2 to BUFx3 in staging), which
+# changes the cell's outline, so such a change is taken back.
 set swaps {}
+set undone 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $footprints $name]} {
@@ -68,7 +71,10 @@ foreach inst [$block getInsts] {
     regsub {_ASAP7_75t_[A-Z]+$} $before {} base_before
     regsub {_ASAP7_75t_[A-Z]+$} $after {} base_after
     if {$base_before ne $base_after} {
-      error "ECO: $name went from $before to $after, another footprint"
+      puts "ECO: $name went from $before to $after, another size; taken back"
+      $inst swapMaster [[ord::get_db] findMaster $before]
+      incr undone
+      continue
     }
     lappend swaps [list $name $after]
   }
@@ -78,4 +84,4 @@ foreach swap $swaps {
   puts $file $swap
 }
 close $file
-puts "ECO: [llength $swaps] cells to swap to another Vt"
+puts "ECO: [llength $swaps] cells to swap to another Vt, $undone size changes taken back"
