@@ -59,9 +59,7 @@
       "+test=reset",
       "+test=noise",
       "+test=metrics",
-      "+test=writes",
-      "+test=emptytimeout",
-      "+test=emptycredit"
+      "+test=writes"
     ]
   },
   "spec": "doc/plan.rst",

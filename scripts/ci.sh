@@ -55,6 +55,7 @@ step "formal proofs" make proofs
 step "admission and write queue unit benches" tests/units/run.sh
 step "top unit benches" tests/top/run.sh
 step "lane unit bench" tests/lane/run.sh
+step "top bench runs beyond sign-off's twelve" tests/closes/run.sh
 step "table-read bound, close case" python3 tests/table_reads/search.py close
 step "vd_lane flow through placement" make place-vd_lane
 step "vd_lane floorplan and scan targets" make check-floorplan-vd_lane
