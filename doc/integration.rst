@@ -2,7 +2,7 @@
 Naos-VD chip integration
 ==========================
 
-Naos-VD goes to the chip as one hard macro, ``naos_vd``, a strip of 591.84
+Naos-VD goes to the chip as one hard macro, ``naos_vd``, a strip of 561.6
 by 112.32 um that abuts its sibling slices on both long edges. Inside it are
 four copies of the lane partition and one staging partition, hardened on
 their own and merged into the slice's layout, and the 24 SRAMs sit inside
@@ -77,22 +77,23 @@ Some things need care in the chip's own flow:
 Outline and placement
 =====================
 
-The slice is a 5.3:1 strip, and its height is set by the sibling slices. The
+The slice is a 5:1 strip, and its height is set by the sibling slices. The
 outline is frozen as a goal of each level's locked limits.
 
 ==========  =====================  ===============  ===================
 Level       Outline (um)           Area (um2)       Goal (um2, at most)
 ==========  =====================  ===============  ===================
-naos_vd     591.84 x 112.32        66,475           66,480
+naos_vd     561.6 x 112.32         63,079           63,079
 vd_lane     106.542 x 90.72        9,665            9,670
 vd_staging  115.668 x 90.72        10,493           10,500
 ==========  =====================  ===============  ===================
 
-From west to east the strip holds a 15 um input column, lanes 0 and 1
-(mirrored), staging, lanes 2 and 3 and a 14.85 um merge column. The
+From west to east the strip holds a 2.01 um input column, lanes 0 and 1
+(mirrored), staging, lanes 2 and 3 and a 1.89 um merge column. The
 partitions are 90.72 um high and stand between two 10.8 um corridors, which
-carry the top's own rows and wiring. The lanes are 8 um apart in each outer
-pair, and staging is 2 um from lanes 1 and 2.
+carry the top's own rows and wiring. The end columns have no rows. The
+lanes are 6.40 um apart in each outer pair, and staging is 2.04 um from
+lane 1 and 1.02 um from lane 2.
 
 The slice routes signals and supply on M1 to M7, and its LEF obstructs M1 to
 M7 over the whole outline. M8 and above are the chip's. The partitions use

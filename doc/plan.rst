@@ -310,18 +310,23 @@ is ``40 + 222 + 10 + 228 + 11 = 511`` cycles, inside the limit of 520.
 Floorplan
 =========
 
-The slice is a strip of 591.8 by 112.3 um. Its height is set by the
-neighbouring slices, which abut on the long edges, so no signal pin sits on
-the north or south edge. Input, clock, reset and scan-in pins are on the west
-edge, and output and scan-out pins on the east edge.
+The slice is a strip of 561.6 by 112.32 um, five times as long as it is
+high. Its height is set by the neighbouring slices, which abut on the long
+edges, so no signal pin sits on the north or south edge. Input, clock, reset
+and scan-in pins are on the west edge, and output and scan-out pins on the
+east edge. The clock pin is in the middle of the west edge. Every other pin
+sits at the height of one of the corridors, whose rows hold the port
+registers at both ends of the strip.
 
 Staging sits in the middle because the records are the widest traffic, 768
 bits per cycle against 98 input bits. From west to east the strip holds the
 input column, lane 0 and lane 1 (both mirrored, MY), staging, lane 2 and
-lane 3 (R0) and the merge column. Lanes 1 and 2 take their records straight
-from staging's edges across a 2 um gap. Records for lanes 0 and 3 run in the
-10 um corridors along the north and south edges over lanes 1 and 2, and enter
-through 8 um channels. Over lane 1 the corridors carry about 423 signals at
+lane 3 (R0) and the merge column. The end columns have no rows. Lanes 1 and
+2 take their records straight from staging's edges across the gaps beside
+it. Records for lanes 0 and 3 run in the 10.8 um corridors along the north
+and south edges over lanes 1 and 2, and enter through 6.4 um channels, the
+low half of the bits from the south corridor and the high half from the
+north. Over lane 1 the corridors carry about 423 signals at
 ``BM_W = 6``, so each corridor is budgeted at about 215 signals on M4 and M6
 (364 tracks, under 60%). Every crossing is registered at both ends. The
 decisions of lanes 0 and 1 travel over 300 um to the merge and get a
@@ -401,12 +406,35 @@ vd_lane     2,959 um²       1,990         9,608      106.54
 vd_staging  2,908 um²       2,247         10,431     115.67
 ==========  ==============  ============  =========  ============
 
-Four lanes, staging, two 8 um channels, two 2 um gaps and two 15 um end
-columns make a strip of 591.8 um, 5.3 times its height. That is 6% over the
-planned 560 um, because ``BM_W = 6`` made the lane 14% larger than the first
-estimate at 5. Routing adds 8 to 24% of cell area, which the free area inside
-each partition takes. The outline derivation stands in the flow's settings,
-and the runs that fixed it are recorded in runs/.
+The strip is five times its height, 561.6 um. Four lanes and staging take
+541.84 um of it, which leaves 19.76 um for the columns, channels and gaps
+below. Partitions sit on M5 tracks, so each space comes out up to 0.04 um
+wider than its setting, and the merge column takes the rest.
+
+============================  ==========  =====================================
+Space, west to east           Width (um)  What crosses between the corridors
+============================  ==========  =====================================
+input column                  2.01        the clock from its pin, and two or
+                                          three nets
+channel, lanes 0 and 1        6.40        lane 0's records, about 115 from
+                                          each corridor
+gap, lane 1 and staging       2.04        about 30 nets of the configuration
+                                          logic
+gap, staging and lane 2       1.02        a few nets
+channel, lanes 2 and 3        6.40        lane 3's records, about 115 from
+                                          each corridor
+merge column                  1.89        none
+============================  ==========  =====================================
+
+There are no rows between the corridors, and the global router sees no free
+track over a partition on any layer, M7 included. Every net that crosses from
+one corridor to the other therefore goes down one of these spaces on M5 or
+M7. Staging's window parameter and scan pins are on its south edge at the
+west end, and the configuration logic that drives them is placed in both
+corridors, so the gap west of staging is the wider one. Routing adds 8 to 24% of cell area,
+which the free area inside each partition takes. The partition sizes stand
+in the flow's settings and the runs that fixed them in runs/, and the strip
+in flow/strip_settings.tcl.
 
 Clocking
 ========
@@ -426,7 +454,7 @@ its tap feeds the gate (Power, Gated SRAM clocks).
 The top's clock is built by script (flow/cts_top.tcl). The trunk runs from
 the pin up the input column and along the north corridor to the split above
 staging's centre, one BUFx16f every 75 um, and equal branches of BUFx16f at
-most 50 um apart run from there to both end columns. Each partition's clock
+most 50 um apart run from there to both ends of the strip. Each partition's clock
 pin is fed from the split, and the top's registers are grouped by corridor
 and 50 um of strip, each group with a root buffer and a subtree of its own
 from its nearest branch buffer. Between tap and load, a chain of delay

@@ -69,7 +69,6 @@ puts "clock sinks: [llength $partition_pins] partitions, [llength $register_pins
 
 # Geometry
 set die [$block getDieArea]
-set die_width [to_um [$die xMax]]
 set north_edge 0.0
 set split_x 0.0
 foreach iterm $partition_pins {
@@ -89,7 +88,7 @@ set trunk_y(north) [expr {$north_edge + 0.65 * ($corridor_top - $north_edge)}]
 set branch_y(north) [expr {$north_edge + 0.35 * ($corridor_top - $north_edge)}]
 set trunk_y(south) [expr {0.35 * $south_edge}]
 set branch_y(south) [expr {0.65 * $south_edge}]
-set column_x 7.5
+set end_x 7.5
 set stage_length 50.0
 set trunk_stage_length 75.0
 
@@ -103,8 +102,8 @@ set trunk_stage_length 75.0
 # corridors there are no rows, and a clock crossing there in the channels
 # between lanes reached 100 ps of slew at TT.
 #
-# The leg from the root to the south trunk crosses that band in the input
-# column, about 93 um with no place for a repeater. In the 1.1 release run
+# The leg from the root to the south trunk crosses that band at the west
+# end, about 93 um with no place for a repeater. In the 1.1 release run
 # the root stood at the pin's height, was legalized 51 um up into the north
 # corridor, and the leg ran on M5 from there to the south trunk's first
 # BUFx16f: 96.6 ps at its input at SS (limit 80), from 1.97 kohm of wire.
@@ -133,12 +132,12 @@ set buffer [new_buffer clock_trunk_0 $trunk_master 2.0 $north_row_y]
 [$buffer findITerm A] connect $clock_net
 set root_net [new_clock_net clock_trunk_net_0]
 drive $buffer $root_net
-set trunk_stages [expr {int(ceil(($split_x - $column_x) / $trunk_stage_length))}]
-set trunk_step [expr {($split_x - $column_x) / $trunk_stages}]
+set trunk_stages [expr {int(ceil(($split_x - $end_x) / $trunk_stage_length))}]
+set trunk_step [expr {($split_x - $end_x) / $trunk_stages}]
 foreach corridor {north south} {
   set previous_net $root_net
   for {set index 0} {$index <= $trunk_stages} {incr index} {
-    set x [expr {$column_x + $index * $trunk_step}]
+    set x [expr {$end_x + $index * $trunk_step}]
     set master $trunk_master
     set y $trunk_y($corridor)
     if {$corridor eq "south" && $index == 0} {
@@ -156,11 +155,11 @@ set split_net $split_nets(north)
 puts [format "trunks: %d buffers each to the split at x = %.1f um" [expr {$trunk_stages + 1}] $split_x]
 
 # Branches
-# Equal east and west branches from each split to the two end columns.
+# Equal east and west branches from each split to the two ends of the strip.
 # Every branch net is a tap, listed with the x of its driver.
 set taps {}
-set branch_stages [expr {int(ceil(($split_x - $column_x) / $stage_length))}]
-set branch_step [expr {($split_x - $column_x) / $branch_stages}]
+set branch_stages [expr {int(ceil(($split_x - $end_x) / $stage_length))}]
+set branch_step [expr {($split_x - $end_x) / $branch_stages}]
 foreach corridor {north south} {
   lappend taps [list $split_nets($corridor) $split_x $corridor]
   foreach side {west east} sign {-1 1} {
@@ -194,24 +193,17 @@ proc nearest_tap {x corridor} {
 }
 
 # Register groups
-# The top's registers are grouped by corridor and 50 um of strip, and the
-# end columns by 30 um of height, since one subtree over a whole column left
-# 100 ps of skew inside it. Each group gets a root buffer, under which the
-# tree builder puts its subtree.
+# The top's registers are grouped by corridor and 50 um of strip, the port
+# registers at the ends too, since the end columns have no rows. Each group
+# gets a root buffer, under which the tree builder puts its subtree.
 set groups {}
 set middle_y [expr {[to_um [$die yMax]] / 2.0}]
 foreach iterm $register_pins {
   lassign [[$iterm getInst] getLocation] x y
   set x [to_um $x]
   set y [to_um $y]
-  if {$x < 15.0} {
-    set key west_column_[expr {int($y / 30.0)}]
-  } elseif {$x > $die_width - 15.0} {
-    set key east_column_[expr {int($y / 30.0)}]
-  } else {
-    set side [expr {$y > $middle_y ? "north" : "south"}]
-    set key ${side}_[expr {int($x / $stage_length)}]
-  }
+  set side [expr {$y > $middle_y ? "north" : "south"}]
+  set key ${side}_[expr {int($x / $stage_length)}]
   dict lappend groups $key [list $iterm $x $y]
 }
 

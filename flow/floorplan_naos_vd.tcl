@@ -2,7 +2,7 @@
 # and the merge column from west to east, between the 10.8 um corridors
 
 proc place_level_macros {} {
-  global corridor input_column outer_channel inner_gap
+  global corridor input_column outer_channel inner_gap outline
 
   set block [ord::get_db_block]
   set lanes {}
@@ -21,8 +21,8 @@ proc place_level_macros {} {
   set strip [list \
     [dict get $lanes 0] MY $input_column \
     [dict get $lanes 1] MY $outer_channel \
-    $staging R0 $inner_gap \
-    [dict get $lanes 2] R0 $inner_gap \
+    $staging R0 $inner_gap(west) \
+    [dict get $lanes 2] R0 $inner_gap(east) \
     [dict get $lanes 3] R0 $outer_channel]
 
   # Each partition's north and south pins are on M5 tracks (0.048 um from
@@ -44,10 +44,16 @@ proc place_level_macros {} {
     place_fixed $inst $x0 $corridor $orient
     set x [expr {$x0 + $width}]
   }
+
+  set merge_column [expr {[lindex $outline(naos_vd) 0] - $x}]
+  if {$merge_column < 1.0} {
+    error [format "naos_vd: the strip leaves %.3f um for the merge column" $merge_column]
+  }
+  puts [format "naos_vd: merge column %.3f um" $merge_column]
 }
 
 proc place_level_pins {} {
-  global outline
+  global outline corridor
   lassign $outline(naos_vd) width height
 
   # Clock in the middle of the west edge, on an M4 track
@@ -55,7 +61,8 @@ proc place_level_pins {} {
   place_pin -pin_name clk -layer M4 -location [list 0 $clock_y] -pin_size {0.240 0.024} \
     -force_to_die_boundary
 
-  # Inputs and scan-in west, outputs and scan-out east
+  # Inputs and scan-in west, outputs and scan-out east, at the corridors'
+  # heights, where their port registers have rows
   set west {}
   set east {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -69,7 +76,8 @@ proc place_level_pins {} {
       lappend west $name
     }
   }
+  set band [format "%.3f-%.3f" $corridor [expr {$height - $corridor}]]
   set_io_pin_constraint -region left:* -pin_names $west
   set_io_pin_constraint -region right:* -pin_names $east
-  place_pins -hor_layers M4 -ver_layers M5
+  place_pins -hor_layers M4 -ver_layers M5 -exclude left:$band -exclude right:$band
 }

@@ -7,7 +7,9 @@
 # tracks: 94 um runs at 0.22 fF and 33 ohm a micron, where the estimates
 # assume 0.154 fF, reached 186 ps of slew that no driver could mend, and
 # repair has no row there for a repeater. M2 and M3 are blocked in that
-# band, so that the crossings take M5 in the gaps or M7 over the partitions.
+# band, so that the crossings take M5 or M7 in the openings. The router
+# sees no free track over a partition, on M7 either, so the openings carry
+# every crossing.
 set block [ord::get_db_block]
 set spans {}
 foreach inst [$block getInsts] {
@@ -49,7 +51,7 @@ set slew_margin 40
 
 # Clock legs across the band
 # The clock's leg from the root in the north corridor to the south trunk
-# crosses the band in the input column, where no repeater can stand (see
+# crosses the band at the west end, where no repeater can stand (see
 # flow/cts_top.tcl). On M5, in the 1.1 release run, its end read 96.6 ps at
 # SS against the clock slew limit of 80 ps. M7 has about two thirds of M5's
 # resistance a micron in the extraction rules (1.25 against 1.90 kohm for

@@ -50,6 +50,9 @@ $(BUILD)/%/3_place.odb: $(BUILD)/%/3_1_gplace.odb flow/place.tcl
 $(BUILD)/naos_vd/2_1_floorplan.odb: $(foreach block,$(PARTITIONS),\
   $(BUILD)/$(block)/$(block).lef $(foreach corner,$(CORNERS),$(BUILD)/$(block)/$(block)_$(corner).lib))
 
+# Only the top's floorplan and pin stages read the strip settings
+$(BUILD)/naos_vd/2_1_floorplan.odb $(BUILD)/naos_vd/2_floorplan.odb: flow/strip_settings.tcl
+
 # Abstracts of a partition: LEF, and Liberty one corner a session
 # ABSTRACT_STAGE picks the database. An early abstract comes from the
 # floorplan, so that the top can start before the partition is placed.

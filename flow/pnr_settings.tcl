@@ -7,7 +7,7 @@ set tap_distance 25
 set row_min_width 14
 
 # Keep-outs: row-free halos around the SRAMs, and around the partitions at
-# the top, where the end columns need their rows
+# the top
 set keep_out(vd_lane) 2.0
 set keep_out(vd_staging) 2.0
 set keep_out(naos_vd) 1.0
@@ -44,19 +44,16 @@ set die_height [expr {$partition_height + 2 * $corridor}]
 set lane_width 106.542
 set staging_width 115.668
 
-# Top strip, west to east
-# The end columns hold the port registers in rows at least 14 um wide.
-set input_column 15.0
-set outer_channel 8.0
-set inner_gap 2.0
-set merge_column 15.0
-set die_width [expr {$input_column + 4 * $lane_width + $staging_width \
-  + 2 * $outer_channel + 2 * $inner_gap + $merge_column}]
-set die_width [expr {ceil($die_width / $grid_x) * $grid_x}]
-
 set outline(vd_lane) [list $lane_width $partition_height]
 set outline(vd_staging) [list $staging_width $partition_height]
-set outline(naos_vd) [list $die_width $die_height]
+
+# Top strip
+# Its columns, channels and gaps stand in their own file, which only the
+# top's stages read, so that a change of the strip leaves the partitions'
+# databases current.
+if {[info exists level] && $level eq "naos_vd"} {
+  source flow/strip_settings.tcl
+}
 
 # Utilization targets (standard cells, taps and macros over the core)
 set utilization(vd_lane) 0.52

@@ -26,6 +26,8 @@ array set own_chains {vd_lane 4 vd_staging 4 naos_vd 2}
 array set partition_chains {vd_lane 4 vd_staging 4}
 set partition_count 5
 set max_channel 12.0
+set top_height 112.32
+set top_ratio 5.0
 
 set failures 0
 proc report {ok check detail} {
@@ -120,6 +122,16 @@ foreach macro $macros {
     }
   }
   report [expr {$intruders == 0}] keep_out/[$macro getName] "$intruders rows or cells within $halo um"
+}
+
+# Outline at the top: the neighbours' height, at most five times as wide
+if {$level eq "naos_vd"} {
+  set width [expr {$die_x1 - $die_x0}]
+  set height [expr {$die_y1 - $die_y0}]
+  set max_width [expr {$top_ratio * $top_height}]
+  report [expr {abs($height - $top_height) < 1e-3 && $width <= $max_width + 1e-3}] outline \
+    [format "%.3f x %.3f um, %.2f:1, at most %.3f x %.3f um" $width $height \
+      [expr {$width / $height}] $max_width $top_height]
 }
 
 # Channels at the top: gaps between neighbouring partitions

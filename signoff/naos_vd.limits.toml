@@ -50,5 +50,5 @@ figure = "bench_latency_cycles"
 max = 520
 
 [[goal]]
-figure = "die_area_um2"         # 5.3:1 strip, 591.84 x 112.32 um, set by the partitions' utilization at RTL freeze
-max = 66480
+figure = "die_area_um2"         # 5:1 strip at the neighbours' height, 561.6 x 112.32 um
+max = 63079
