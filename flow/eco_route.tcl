@@ -10,6 +10,50 @@ read_spef -corner FF $build/5_3_eco.spef
 read_constraints_after_tree
 set block [ord::get_db_block]
 
+# Hold cells on setup misses
+# The Vt swaps of flow/eco.tcl leave hold cells alone, since that session
+# sees no FF timing. Here both corners are loaded, so a delay cell on a path
+# still short of setup at SS takes a faster flavour, in place, where the
+# endpoint keeps the hold margin at FF. Staging's smp_data[52] input path
+# read -13.8 ps behind an HB4xp67 R of 111 ps with 40.1 ps of hold.
+set setup_target 5.0
+set swap_hold_margin 10.0
+set misses [find_timing_paths -path_delay max -corner SS -group_path_count 200 -endpoint_path_count 1 \
+  -slack_max $setup_target -sort_by_slack]
+set hold_swaps 0
+foreach path $misses {
+  set end_pin [get_property $path endpoint]
+  if {[$end_pin is_top_level_port]} continue
+  set seen {}
+  foreach point [get_property $path points] {
+    if {[get_property $end_pin slack_max] >= $setup_target} break
+    set pin [get_property $point pin]
+    if {[$pin is_top_level_port]} continue
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[dict exists $seen [$inst getName]]} continue
+    dict set seen [$inst getName] 1
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(HB[0-9]xp67_ASAP7_75t)_([A-Z]+)$} $master -> base flavour]} continue
+    set flavours [lrange {R L SL} [expr {[lsearch {R L SL} $flavour] + 1}] end]
+    foreach faster $flavours {
+      set setup_before [get_property $end_pin slack_max]
+      $inst swapMaster [[ord::get_db] findMaster ${base}_$faster]
+      if {[get_property $end_pin slack_min] < $swap_hold_margin
+          || [get_property $end_pin slack_max] <= $setup_before} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        break
+      }
+      puts [format "ECO setup: %s %s to %s, %s at %.1f ps setup (SS), %.1f ps hold (FF)" \
+        [$inst getName] $master ${base}_$faster [get_full_name $end_pin] \
+        [get_property $end_pin slack_max] [get_property $end_pin slack_min]]
+      set master ${base}_$faster
+      incr hold_swaps
+      if {[get_property $end_pin slack_max] >= $setup_target} break
+    }
+  }
+}
+puts "ECO setup: $hold_swaps hold cells swapped to a faster Vt"
+
 # The global router follows every net that changes from here on
 set ::env(MIN_ROUTING_LAYER) M2
 set ::env(MAX_ROUTING_LAYER) $top_layer($level)
