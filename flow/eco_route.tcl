@@ -3,6 +3,7 @@
 # cell in front of each endpoint still short of hold at FF, each legalized
 # with every other cell locked and routed on the nets it changes
 source flow/corners.tcl
+source flow/eco_b0_procs.tcl
 set ::clock_tree_built 1
 open_corners $build/5_3_eco.odb
 read_spef -corner SS $build/5_3_eco.spef
@@ -218,7 +219,29 @@ foreach buffer $added {
 set lost_access(vd_lane) [list {u_reorder.q1_valid/SE}]
 set lost_access(vd_staging) [list {u_write.alpha_now\[22\]/D}]
 set lost_access(naos_vd) {}
-if {[llength $added]} {
+
+# Nets of the routing stage's own markers are routed again as well: the
+# lane's first 1.2 release run ended routing with two M4 end-of-line
+# keep-outs between reorder read_data nets at the register file's pins.
+set marker_report [open $build/5_route_drc.rpt]
+set marker_text [read $marker_report]
+close $marker_report
+set marker_nets {}
+foreach {all name} [regexp -all -inline {net:(\S+)} $marker_text] {
+  set net [$block findNet [string map {\\ {}} $name]]
+  if {$net eq "NULL"} {
+    error "ECO: marker net $name of 5_route_drc.rpt is not in the database"
+  }
+  if {[$net getSigType] eq "SIGNAL"} {
+    dict set marker_nets [$net getName] $net
+  }
+}
+puts "ECO: [dict size $marker_nets] nets with the routing stage's markers"
+dict for {name net} $marker_nets {
+  dict set touched $name $net
+}
+set reroute [expr {[llength $added] || [dict size $marker_nets]}]
+if {$reroute} {
   foreach name $lost_access($level) {
     set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
     dict set touched [$net getName] $net
@@ -233,10 +256,15 @@ puts "ECO: [llength $added] cells added or resized, [dict size $touched] nets ro
 global_route -end_incremental -congestion_report_file $build/congestion_eco.rpt
 
 # The router goes over the whole level even for a few nets (30 minutes in
-# staging), so it runs only when a cell went in or changed.
-if {[llength $added]} {
+# staging), so it runs only when a cell went in or changed or a marker
+# stood. Markers it leaves are routed again with wider guides, as in B0.
+if {$reroute} {
   set_routing_layers -signal M2-$top_layer($level) -clock M4-$top_layer($level)
-  detailed_route -output_drc $build/5_4_repair_drc.rpt -drc_report_iter_step 10 -verbose 1
+  set out $build
+  route_clean
+  if {[file exists $build/route_drc.rpt]} {
+    file rename -force $build/route_drc.rpt $build/5_4_repair_drc.rpt
+  }
 }
 
 # The database goes out before extraction, which drops the router's patches
