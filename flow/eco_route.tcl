@@ -228,7 +228,10 @@ set marker_text [read $marker_report]
 close $marker_report
 set marker_nets {}
 foreach {all name} [regexp -all -inline {net:(\S+)} $marker_text] {
-  set net [$block findNet [string map [list \\ {}] $name]]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map [list \\ {}] $name]]
+  }
   if {$net eq "NULL"} {
     error "ECO: marker net $name of 5_route_drc.rpt is not in the database"
   }
