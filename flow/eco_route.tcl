@@ -216,7 +216,7 @@ foreach buffer $added {
 # from any delay cell): their nets are routed again too, which let the
 # router finish. Only when the router runs, since a net that loses its
 # wires otherwise stays open (staging's alpha_now[22] in release 1.2).
-set lost_access(vd_lane) [list {u_reorder.q1_valid/SE}]
+set lost_access(vd_lane) [list {u_reorder.q1_valid/SE} {u_subset_table.g_entry\[0\].data_q\[15\]/SE}]
 set lost_access(vd_staging) [list {u_write.alpha_now\[22\]/D}]
 set lost_access(naos_vd) {}
 
@@ -264,7 +264,36 @@ global_route -end_incremental -congestion_report_file $build/congestion_eco.rpt
 if {$reroute} {
   set_routing_layers -signal M2-$top_layer($level) -clock M4-$top_layer($level)
   set out $build
-  route_clean
+
+  # A pin that the router loses access to (DRT-1231) stops it; that pin's
+  # net loses its wires and gets a new guide, and the router starts again,
+  # up to three times. The pin is read from the stage's log.
+  for {set attempt 1} {[catch {route_clean} message]} {incr attempt} {
+    if {![string match *DRT-1231* $message] || $attempt > 3} {
+      error $message
+    }
+    set log [open $build/logs/5_4_repair.log]
+    set lost [lindex [regexp -all -inline {Pin (\S+) does not have access point} [read $log]] end]
+    close $log
+    if {$lost eq ""} {
+      error "ECO: DRT-1231 without its pin in $build/logs/5_4_repair.log"
+    }
+    set slash [string last / $lost]
+    set inst [$block findInst [string range $lost 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map [list \\ {}] [string range $lost 0 [expr {$slash - 1}]]]]
+    }
+    if {$inst eq "NULL" || [$inst findITerm [string range $lost [expr {$slash + 1}] end]] eq "NULL"} {
+      error "ECO: lost pin $lost is not in the database"
+    }
+    set net [[$inst findITerm [string range $lost [expr {$slash + 1}] end]] getNet]
+    puts "ECO: $lost lost its access point; [$net getName] is routed again (attempt [expr {$attempt + 1}])"
+    global_route -start_incremental
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+  }
   if {[file exists $build/route_drc.rpt]} {
     file rename -force $build/route_drc.rpt $build/5_4_repair_drc.rpt
   }
