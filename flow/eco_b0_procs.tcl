@@ -107,7 +107,15 @@ proc size_up_slew_drivers {target {buffers 1} {in_place 0}} {
         set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
         if {[llength $driver] == 1} {
           set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-          dict set drivers [$inst getName] [list $inst $net]
+          # A partition drives many nets, each one a driver of its own here:
+          # keyed by the instance alone, each round kept only the last of
+          # staging's outputs over the target (the top's B0 in the 1.2
+          # release run left rec_data[786] at 101.0 ps)
+          if {[[$inst getMaster] isBlock]} {
+            dict set drivers "[$inst getName] [get_full_name $net]" [list $inst $net]
+          } else {
+            dict set drivers [$inst getName] [list $inst $net]
+          }
         } else {
           puts [format "Slew: %s at %.1f ps has no single driver, left" [get_full_name $net] [load_slew $net]]
         }
@@ -116,8 +124,9 @@ proc size_up_slew_drivers {target {buffers 1} {in_place 0}} {
     }
   }
   set resized {}
-  dict for {inst_name driven} $drivers {
+  dict for {key driven} $drivers {
     lassign $driven inst net
+    set inst_name [$inst getName]
     set master_name [[$inst getMaster] getName]
     set variants [drive_variants $master_name]
     if {[[$inst getMaster] isBlock] && $buffers && $::round > 1 && ![$inst isDoNotTouch]
