@@ -99,6 +99,9 @@ proc load_slew {net} {
   return $worst
 }
 
+# The data slew limit of the B0 constraints (set_max_transition)
+set b0_slew_limit 100.0
+
 proc size_up_slew_drivers {target {buffers 1} {in_place 0}} {
   set drivers {}
   foreach net [get_nets *] {
@@ -135,7 +138,18 @@ proc size_up_slew_drivers {target {buffers 1} {in_place 0}} {
       # its pin takes the loads (partition_pin_buffer). The first session
       # leaves it: in the third 1.1 run that session had run before this
       # repair was written, and the second round mended the pin.
+      # Only a pin over the B0 limit itself: on routed wires the ECO reads
+      # a partition pin as sign-off does (rec_data[786]: 101.0 ps here, 101.02
+      # at sign-off, 1.2 release run), so the 97 ps margin of the other
+      # drivers buys nothing here. Each buffer's routing reroutes its
+      # neighbours at the partition's edge (75 nets for four buffers in
+      # that run's second round), and the top's change budget is tight.
       set before [load_slew $net]
+      if {$before <= $::b0_slew_limit} {
+        puts [format "Slew: %s %.1f ps from %s (%s), within the %.0f ps limit, left" \
+          [get_full_name $net] $before $inst_name $master_name $::b0_slew_limit]
+        continue
+      }
       set buffer [partition_pin_buffer $inst [sta::sta_to_db_net $net] slew_${::buffer_prefix}_[incr ::slew_buffers]]
       puts [format "Slew: %s %.1f ps from %s (%s), %s at the pin takes its loads: %.1f ps before routing" \
         [get_full_name $net] $before $inst_name $master_name [[$buffer getMaster] getName] \
