@@ -103,24 +103,25 @@ Pins
 ====
 
 Every signal pin is on M4 on a short edge, so the long edges carry none.
-Pins are 0.084 by 0.024 um, the clock pin 0.24 by 0.024 um. Spans are
-pin centres, y from the south edge.
+Pins are 0.084 by 0.024 um, the clock pin 0.24 by 0.024 um. The signal
+pins other than the clock sit at the corridors' heights, beside their port
+registers. Spans are pin centres, y from the south edge.
 
 =================  ===  =====  ====  =====  ==================
 Port               Dir  Width  Edge  Layer  y span (um)
 =================  ===  =====  ====  =====  ==================
 clk                in   1      west  M4     56.172
-rst_n              in   1      west  M4     63.372
-in_valid           in   1      west  M4     63.276
-in_cfg             in   1      west  M4     63.468
-in_data            in   96     west  M4     53.964 to 63.180
-scan_en            in   1      west  M4     53.868
-scan_in[19:0]      in   20     west  M4     9.900 to 11.724
+rst_n              in   1      west  M4     110.892
+in_valid           in   1      west  M4     110.796
+in_cfg             in   1      west  M4     110.988
+in_data            in   96     west  M4     101.580 to 110.700
+scan_en            in   1      west  M4     8.844
+scan_in[19:0]      in   20     west  M4     8.940 to 10.764
 scan_in[21:20]     in   2      west  M4     111.372 to 111.468
-out_valid          out  1      east  M4     56.652
-out_data           out  21     east  M4     55.020 to 57.228
-scan_out[19:0]     out  20     east  M4     9.900 to 11.724
-scan_out[21:20]    out  2      east  M4     55.116 to 55.308
+out_valid          out  1      east  M4     8.844
+out_data           out  21     east  M4     6.636 to 10.764
+scan_out[19:0]     out  20     east  M4     6.732 to 8.748
+scan_out[21:20]    out  2      east  M4     7.500 to 7.596
 VDD, VSS           io          top   M7     full height
 =================  ===  =====  ====  =====  ==================
 
@@ -147,15 +148,16 @@ against it.
 =========================================  ==============  ==============  ==============  ==============
 Figure                                     SS (ps)         TT (ps)         FF (ps)         Run
 =========================================  ==============  ==============  ==============  ==============
-lane registers from the lane's clock pin   214.1           160.5           130.2           grid run
-staging registers from its clock pin       189.5           146.0           122.2           grid run
-top clock stage, every item                571.1 to 587.3  n/a             316.8 to 350.9  grid run
+lane registers from the lane's clock pin   215.3           161.8           131.5           1.2 release run
+staging registers from its clock pin       189.9           143.9           118.3           1.2 release run
+top clock stage, every item                564.5 to 582.0  n/a             305.0 to 346.6  1.2 release run
 =========================================  ==============  ==============  ==============  ==============
 
 The partitions' figures are the mean arrivals that their views report
 (``LEVEL_CORNER.insertion``), and the top's clock stage writes the arrival
 behind every partition and register group to its balance report
-(``4_clock_balance.rpt``). That stage works on the flow's estimated clock
+(``4_clock_balance.rpt``). The B0 views differ from the A0 views by at
+most 0.1 ps. That stage works on the flow's estimated clock
 wires with its 5% late derate, so its figures lie above the routed,
 extracted ones. Staging's clock pin drives a BUFx12f placed beside it,
 which takes the wire to the tree's root buffers, so its insertion delay is
@@ -320,11 +322,14 @@ memories' by its port's enable:
 ==========  ===========  ===========  =====================================
 Level       Release 1.1  Release 1.2  Run
 ==========  ===========  ===========  =====================================
-vd_lane     33.46 mW     28.45 mW     runs/power_1_2.rst, second 1.2 run
-vd_staging  72.86 mW     48.64 mW     the same run, before its open net
-naos_vd     213.04 mW    168.81 mW    the top's own, staging and 4 lanes
-                                      (sign-off's power check alone)
+vd_lane     33.46 mW     28.52 mW     runs/release_1_2.rst, A0 sign-off
+vd_staging  72.86 mW     48.64 mW     the same run
+naos_vd     213.04 mW    168.54 mW    the same run; the top's own, staging
+                                      and 4 lanes
 ==========  ===========  ===========  =====================================
+
+The B0 databases read 28.69 mW in the lane and 48.80 mW in staging (1.1:
+33.66 and 73.04); the top's B0 power is not yet read.
 
 These figures rest on the kit's SRAM views, which charge 1.345 pJ on every
 edge of a clock pin and almost nothing per access, and on the

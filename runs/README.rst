@@ -28,7 +28,9 @@ run" is that clone at d30da4c to 3900c05, which made every level's B0
 (release_1_1.rst). The "first 1.2 run" is ``make signoff`` in a fresh
 clone of 1cf4af9, stopped in detailed routing, and the "second 1.2 run"
 the same in a fresh clone of 7e5f242, started again after f828411
-(power_1_2.rst).
+(power_1_2.rst). The "1.2 release run" is the partitions' flow and the
+rest of ``make signoff`` in a fresh clone of 802dcd3, brought forward to
+2749b0b by the mends its stops needed (release_1_2.rst).
 
 ==========  ===========  ==========  =========  ========  =======  ========  =====  =========  =========================
 Level       Stage        BM_W        WNS (ps)   TNS (ps)  Hold     Overflow  DRC    Area um2   Record, commit
@@ -118,4 +120,13 @@ vd_lane     global rt.   6           -3.6       -6.5      -3.9     0         n/a
 vd_lane     ECO (GDS)    6           +1.9 (so)  0         +2.1     0         0      3085       power_1_2.rst, second 1.2 run after f828411, SIGNOFF PASS, 28.45 mW
 vd_staging  ECO (GDS)    6           +4.8 (so)  0         +7.2     0         0      3064       power_1_2.rst, second 1.2 run, 48.64 mW, SIGNOFF FAIL: one net left open (mended in f3a29b1), one scan net at 337.7 ps (mend_reroute)
 naos_vd     ECO (GDS)    6           +14.7      0         +5.5     0         n/a    n/a        power_1_2.rst, second 1.2 run, flow timing; power check alone 168.81 mW
+vd_lane     global rt.   6           -2.4       -5.4      +7.2     0         n/a    3114       release_1_2.rst, 1.2 release run (802dcd3)
+vd_staging  global rt.   6           -31.9      -86.3     +3.7     0         n/a    3065       release_1_2.rst, 1.2 release run, 18 drivers buffered after the last reroute
+naos_vd     global rt.   6           +26.8      0         +11.4    0         n/a    n/a        release_1_2.rst, 1.2 release run, 5:1 strip
+vd_staging  ECO (GDS)    6           +5.2 (so)  0         +6.9     0         0      3065       release_1_2.rst, 1.2 release run after e76779b and 41fa3af, SIGNOFF PASS, 48.64 mW
+vd_lane     ECO (GDS)    6           +8.4 (so)  0         +6.4     0         0      3114       release_1_2.rst, 1.2 release run after 2749b0b (two router markers routed again), SIGNOFF PASS, 28.52 mW
+naos_vd     ECO (GDS)    6           +24 (so)   0         +12.6    0         0      724        release_1_2.rst, 1.2 release run, SIGNOFF PASS, 168.54 mW, 5:1 strip
+vd_staging  B0 ECO       6           +4.5 (so)  0         +3.4     0         0      3105       release_1_2.rst, 1.2 release run, SIGNOFF PASS, 48.80 mW
+vd_lane     B0 ECO       6           +9.9 (so)  0         +3.5     0         0      3157       release_1_2.rst, 1.2 release run, SIGNOFF PASS, 28.69 mW
+naos_vd     B0 ECO       6           +59.6      0         +8.8     0         n/a    n/a        release_1_2.rst, 1.2 release run after 94a64de, B0 timing sessions
 ==========  ===========  ==========  =========  ========  =======  ========  =====  =========  =========================

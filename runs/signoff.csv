@@ -1,18 +1,18 @@
 name,figure,value
 naos_vd,bench_decisions_per_kcycle,3000
 naos_vd,bench_latency_cycles,495
-naos_vd,cell_area_um2,788.049
-naos_vd,core_area_um2,66155.9
-naos_vd,die_area_um2,66475.5
+naos_vd,cell_area_um2,723.78
+naos_vd,core_area_um2,62775.6
+naos_vd,die_area_um2,63078.9
 naos_vd,excepted_endpoints,44
 naos_vd,exceptions,3
-naos_vd,hold_slack_ns,0.004036
+naos_vd,hold_slack_ns,0.012555
 naos_vd,period_ns,1.111
-naos_vd,power_mw,202.956
-naos_vd,setup_slack_ns,0.011609
+naos_vd,power_mw,168.54
+naos_vd,setup_slack_ns,0.023838
 naos_vd,synth_cells,1886
 naos_vd,timed_endpoints,5163
-naos_vd,wire_length_um,191235
+naos_vd,wire_length_um,172939
 naos_vd_b0,b0_cells_added_or_resized_pct,3.19181
 naos_vd_b0,b0_cells_added_pct,1.03849
 naos_vd_b0,b0_cells_moved_pct,0.259621
@@ -33,65 +33,65 @@ naos_vd_b0,timed_endpoints,5163
 naos_vd_b0,wire_length_um,191465
 vd_lane,bench_decisions_per_kcycle,3000
 vd_lane,bench_latency_cycles,495
-vd_lane,cell_area_um2,3106.62
+vd_lane,cell_area_um2,3114.03
 vd_lane,core_area_um2,9607.96
 vd_lane,die_area_um2,9665.49
 vd_lane,excepted_endpoints,0
 vd_lane,exceptions,1
-vd_lane,hold_slack_ns,0.001726
+vd_lane,hold_slack_ns,0.006357
 vd_lane,period_ns,1.111
-vd_lane,power_mw,31.5005
-vd_lane,setup_slack_ns,0.013957
-vd_lane,synth_cells,19945
-vd_lane,timed_endpoints,11831
-vd_lane,wire_length_um,119027
-vd_lane_b0,b0_cells_added_or_resized_pct,2.17462
-vd_lane_b0,b0_cells_added_pct,1.83614
-vd_lane_b0,b0_cells_moved_pct,0.0788241
-vd_lane_b0,b0_cells_resized_pct,0.33848
+vd_lane,power_mw,28.5238
+vd_lane,setup_slack_ns,0.008365
+vd_lane,synth_cells,20019
+vd_lane,timed_endpoints,11840
+vd_lane,wire_length_um,121602
+vd_lane_b0,b0_cells_added_or_resized_pct,2.03407
+vd_lane_b0,b0_cells_added_pct,1.80908
+vd_lane_b0,b0_cells_moved_pct,0.0734653
+vd_lane_b0,b0_cells_resized_pct,0.224987
 vd_lane_b0,bench_decisions_per_kcycle,3000
 vd_lane_b0,bench_latency_cycles,495
-vd_lane_b0,cell_area_um2,3151.54
+vd_lane_b0,cell_area_um2,3157.05
 vd_lane_b0,core_area_um2,9607.96
 vd_lane_b0,die_area_um2,9665.49
 vd_lane_b0,excepted_endpoints,0
 vd_lane_b0,exceptions,1
-vd_lane_b0,hold_slack_ns,0.003195
+vd_lane_b0,hold_slack_ns,0.003541
 vd_lane_b0,period_ns,1.111
-vd_lane_b0,power_mw,31.6696
-vd_lane_b0,setup_slack_ns,0.009765
-vd_lane_b0,synth_cells,19945
-vd_lane_b0,timed_endpoints,11831
-vd_lane_b0,wire_length_um,119192
+vd_lane_b0,power_mw,28.6922
+vd_lane_b0,setup_slack_ns,0.009864
+vd_lane_b0,synth_cells,20019
+vd_lane_b0,timed_endpoints,11840
+vd_lane_b0,wire_length_um,121693
 vd_staging,bench_decisions_per_kcycle,3000
 vd_staging,bench_latency_cycles,495
-vd_staging,cell_area_um2,3062.24
+vd_staging,cell_area_um2,3065.26
 vd_staging,core_area_um2,10430.9
 vd_staging,die_area_um2,10493.4
 vd_staging,excepted_endpoints,0
 vd_staging,exceptions,1
-vd_staging,hold_slack_ns,0.000931
+vd_staging,hold_slack_ns,0.006914
 vd_staging,period_ns,1.111
-vd_staging,power_mw,71.3354
-vd_staging,setup_slack_ns,0.004485
-vd_staging,synth_cells,20356
-vd_staging,timed_endpoints,17292
-vd_staging,wire_length_um,143519
-vd_staging_b0,b0_cells_added_or_resized_pct,2.51344
-vd_staging_b0,b0_cells_added_pct,2.00563
-vd_staging_b0,b0_cells_moved_pct,0.251771
-vd_staging_b0,b0_cells_resized_pct,0.507809
+vd_staging,power_mw,48.6421
+vd_staging,setup_slack_ns,0.005157
+vd_staging,synth_cells,20281
+vd_staging,timed_endpoints,17340
+vd_staging,wire_length_um,145710
+vd_staging_b0,b0_cells_added_or_resized_pct,2.15855
+vd_staging_b0,b0_cells_added_pct,1.7328
+vd_staging_b0,b0_cells_moved_pct,0.166042
+vd_staging_b0,b0_cells_resized_pct,0.425749
 vd_staging_b0,bench_decisions_per_kcycle,3000
 vd_staging_b0,bench_latency_cycles,495
-vd_staging_b0,cell_area_um2,3106.5
+vd_staging_b0,cell_area_um2,3104.85
 vd_staging_b0,core_area_um2,10430.9
 vd_staging_b0,die_area_um2,10493.4
 vd_staging_b0,excepted_endpoints,0
 vd_staging_b0,exceptions,1
-vd_staging_b0,hold_slack_ns,0.002505
+vd_staging_b0,hold_slack_ns,0.003381
 vd_staging_b0,period_ns,1.111
-vd_staging_b0,power_mw,71.4783
-vd_staging_b0,setup_slack_ns,0.003089
-vd_staging_b0,synth_cells,20356
-vd_staging_b0,timed_endpoints,17292
-vd_staging_b0,wire_length_um,144349
+vd_staging_b0,power_mw,48.7982
+vd_staging_b0,setup_slack_ns,0.004505
+vd_staging_b0,synth_cells,20281
+vd_staging_b0,timed_endpoints,17340
+vd_staging_b0,wire_length_um,145864
