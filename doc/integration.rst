@@ -329,7 +329,7 @@ naos_vd     213.04 mW    168.54 mW    the same run; the top's own, staging
 ==========  ===========  ===========  =====================================
 
 The B0 databases read 28.69 mW in the lane and 48.80 mW in staging (1.1:
-33.66 and 73.04); the top's B0 power is not yet read.
+33.66 and 73.04), and the slice 169.41 mW (1.1: 214.07).
 
 These figures rest on the kit's SRAM views, which charge 1.345 pJ on every
 edge of a clock pin and almost nothing per access, and on the

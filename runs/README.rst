@@ -128,5 +128,5 @@ vd_lane     ECO (GDS)    6           +8.4 (so)  0         +6.4     0         0  
 naos_vd     ECO (GDS)    6           +24 (so)   0         +12.6    0         0      724        release_1_2.rst, 1.2 release run, SIGNOFF PASS, 168.54 mW, 5:1 strip
 vd_staging  B0 ECO       6           +4.5 (so)  0         +3.4     0         0      3105       release_1_2.rst, 1.2 release run, SIGNOFF PASS, 48.80 mW
 vd_lane     B0 ECO       6           +9.9 (so)  0         +3.5     0         0      3157       release_1_2.rst, 1.2 release run, SIGNOFF PASS, 28.69 mW
-naos_vd     B0 ECO       6           +59.6      0         +8.8     0         n/a    n/a        release_1_2.rst, 1.2 release run after 94a64de, B0 timing sessions
+naos_vd     B0 ECO       6           +60 (so)   0         +8.8     0         0      735        release_1_2.rst, 1.2 release run after 94a64de, SIGNOFF PASS, 169.41 mW
 ==========  ===========  ==========  =========  ========  =======  ========  =====  =========  =========================

@@ -281,8 +281,20 @@ Level           Verdict       Checks      Setup SS  Hold FF   Power TT    IR    
 ==============  ============  ==========  ========  ========  ==========  ======  =========
 vd_lane_b0      SIGNOFF PASS  29 passed   +9.9      +3.5      28.69 mW    0.31%   29.66 mW
 vd_staging_b0   SIGNOFF PASS  29 passed   +4.5      +3.4      48.80 mW    0.97%   53.03 mW
+naos_vd_b0      SIGNOFF PASS  30 passed   +59.6     +8.8      169.41 mW   0.59%   178.07 mW
 ==============  ============  ==========  ========  ========  ==========  ======  =========
 
 The own scripts on the partitions' B0 databases pass: scan shift, SLVT
 14.2% and 7.7%, hold buffers 2.01% and 0.95% of cell area, gated pins 3
-and 16, clock slew at worst 72.7 and 64.4 ps at SS.
+and 16, clock slew at worst 72.7 and 64.4 ps at SS. On the top's B0
+database (``make -k scan-shift-b0-naos_vd cell-shares-b0-naos_vd
+clock-slew-b0-naos_vd`` and ``make -k flat-timing-b0`` after its
+sign-off) they pass too: scan shift through all 22 chains, SLVT 6.9%, hold
+buffers 2.80% of cell area, clock slew at worst 58.1 ps at SS, and flat
+timing of the B0 hierarchy +14.7 ps setup at SS and +3.9 ps hold at FF in
+mode func (shift: +3,401.2 ps and +3.9 ps).
+
+The top's B0 sign-off (``signoff run signoff/naos_vd_b0.toml -j 12
+--record``) read 3.90% of cells added or resized and 0.24% moved, IR
+0.59%, mutants 28 of 30 and 18 of 20 (1.1's four survivors), DRC on 137
+of 684 windows.

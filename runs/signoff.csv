@@ -13,24 +13,24 @@ naos_vd,setup_slack_ns,0.023838
 naos_vd,synth_cells,1886
 naos_vd,timed_endpoints,5163
 naos_vd,wire_length_um,172939
-naos_vd_b0,b0_cells_added_or_resized_pct,3.19181
-naos_vd_b0,b0_cells_added_pct,1.03849
-naos_vd_b0,b0_cells_moved_pct,0.259621
-naos_vd_b0,b0_cells_resized_pct,2.15333
+naos_vd_b0,b0_cells_added_or_resized_pct,3.8981
+naos_vd_b0,b0_cells_added_pct,1.31646
+naos_vd_b0,b0_cells_moved_pct,0.239357
+naos_vd_b0,b0_cells_resized_pct,2.58164
 naos_vd_b0,bench_decisions_per_kcycle,3000
 naos_vd_b0,bench_latency_cycles,495
-naos_vd_b0,cell_area_um2,799.859
-naos_vd_b0,core_area_um2,66155.9
-naos_vd_b0,die_area_um2,66475.5
+naos_vd_b0,cell_area_um2,735.094
+naos_vd_b0,core_area_um2,62775.6
+naos_vd_b0,die_area_um2,63078.9
 naos_vd_b0,excepted_endpoints,44
 naos_vd_b0,exceptions,3
-naos_vd_b0,hold_slack_ns,0.006849
+naos_vd_b0,hold_slack_ns,0.008807
 naos_vd_b0,period_ns,1.111
-naos_vd_b0,power_mw,203.82
-naos_vd_b0,setup_slack_ns,0.004671
+naos_vd_b0,power_mw,169.408
+naos_vd_b0,setup_slack_ns,0.059564
 naos_vd_b0,synth_cells,1886
 naos_vd_b0,timed_endpoints,5163
-naos_vd_b0,wire_length_um,191465
+naos_vd_b0,wire_length_um,172782
 vd_lane,bench_decisions_per_kcycle,3000
 vd_lane,bench_latency_cycles,495
 vd_lane,cell_area_um2,3114.03
