@@ -40,16 +40,24 @@ $(foreach block,$(PARTITIONS),$(eval gated-clocks-$(block): ; \
   LEVEL=$(block) DATABASE=$(BUILD)/$(block)/$(CHECK_STAGE).odb $(OPENROAD_CHECK) scripts/gated_clocks.tcl))
 
 # The same check on a lane database with one gated pin moved off its gate
-# must fail
+# must fail. The check's own FAIL lines are the probe's expected findings,
+# so they are shown under "probe finds:", never as lines that start with
+# FAIL, which the summaries of scripts/signoff_all.sh read as misses. An
+# ERROR line means the check could not run on the probed lane, which fails.
 gated-clocks-probe:
 	@if PROBE=ungate LEVEL=vd_lane DATABASE=$(BUILD)/vd_lane/$(CHECK_STAGE).odb $(OPENROAD_CHECK) scripts/gated_clocks.tcl \
 	    > $(BUILD)/vd_lane/logs/gated_clocks_probe.log 2>&1; then \
 	  echo "FAIL gated-clocks-probe: the check passed a lane with a pin off its gate"; exit 1; \
 	fi
-	@grep "^probe:\|^FAIL\|^ERROR" $(BUILD)/vd_lane/logs/gated_clocks_probe.log
+	@grep "^probe:" $(BUILD)/vd_lane/logs/gated_clocks_probe.log || true
+	@sed -n 's/^FAIL gated_clocks: /probe finds: /p' $(BUILD)/vd_lane/logs/gated_clocks_probe.log
+	@if grep -q "^ERROR" $(BUILD)/vd_lane/logs/gated_clocks_probe.log; then \
+	  grep "^ERROR" $(BUILD)/vd_lane/logs/gated_clocks_probe.log; \
+	  echo "FAIL gated-clocks-probe: the check could not run on the probed lane"; exit 1; \
+	fi
 	@grep -q "^FAIL gated_clocks" $(BUILD)/vd_lane/logs/gated_clocks_probe.log \
 	  || { echo "FAIL gated-clocks-probe: the check stopped without judging"; exit 1; }
-	@echo "PASS gated-clocks-probe: the check fails the probed lane"
+	@echo "PASS gated-clocks-probe: the check fails the probed lane, as it must"
 
 # Clock tree slew, every corner and mode in a session of its own
 # Arguments: target, level, database stage, stepping (a0 or b0), log folder

@@ -123,13 +123,17 @@ vd_staging   -6.8 ps          -9.1 ps         232             293
   PASS gated_clocks: vd_lane 4_cts.odb, 3 gated and 2 free SRAM clock pins
 
 and on the lane's tree with one pin moved onto its tap net (``make
-gated-clocks-probe CHECK_STAGE=4_cts``)::
+gated-clocks-probe CHECK_STAGE=4_cts``). The target shows the check's
+findings on the probed lane under "probe finds:", since they are the
+expected result and no miss; the check's log
+(build/vd_lane/logs/gated_clocks_probe.log) gives them as its FAIL lines.
+From the lane's tree of a clean ``make signoff`` of 58bfe27::
 
   probe: u_reorder.u_ram/wclk moved onto sram_clock_tap_net_2, the gate's clock net
-  FAIL gated_clocks: u_reorder.u_ram/wclk shares its buffer sram_clock_tap_2 with other loads
-  FAIL gated_clocks: 2 gated SRAM clock pins, 3 expected
-  FAIL gated_clocks: 3 free SRAM clock pins, 2 expected
-  PASS gated-clocks-probe: the check fails the probed lane
+  probe finds: u_reorder.u_ram/wclk shares its buffer sram_clock_tap_2 with other loads
+  probe finds: 2 gated SRAM clock pins, 3 expected
+  probe finds: 3 free SRAM clock pins, 2 expected
+  PASS gated-clocks-probe: the check fails the probed lane, as it must
 
 First run: staging's output paths after global route
 =====================================================
