@@ -84,15 +84,25 @@ save_stage $out/rerouted.odb
 # margins stand for the gap to sign-off's timing of the same layout, read
 # at the routed step of the grid run: setup 1.8 ps better here than at
 # sign-off in the lane and 0.6 ps in staging, hold 0.4 ps in staging.
+# A swap to a faster flavour, for slew or setup, stays only if it leaves
+# every pin of the cell at least the hold floor at FF (or no worse than
+# before). In a partition the floor is the hold margin. The top reads a path
+# into a partition by the partition's view, which flat timing of the
+# hierarchy can read several ps worse: on the top's B0 of 58bfe27, the path
+# from the top register cfg_alpha[0] to staging's u_write.beat_alpha[0]
+# read +2.2 ps here and -1.8 ps flat, and the sign-off tool's notes on
+# closing ('signoff help closing', asap7 at 20,000 cells and more) give 4 to
+# 6 ps for hold inside a block. The top's floor is the hold margin and 6 ps.
 read_extraction rerouted rerouted$suffix
 set swap_setup_margin 3.0
 set swap_hold_margin 2.0
+set swap_hold_floor [expr {$level eq "naos_vd" ? $swap_hold_margin + 6.0 : $swap_hold_margin}]
 foreach object $clock_tree {
   $object setDoNotTouch 1
 }
-set slew_swaps [vt_swap_slew_drivers 97.0 $swap_hold_margin]
+set slew_swaps [vt_swap_slew_drivers 97.0 $swap_hold_floor]
 report_step slew_swapped$suffix
-set setup_swaps [vt_swap_endpoints max $swap_setup_margin $swap_hold_margin 97.0]
+set setup_swaps [vt_swap_endpoints max $swap_setup_margin $swap_hold_floor 97.0]
 report_step setup_swapped$suffix
 set hold_swaps [vt_swap_endpoints min $swap_hold_margin $swap_setup_margin 97.0]
 report_step hold_swapped$suffix
