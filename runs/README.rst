@@ -30,7 +30,10 @@ clone of 1cf4af9, stopped in detailed routing, and the "second 1.2 run"
 the same in a fresh clone of 7e5f242, started again after f828411
 (power_1_2.rst). The "1.2 release run" is the partitions' flow and the
 rest of ``make signoff`` in a fresh clone of 802dcd3, brought forward to
-2749b0b by the mends its stops needed (release_1_2.rst).
+2749b0b by the mends its stops needed (release_1_2.rst). The "clean 1.2
+run" is ``make signoff`` in a fresh clone of 58bfe27, ended by a stop in
+the own scripts on A0 and taken on by hand in the same clone, the top's B0
+again at c96943b (clean_run_1_2.rst).
 
 ==========  ===========  ==========  =========  ========  =======  ========  =====  =========  =========================
 Level       Stage        BM_W        WNS (ps)   TNS (ps)  Hold     Overflow  DRC    Area um2   Record, commit
@@ -129,4 +132,7 @@ naos_vd     ECO (GDS)    6           +24 (so)   0         +12.6    0         0  
 vd_staging  B0 ECO       6           +4.5 (so)  0         +3.4     0         0      3105       release_1_2.rst, 1.2 release run, SIGNOFF PASS, 48.80 mW
 vd_lane     B0 ECO       6           +9.9 (so)  0         +3.5     0         0      3157       release_1_2.rst, 1.2 release run, SIGNOFF PASS, 28.69 mW
 naos_vd     B0 ECO       6           +60 (so)   0         +8.8     0         0      735        release_1_2.rst, 1.2 release run after 94a64de, SIGNOFF PASS, 169.41 mW
+naos_vd     ECO (GDS)    6           +12 (so)   0         +11.8    0         0      724        clean_run_1_2.rst, clean 1.2 run (58bfe27), SIGNOFF PASS, 168.51 mW
+naos_vd     B0 ECO       6           +7.2       0         +2.2     0         n/a    n/a        clean_run_1_2.rst, clean 1.2 run, flow timing; flat B0 hold -1.8 ps (cfg_alpha[0] into staging)
+naos_vd     B0 ECO       6           +7.2 (so)  0         +6.6     0         0      735        clean_run_1_2.rst, clean 1.2 run, top's B0 again at c96943b, SIGNOFF PASS, 169.38 mW; flat B0 hold +3.9 ps
 ==========  ===========  ==========  =========  ========  =======  ========  =====  =========  =========================
