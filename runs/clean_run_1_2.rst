@@ -105,6 +105,19 @@ endpoint (TNS -1.8 ps); every other level reads +3.9 ps (lanes) and +6.6
 ps (the top) or better. With the top's A0 netlist and the partitions' B0,
 flat timing reads +3.9 ps (lanes), +5.1 ps (staging) and +6.8 ps (top).
 
+The failing path in flat timing (func, FF; clock lines abridged):
+
+::
+
+  278.9 ^ cfg_alpha[0]/CLK (SDFHx1_ASAP7_75t_L)
+  311.1 ^ cfg_alpha[0]/QN (SDFHx1_ASAP7_75t_L)
+  321.6 v _1634_/Y (INVx2_ASAP7_75t_R)
+  337.8 v u_staging/input7031/Y (BUFx2_ASAP7_75t_R)
+  364.2 v u_staging/hold_grt_10/Y (HB2xp67_ASAP7_75t_R)
+  364.7 v u_staging/u_write.beat_alpha[0]/D (SDFHx1_ASAP7_75t_R)
+  capture: clock at 359.5, uncertainty 10.0, reconvergence -3.3, hold 0.3
+  366.5 required, 364.7 arrival: slack -1.8 (VIOLATED)
+
 The ECO's hold reading through a partition's view is a few ps better than
 flat timing's on this path (4.0 ps); sign-off's notes on closing
 ('signoff help closing', asap7 at 20,000 cells and more) give 4 to 6 ps
@@ -153,3 +166,11 @@ staging, top), gated pins 3 and 16, clock slew at worst 72.7, 64.4 and
 exports +7.2 ps setup at SS and +3.9 ps hold at FF in mode func (shift
 +3,427.6 and +3.9 ps). With that, every level signs off in A0 and B0 and
 every own script passes in this clone.
+
+The worst hold path of that flat timing (func, FF) is inside each lane,
+from u_subset_table.data_q[14] (QN at 361.9 ps) through _21291_ to the
+table memory's wd_in[14] (380.8 ps), against its clock at 355.2 ps with
+10.0 ps of uncertainty, -38.3 ps of reconvergence and 50.0 ps of the
+memory's hold: +3.9 ps, as with the A0 top, so the lanes' B0 margin of
+3 ps sets it. The picture of this top's B0 is naos_vd_b0_route_1_2.png
+(flow/image.tcl on its final database).
